@@ -1,0 +1,143 @@
+===============================
+Skipper-DCP interface behaviour
+===============================
+
+1 Scope
+=======
+
+This document gives what is seen at the ports and registers of
+``skipper_dcp``, cycle by cycle where it matters, for integration and for the
+testbench. Formats and arithmetic are those of the Skipper-DCP specification
+(sections 3 and 4). Times on the chains are counted in rising ``clk`` edges,
+and on the APB in rising ``pclk`` edges.
+
+2 Chains
+========
+
+2.1 Timing
+----------
+
+The chain timing is given below. Every figure holds in every configuration.
+
+==========================================  ==================================
+Event                                       Outcome
+==========================================  ==================================
+beat at ``*_in`` pins on edge n             same beat at ``*_out`` after n+3
+sounding beat of this instance's user       forwarded as any other beat
+upstream prediction beat                    forwarded, never delayed
+own prediction beat                         inserted at the center stage into
+                                            an idle cycle; out 2 edges later
+==========================================  ==================================
+
+The chains have no back pressure. Every input beat is taken.
+
+2.2 Requests on one resource
+----------------------------
+
+The cases where requests meet are listed below with their outcome.
+
+==========================================  =============================================
+Case                                        Outcome
+==========================================  =============================================
+upstream prediction beat and a queued own   upstream beat passes; the own beat waits in
+beat reach the center stage together        the queue for the next idle cycle
+queue full                                  no new bin starts until two entries are free;
+                                            no beat is lost
+two users' soundings interleaved            both are taken; each user's pairs must be in
+                                            order
+pair 0 of a user whose transform is         sounding dropped whole, OVERRUN set, slot
+pending or running                          used up as a zero tap
+sounding write and transform read on one    write first; the read waits while its bank
+bank in the same cycle                      has a write
+sounding write and read on one address      cannot happen (drop rule above)
+two enabled map entries with one user       the lower entry takes the beats
+==========================================  =============================================
+
+2.3 Order of predictions
+------------------------
+
+Each user's predictions leave in bin order, beat 0 then beat 1 of each bin.
+Transforms run one at a time. Between users the order is round robin over
+the map entries with pending transforms, starting after the entry that
+started last (entry 0 first after reset). A transform starts as soon as the
+core is idle and a sounding is complete, so users whose soundings complete
+while another transform runs follow in round-robin order, not in arrival
+order.
+
+3 APB
+=====
+
+3.1 Transfers
+-------------
+
+The APB slave follows the usual setup and access phases. The outcomes are
+listed below.
+
+==========================================  =============================================
+Transfer                                    Outcome
+==========================================  =============================================
+read of any address                         ``pready`` 1 in the access phase, no error;
+                                            undefined addresses read 0
+write to a read-only or undefined address   ignored, no error
+configuration write, core up, no commit     register written, no error
+pending
+configuration write while COMMIT_PENDING    refused: ``pslverr`` 1, register unchanged
+or while CORE_UP is 0
+COMMIT write while COMMIT_PENDING or        refused: ``pslverr`` 1, no commit
+CORE_UP is 0
+CONTROL write with COMMIT clear             no effect, no error
+transfer before the APB side leaves reset   ``pready`` held low until it has left reset
+==========================================  =============================================
+
+3.2 Commit
+----------
+
+A commit is seen at the registers as follows. COMMIT_PENDING rises in the
+access phase of the COMMIT write. The active copy changes only when the core
+is idle, and COMMIT_PENDING falls some ``pclk`` cycles after that. While the
+core runs a transform the commit waits until every transform and every queued
+beat has finished, so COMMIT_PENDING can stay high for up to four transforms
+(about 100 µs).
+
+The outcome of each reset against a commit transfer is given below.
+
+==========================================  =============================================
+Reset during a commit                       Outcome
+==========================================  =============================================
+``presetn`` before the core stages the      no transfer; programmed registers at reset
+copy                                        values; active copy unchanged
+``presetn`` while the copy is staged        staged copy discarded; active copy unchanged
+``presetn`` after the copy is applied       the new active copy stays; the handshake
+                                            ends idle
+``rst_n`` at any point                      core back to reset values; COMMIT_PENDING
+                                            falls with no transfer; writes refused until
+                                            CORE_UP is 1
+==========================================  =============================================
+
+In every case the active copy is either the old or the new configuration
+whole, and both handshakes end idle.
+
+4 Resets
+========
+
+The figures that a testbench checks around each reset are listed below.
+
+==========================================  =============================================
+Check                                       Value
+==========================================  =============================================
+``rst_n`` minimum length                    40 ns
+``presetn`` minimum length                  40 ns
+chain outputs while the core is in reset    ``valid`` 0
+first chain beat taken after ``rst_n``      the beat sampled on the third rising ``clk``
+rises                                       edge after the release
+first APB transfer after ``presetn`` rises  completes once the APB side leaves reset
+                                            (``pready`` low until then)
+==========================================  =============================================
+
+5 Test ports
+============
+
+In ``func`` the inputs ``test_mode`` and ``scan_en`` must be low and
+``scan_out`` is 0. In ``shift`` both are high, both clocks come from the tester
+at 100 MHz in phase, and each ``scan_in[i]`` shifts through chain i to
+``scan_out[i]``.

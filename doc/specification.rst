@@ -1,0 +1,544 @@
+==========================================
+Skipper-DCP Doppler channel predictor
+==========================================
+
+1 Design
+========
+
+Skipper-DCP is a hardened ASAP7 macro that predicts the radio channels of four
+MU-MIMO users for a massive-MIMO baseband SoC. It copies its users' soundings
+off a sounding chain into a history of the last sixteen soundings, applies a
+16-tap window and a zero-padded 64-point DFT to every angle-delay bin, finds
+the two strongest Doppler peaks of each bin, advances their phase to four
+horizons and merges the predictions onto a prediction chain.
+
+Eight copies abut in a row in the SoC. Each copy serves four of the cell's 32
+users, so both chains pass straight through every copy from the west edge to
+the east edge, with a latency of exactly three core cycles.
+
+The core clock ``clk`` runs at 1.35 GHz (740.7 ps). The APB clock ``pclk``
+runs at 100 MHz and is asynchronous to ``clk``. The design is one level,
+``skipper_dcp``, implemented flat, with sixteen ``fakeram_256x128`` SRAMs.
+
+The parameter ``LANES`` sets the number of complex MAC lanes. It is 8 in the
+delivered macro. The value 10 is allowed and is kept for the trial synthesis
+only (section 5.3).
+
+2 Ports
+=======
+
+The ports and their pin sides are listed in the table below. Chain pins on
+the west and east edges sit at identical offsets and in the same order, so
+that the ``_out_`` pins of one copy land on the ``_in_`` pins of the next.
+
+=========================  ==========================================================  ======
+Interface                  Ports                                                       Side
+=========================  ==========================================================  ======
+Sounding chain in          ``sounding_in_valid``, ``sounding_in_tag[15:0]``,            west
+                           ``sounding_in_data[63:0]``
+Prediction chain in        ``prediction_in_valid``, ``prediction_in_tag[15:0]``,        west
+                           ``prediction_in_data[63:0]``
+Sounding chain out         ``sounding_out_valid``, ``sounding_out_tag[15:0]``,          east
+                           ``sounding_out_data[63:0]``
+Prediction chain out       ``prediction_out_valid``, ``prediction_out_tag[15:0]``,      east
+                           ``prediction_out_data[63:0]``
+Core clock and reset       ``clk``, ``rst_n``                                           south
+APB                        ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,        south
+                           ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+                           ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+Test                       ``test_mode``, ``scan_en``, ``scan_in[7:0]``,                south
+                           ``scan_out[7:0]``
+=========================  ==========================================================  ======
+
+The port timing is given in the next table. Budgets count from the mean clock
+arrival at the registers, so the block's insertion delay does not enter them.
+
+==========================  ======  ===========  ============  ==============================
+Ports                       Mode    Input delay  Output delay  Driver or load
+==========================  ======  ===========  ============  ==============================
+``sounding_*``,             func    0 to 260 ps  0 to 260 ps   BUFx2_ASAP7_75t_L, 4 fF
+``prediction_*``
+``apb_*``                   func    0 to 5 ns    0 to 5 ns     BUFx2_ASAP7_75t_L, 10 fF
+``scan_*``                  func    0 to 50%     0 to 50%      BUFx2_ASAP7_75t_L, 10 fF
+every port                  shift   0 to 5 ns    0 to 5 ns     as in func
+``clk``, ``pclk``           both                               BUFx4_ASAP7_75t_L
+==========================  ======  ===========  ============  ==============================
+
+Every crossing between the clocks, and every asynchronous input, is bounded
+by one core period (740.7 ps).
+
+3 Chains
+========
+
+3.1 Beat formats
+----------------
+
+A sounding beat carries bins 2p and 2p+1 of one user. Its fields are given
+below. Each sample holds I in its upper and Q in its lower 16 bits, both
+Q1.15.
+
+===================  ==============================================
+Field                Meaning
+===================  ==============================================
+``tag[15:11]``       user, 0 to 31
+``tag[10:4]``        bin pair p, 0 to 127
+``tag[3:0]``         forwarded and otherwise ignored
+``data[31:0]``       sample of bin 2p
+``data[63:32]``      sample of bin 2p+1
+===================  ==============================================
+
+A user's sounding is 128 beats, pairs 0 to 127 in order. Beats of different
+users may interleave beat by beat. Each user's own beats must still be in
+pair order.
+
+A prediction beat carries two horizons of one bin, with the fields below.
+
+===================  ==============================================
+Field                Meaning
+===================  ==============================================
+``tag[15:11]``       user
+``tag[10:3]``        bin, 0 to 255
+``tag[2]``           beat: 0 carries horizons 0 and 1, 1 carries 2 and 3
+``tag[1:0]``         0
+``data[31:0]``       prediction at horizon 2·beat
+``data[63:32]``      prediction at horizon 2·beat+1
+===================  ==============================================
+
+3.2 Pass-through and merging
+----------------------------
+
+Each chain has three register stages: one at the west pins, one in the center
+band and one at the east pins. A beat sampled at the ``_in_`` pins on rising
+edge n is driven on the ``_out_`` pins after edge n+3. This holds for every
+beat, in every configuration and with or without merging.
+
+Every sounding beat is forwarded unchanged, this instance's own users'
+beats included. The ingest unit sees each sounding beat as it enters the
+center stage.
+
+The center stage of the prediction chain loads the head of the output queue
+whenever the west stage holds no valid prediction beat. Upstream beats are
+therefore never delayed, dropped or reordered, and this instance's beats use
+only idle cycles. Its own beats leave in queue order: for each user in bin
+order, beat 0 before beat 1.
+
+4 Function
+==========
+
+4.1 User map and ingest
+-----------------------
+
+The active user map has four entries, e = 0 to 3. A sounding beat belongs to
+entry e if that entry is enabled and its user field equals the beat's user.
+If two enabled entries hold the same user, the lower entry takes the beats.
+
+Each entry keeps the following state: an open flag, the expected pair, a
+gather register of one beat, a dropping flag, a slot pointer (the slot that
+its next sounding uses), a 16-bit valid mask, an overrun flag, and a pending
+flag with a snapshot of the newest slot and the valid mask. An entry is busy
+while its transform is pending or running.
+
+A beat of entry e with pair p is handled as follows.
+
+1. Pair 0 while the entry is busy: the sounding is dropped whole. The overrun
+   flag is set, the slot at the pointer is marked not valid and the pointer
+   advances, so the lost sounding uses up its slot as a zero tap at its own
+   time. The entry ignores its beats until the next pair 0. An open sounding
+   first breaks off as in item 4.
+2. Pair 0 otherwise: an open sounding first breaks off. A new sounding then
+   opens in the slot at the pointer, whose valid bit is cleared, and the beat
+   goes to the gather register.
+3. The expected pair of an open sounding: an even pair goes to the gather
+   register. An odd pair completes a word, which is written to the bank of
+   the slot at word address e·64 + p/2 (rounded down). After pair 127 the slot
+   is marked valid, the pointer advances, the entry's transform becomes
+   pending and the snapshot is taken.
+4. Any other pair while a sounding is open: the sounding breaks off. Its slot
+   stays not valid and is used up, the pointer advances and the beat is
+   ignored.
+5. Any beat with p not 0 and no open sounding, or while dropping, is ignored.
+
+A transform always reads its snapshot, so a drop, a break or a later sounding
+never changes what a pending or running transform reads. A dropped sounding
+writes nothing.
+
+4.2 History
+-----------
+
+Bank k (k = 0 to 15) holds slot k of every entry. A word holds four bins of
+one sounding, so bin b of entry e lies at word address e·64 + b/4 (rounded
+down), in bits 32·(b mod 4) + 31 to 32·(b mod 4). Storage is exactly full:
+4 entries × 256 bins × 16 slots × 32 bits equal 16 × 256 × 128 bits.
+
+Each bank is single-ported and takes one access a cycle. Writes have
+priority. A read waits for as many cycles as its bank has a write. A read
+never meets a write to its own address, because a user's sounding is dropped
+while its transform is busy. After reset every valid bit is clear, so SRAM
+contents are never used before they are written.
+
+4.3 Taps and window
+-------------------
+
+A transform of entry e runs bins 0 to 255. For each bin, tap t (t = 0 to 15)
+is read from slot (newest + 1 + t) mod 16, so tap 0 is the oldest sounding and
+tap 15 the newest. A slot whose snapshot valid bit is clear gives a zero
+sample.
+
+The windowed tap is, for each of I and Q,
+
+   y_t = sat16((x_t · w_t + 2^14) >> 15)
+
+where w_t is ``WINDOW[t]`` (Q1.15), ``>>`` is an arithmetic shift and sat16
+clamps to the range −32768 to 32767. Only a sample of −1 with a weight of −1
+saturates.
+
+4.4 DFT
+-------
+
+Each bin gives 64 outputs X_k, k = 0 to 63, of the 16 windowed taps zero-padded
+to 64 samples:
+
+   A_k = Σ_t y_t · W^((t·k) mod 64)
+
+The twiddle W^n = e^(−j2πn/64) is held in Q1.11 as C − jS, with
+C = floor(2048·cos(2πn/64) + 0.5) and S = floor(2048·sin(2πn/64) + 0.5).
+Indices 0, 16, 32 and 48 (1, −j, −1 and +j) are applied exactly, as the tap
+times 2048 passed, swapped or negated, since Q1.11 cannot hold 1.0. The
+quarter wave of the table is given below.
+
+===  =====  =====     ===  =====  =====
+n    C      S         n    C      S
+===  =====  =====     ===  =====  =====
+1    2038   201       9    1299   1583
+2    2009   400       10   1138   1703
+3    1960   595       11   965    1806
+4    1892   784       12   784    1892
+5    1806   965       13   595    1960
+6    1703   1138      14   400    2009
+7    1583   1299      15   201    2038
+8    1448   1448
+===  =====  =====     ===  =====  =====
+
+Accumulation is exact (scale 2^−26). The output is rounded half up to Q6.14:
+X_k = (A_k + 2^11) >> 12 for each of I and Q, a 20-bit signed value. Because
+|A_k| ≤ 16 · 32768 · 2896 < 2^31, X_k always fits.
+
+Lane l computes the outputs k = r·LANES + l in rounds r = 0, 1 and so on.
+Each cycle one windowed tap is broadcast to every lane.
+
+4.5 Peak search
+---------------
+
+The magnitude squared is M_k = XI_k² + XQ_k². Bin k is a local maximum if
+M_k > M_(k−1) and M_k ≥ M_(k+1), with indices taken modulo 64. A plateau
+therefore counts once, at its lowest bin, and a bin in which every M_k is
+equal has no peak.
+
+Local maxima are ranked by M, the larger first, and at equal M the lower k
+first. The first two are peak 1 and peak 2. A bin with one local maximum has
+no peak 2, and a bin with none has neither.
+
+Each peak is refined to 1/8 bin by three-point interpolation on M:
+
+   N = M_(k+1) − M_(k−1),   D = 2·M_k − M_(k−1) − M_(k+1),
+   d = floor((8·N + D) / (2·D))
+
+D is positive at every local maximum, and d lies in −4 to 4. The peak's
+frequency is k + d/8 bins. If D were zero, d would be 0.
+
+4.6 Prediction
+--------------
+
+For horizon value H (0 to 15, counted in soundings after the newest, so H = 1
+is the next sounding) and a peak (k, d, X), the phase index is
+
+   P = floor((16·k·(H + 15) + d·(2H + 15) + 1) / 2) mod 512
+
+The half steps of an odd d are rounded up, towards plus infinity. The index
+refers the DFT value, which carries the phase of the oldest tap shifted by
+the window's centre (t = 7.5) for an off-grid peak, to the newest sounding and
+on to the horizon. It is exact for a symmetric window. Note that d is signed
+and k is not wrapped with it: a peak at k = 0 with d = −2 and H = 1 gives
+P = 495.
+
+The rotation is R = e^(+j2πP/512). Entries 0, 128, 256 and 384 (1, +j, −1 and
+−j) are applied exactly. The others are Cp = floor(32768·cos(2πP/512) + 0.5)
+and Sp = floor(32768·sin(2πP/512) + 0.5), all within ±32767:
+
+   ZI = XI·Cp − XQ·Sp,   ZQ = XI·Sp + XQ·Cp     (scale 2^−29)
+
+The two peaks' rotated values are summed, S = Z1 + Z2, where a missing peak
+contributes zero. The sum is rounded to V = (S + 2^14) >> 15 (scale 2^−14) and
+scaled by the gain G (``GAIN``, unsigned Q4.12):
+
+   O = sat16((V · G + 2^10) >> 11)
+
+O is the Q1.15 prediction. Software sets G to round(4096 / Σ w_t) for unity
+gain on an on-grid tone. With the reset window (every weight 0x7FFF) and the
+reset gain 0x0100, a static user with a full history is reproduced within
+1 LSB.
+
+4.7 Control and output queue
+----------------------------
+
+The control starts one transform at a time. It picks pending entries round
+robin: after entry e has started, the order is e+1, e+2, e+3, e (modulo 4).
+After reset the order starts at entry 0. The windowed taps of the next bin,
+including the first bin of the next transform, load into a second tap buffer
+while the lanes work, so transforms run back to back.
+
+The output queue holds 16 beats. A bin starts only if
+2·(bins in flight + 1) + queue occupancy ≤ 16, so the queue never overflows.
+While the prediction chain is busy the transform stalls at a bin boundary and
+no prediction is lost.
+
+A transform is running from its start until the last beat of its last bin
+has entered the queue.
+
+5 Throughput and latency
+========================
+
+5.1 Rates
+---------
+
+A bin takes 16 · ceil(64/LANES) cycles: 128 cycles at 8 lanes and 112 at 10.
+At 10 lanes the rate differs from 1,024/LANES (102.4) because a round of 10
+outputs does not divide 64. At 8 lanes a user's sounding takes 32,768 cycles
+(24.3 µs).
+
+5.2 Burst
+---------
+
+``burst_cycles`` counts from the cycle in which the burst's first sounding
+beat for this instance is at the ``sounding_in`` pins to the cycle in which
+the burst's last prediction beat is at the ``prediction_out`` pins. At 8 lanes
+it is 4 · 32,768 = 131,072 cycles, plus the first sounding's 128 beats and the
+pipeline's latency, against a limit of 135,000 cycles (100 µs).
+
+5.3 Lane count
+--------------
+
+Below 8 lanes the four-user burst misses its limit (163,840 cycles at 7
+lanes), and 9 lanes take as long as 8. The trial synthesis counts for 8 and 10
+lanes are kept in the run records.
+
+6 Registers
+===========
+
+The APB interface uses byte addresses ``apb_paddr[11:0]``, word aligned
+(bits 1:0 are ignored), and 32-bit data. The registers are listed below.
+Unused bits read 0.
+
+=============  ===============  ======  ============  ===================================================
+Address        Name             Access  Reset         Fields
+=============  ===============  ======  ============  ===================================================
+0x000          ID               RO      0x44435001    identification
+0x004          CONTROL          RW      0             bit 0 COMMIT: write 1 to request a commit, reads 1
+                                                      while one is pending. Bit 1 CLEAR_OVERRUN: written
+                                                      with COMMIT, the commit also clears every overrun
+                                                      bit. Reads 0.
+0x008          STATUS           RO      see text      bit 0 COMMIT_PENDING, bit 1 CORE_UP, bit 2 BUSY,
+                                                      bits 7:4 OVERRUN[3:0]
+0x00C          GAIN             RW      0x00000100    bits 15:0 G, unsigned Q4.12
+0x010          HORIZONS         RW      0x00004321    bits 4i+3:4i horizon i (0 to 15), i = 0 to 3
+0x014          USER_MAP         RW      0             byte e: bit 7 enable, bits 4:0 user, e = 0 to 3
+0x040 + 4t     WINDOW[t]        RW      0x00007FFF    bits 15:0 weight of tap t (int16, Q1.15), t = 0 to 15
+=============  ===============  ======  ============  ===================================================
+
+``apb_pready`` is high, with no wait states, except while the APB side is in
+reset, when it is low. Reads never give an error. Undefined addresses read 0.
+Writes to them and to read-only registers are ignored without an error.
+
+BUSY is set while a transform is pending or running or the output queue is
+not empty. OVERRUN[e] is set by a dropped sounding of entry e and stays set
+until a commit with CLEAR_OVERRUN, a commit that changes entry e, or a core
+reset.
+
+7 Configuration commit
+======================
+
+The core uses only its active copy of GAIN, HORIZONS, USER_MAP and WINDOW.
+Software writes the programmed registers and then writes COMMIT. The
+programmed registers are copied into the active copy as a whole, through a
+four-phase request and acknowledge handshake with two-stage synchronizers.
+
+1. Writing COMMIT raises the request. COMMIT_PENDING is then 1.
+2. The core sees the request. It takes the copy into a staging register only
+   when no transform is running or pending, no bin is in flight and the
+   output queue is empty. It does not wait for an open sounding. From then on
+   no transform starts.
+3. Three core cycles later (a full synchronizer delay) the core samples the
+   request again. If it is still high, the staged copy is applied. Otherwise
+   it is discarded. Transforms may start again after this step.
+4. The core raises the acknowledge. The APB side drops the request when it
+   sees it, the core drops the acknowledge when it sees the request low, and
+   COMMIT_PENDING clears when the APB side sees the acknowledge low.
+
+When the copy is applied, every entry whose enable or user changes loses its
+open sounding, dropping state, valid mask (all clear), slot pointer (0),
+pending transform and overrun bit. A new user therefore never inherits an old
+user's history. A sounding that completes while the copy is staged stays
+pending, and its transform is cleared if its entry changes.
+
+Because the copy is taken only when the core is idle, and no transform starts
+while a copy is staged, no transform or bin ever sees a mix of two
+configurations.
+
+While a commit is pending, or while the core is not up (CORE_UP = 0), a write
+to GAIN, HORIZONS, USER_MAP or WINDOW, and a write of CONTROL with COMMIT set,
+is refused: ``apb_pslverr`` is 1 and nothing changes. A write of CONTROL with
+COMMIT clear has no effect and no error.
+
+8 Clocks and resets
+===================
+
+8.1 Clock domains
+-----------------
+
+The clock domains are listed below.
+
+=========  ========  ==================================================
+Clock      Period    Contents
+=========  ========  ==================================================
+``clk``    740.7 ps  everything but the APB slave and programmed registers
+``pclk``   10 ns     APB slave, programmed registers, handshake ends
+=========  ========  ==================================================
+
+8.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through its own two-stage
+synchronizer. In ``test_mode`` the synchronizers are bypassed.
+
+``rst_n`` alone returns the core to its reset state: active configuration at
+the reset values of section 6, every valid mask clear, pointers at 0,
+overrun clear, queue empty and acknowledge low. CORE_UP falls with ``rst_n``,
+the APB side then ends a pending commit with no transfer, and commits and
+configuration writes are refused until CORE_UP is 1 again. The programmed
+registers keep their values, so software commits again after a core reset.
+While the core is in reset both chain outputs drive ``valid`` low and the chain
+inputs are ignored. The first beat taken after ``rst_n`` rises is the one
+sampled on the third rising ``clk`` edge after the release. Beats sampled on
+the first two edges are dropped and not forwarded.
+
+``presetn`` alone returns the programmed registers to their reset values and
+drops the request. A staged copy whose request is then seen low is discarded,
+so the core keeps its previous active configuration whole. The core keeps
+running. An APB transfer that starts before the APB side has left reset waits
+with ``apb_pready`` low.
+
+The minimum lengths are given below. They cover the two synchronizer stages
+of each side and the handshakes that a reset must clear.
+
+============  ==============  ==================================================
+Reset         Minimum length  Clears
+============  ==============  ==================================================
+``rst_n``     40 ns           core, core ends of both handshakes, CORE_UP
+``presetn``   40 ns           APB slave, programmed registers, request
+============  ==============  ==================================================
+
+9 Test
+======
+
+The block has two modes. In ``func`` the clocks run at speed with
+``scan_en`` and ``test_mode`` low. In ``shift`` both clocks run at 100 MHz
+from the tester, in phase, with ``scan_en`` and ``test_mode`` high.
+
+Scan uses eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``,
+stitched by location after placement. Negative-edge registers go at the head
+of a chain, and a lockup latch sits where a chain passes from one clock to the
+other. ``scan_out`` is held low unless ``test_mode`` is set.
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable tied
+to ``scan_en``. Each unit has a coarse gate one level below the root of the
+tree, enabled while the unit has work and while the core is in reset.
+
+10 Floorplan and clocking
+=========================
+
+10.1 Outline
+------------
+
+The outline is 1.6 times as wide as it is tall and is sized for 62%
+utilization (cells, taps and macros over the core). The sixteen SRAMs take
+16 × 16.72 µm × 84 µm = 22,472 µm². With the plan's estimate of 12,000 µm² of
+cells after scan and repair, the core is 298 µm × 186 µm. The first
+synthesis sets the figure, and RTL freeze fixes it.
+
+10.2 Regions
+------------
+
+The regions follow the data flow from west to east, as listed below.
+
+=================  ==========  ====================================================
+Region             Width       Contents
+=================  ==========  ====================================================
+West strip         15 µm       chain input registers at the pins
+West SRAM block    about 95 µm banks 0 to 7
+Center band        about 80 µm chain center stage, ingest, crossbar, loader, lanes,
+                               peak search, predictor, control; APB, synchronizers
+                               and clock root at its south end
+East SRAM block    about 95 µm banks 8 to 15
+East strip         15 µm       chain output registers at the pins
+=================  ==========  ====================================================
+
+The SRAMs stand upright (R0, MX, MY or R180). ASAP7 has a single gate
+direction, so a macro turned by 90 degrees could not be manufactured, even
+though its abstract would pass DRC and LVS. Each SRAM block holds two rows of
+four macros, one row on the core's north edge and one on its south edge.
+In each row the macros form two face-to-face pairs around a vertical channel
+of at least 14 µm that holds both banks' input registers and read selection.
+Back-to-back macros abut. Two rows take 168 µm of the 186 µm height, and the
+horizontal channel between them carries the chain wires, their repeaters and
+the crossbar wires.
+
+10.3 SRAM timing
+----------------
+
+Read data appears 218 ps after the clock, and every input needs 50 ps of setup
+and hold. The view is typical only, so it carries a 10% derate, and figures
+that depend on it are estimates. Every SRAM input is launched from a
+negative-edge register beside the macro's pins, fed by a rising-edge register
+in the same channel, which is fed in turn from the center band. The macro's
+hold is then met by half a cycle without delay buffers, only the short hop
+inside the channel has half a cycle (370 ps), and the long wire from the center
+band has a full cycle. Read data is selected 4:1 and captured on the rising
+edge in the channel.
+
+10.4 Clock tree and power
+-------------------------
+
+The core tree has its root at the ``clk`` pin, a trunk up the center band and
+branches through the channels and strips. Unit gates sit one level below the
+root. The chain stages and SRAM clock pins hang from ungated branches.
+Insertion delay is at most 380 ps and skew at most 60 ps over every ``clk``
+sink, SRAM clock pins included, at the slow corner. LVT is the base, RVT is used
+where slack allows and SLVT is at most 32% of cells.
+
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5, M6 and M7 straps and an
+M8 and M9 mesh whose M9 straps are the block's supply pins. The upright SRAMs'
+M4 supply stripes run horizontally, so M5 straps cross them. Static drop is
+within 3% on each rail, with each SRAM taken as 4 mW.
+
+11 Limits
+=========
+
+The limits that sign-off and the project's own checks hold the block to are
+listed below.
+
+=================================================  ==============================
+Limit                                              Value
+=================================================  ==============================
+Setup at SS (0.63 V, 100 C), 5% OCV, 22 ps         no negative slack
+Hold at SS and FF, 8 ps                            no negative slack
+Chain port budgets                                 260 ps in and out
+APB port budgets                                   5 ns
+Four-user burst                                    at most 135,000 cycles
+Static IR drop                                     3% per rail
+Insertion delay and skew at SS                     380 ps and 60 ps
+SLVT share                                         at most 32% of cells
+Chain pass-through                                 exactly 3 cycles
+Idle standard-cell power at TT                     at most 15% of the burst's
+Liberty port timing against flat STA               within 5 ps at SS, TT and FF
+Two abutted copies, Liberty models only            setup and hold met at SS and FF
+=================================================  ==============================
