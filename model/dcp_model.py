@@ -25,8 +25,6 @@ GAIN_RESET     = 0x0100
 HORIZONS_RESET = [1, 2, 3, 4]
 USER_MAP_RESET = [(False, 0)] * ENTRIES
 
-ID_VALUE = 0x44435001
-
 
 def sat16(value):
     return max(-32768, min(32767, value))
