@@ -234,9 +234,19 @@ M_k > M_(k−1) and M_k ≥ M_(k+1), with indices taken modulo 64. A plateau
 therefore counts once, at its lowest bin, and a bin in which every M_k is
 equal has no peak.
 
+Note that a run of equal values therefore also counts at its lowest bin when
+the value before the run is lower, even if a higher value follows the run.
+
 Local maxima are ranked by M, the larger first, and at equal M the lower k
-first. The first two are peak 1 and peak 2. A bin with one local maximum has
-no peak 2, and a bin with none has neither.
+first. The first is peak 1. The second is peak 2 only if it is dominant, that
+is if 8·M2 ≥ M1. A window's sidelobes stay below that level (the rectangular
+window's highest sidelobe reaches about 0.05 of the main peak in M), so a
+single tone gives one peak. A bin with one local maximum, or whose second is
+not dominant, has no peak 2, and a bin with none has neither.
+
+A history with one valid slot gives a flat spectrum, in which the peaks are set
+by the rounding of the twiddles. Its predictions carry no Doppler information,
+and they are still exactly as this section defines them.
 
 Each peak is refined to 1/8 bin by three-point interpolation on M:
 
@@ -281,8 +291,9 @@ reset gain 0x0100, a static user with a full history is reproduced within
 4.7 Control and output queue
 ----------------------------
 
-The control starts one transform at a time. It picks pending entries round
-robin: after entry e has started, the order is e+1, e+2, e+3, e (modulo 4).
+The control starts transforms one at a time. The next one may start while the
+last bins of the previous one are still in the pipeline. It picks pending
+entries round robin: after entry e has started, the order is e+1, e+2, e+3, e (modulo 4).
 After reset the order starts at entry 0. The windowed taps of the next bin,
 including the first bin of the next transform, load into a second tap buffer
 while the lanes work, so transforms run back to back.
