@@ -206,6 +206,10 @@ def find_peaks(spectrum):
             maxima.append(k)
     maxima.sort(key=lambda k: (-m[k], k))
 
+    # second peak only when dominant: window sidelobes stay below 1/8 in M
+    if len(maxima) > 1 and 8 * m[maxima[1]] < m[maxima[0]]:
+        maxima = maxima[:1]
+
     peaks = []
     for k in maxima[:2]:
         d = interpolate(m[(k - 1) % POINTS], m[k], m[(k + 1) % POINTS])

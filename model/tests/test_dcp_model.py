@@ -265,14 +265,27 @@ def test_peak_ranking_by_magnitude():
 
 
 def test_plateau_counts_at_lowest_bin():
-    # k = 5: N = 400 - 100, D = 800 - 100 - 400, d = floor(2700 / 600)
+    # k = 5: N = 400 - 100, D = 800 - 100 - 400, d = floor(2700 / 600). Bin
+    # 30 (M = 225) is dominant, so a plateau counted at 6 as well would take
+    # its place as peak 2.
     a = [0] * 64
     a[4] = 10
     a[5] = a[6] = a[7] = 20
     a[8] = 10
-    a[30] = 5
+    a[30] = 15
     peaks = find_peaks(real_spectrum(a))
     assert [(k, d) for k, d, _ in peaks] == [(5, 4), (30, 0)]
+
+
+def test_plateau_as_second_peak():
+    # k = 41: N = 144 - 36, D = 288 - 36 - 144, d = floor(972 / 216)
+    a = [0] * 64
+    a[12] = 30
+    a[40] = 6
+    a[41] = a[42] = a[43] = 12
+    a[44] = 6
+    peaks = find_peaks(real_spectrum(a))
+    assert [(k, d) for k, d, _ in peaks] == [(12, 0), (41, 4)]
 
 
 def test_rising_shoulder_counts_as_maximum():
@@ -312,18 +325,134 @@ def test_peaks_at_bins_0_and_63_use_circular_neighbours():
     a[62] = 2
     a[63] = 10
     a[0] = 7
-    a[30] = 1
+    a[30] = 4
     peaks = find_peaks(real_spectrum(a))
     assert [(k, d) for k, d, _ in peaks] == [(63, 1), (30, 0)]
 
-    # peak at 0 with lower neighbour 63
+    # peak 2 at 0 with lower neighbour 63: N = 4 - 49, D = 200 - 49 - 4
     a = [0] * 64
     a[63] = 7
     a[0] = 10
     a[1] = 2
-    a[33] = 1
+    a[33] = 20
     peaks = find_peaks(real_spectrum(a))
-    assert [(k, d) for k, d, _ in peaks] == [(0, -1), (33, 0)]
+    assert [(k, d) for k, d, _ in peaks] == [(33, 0), (0, -1)]
+
+    # a plateau across the wrap counts at 63, where M rises into it
+    a = [0] * 64
+    a[62] = 2
+    a[63] = a[0] = 10
+    a[1] = 2
+    a[30] = 4
+    peaks = find_peaks(real_spectrum(a))
+    assert [(k, d) for k, d, _ in peaks] == [(63, 4), (30, 0)]
+
+
+def local_maxima(m):
+    maxima = [k for k in range(64) if m[k] > m[k - 1] and m[k] >= m[(k + 1) % 64]]
+    return sorted(maxima, key=lambda k: (-m[k], k))
+
+
+def dominance_spectrum(first, second):
+    spectrum = [(0, 0)] * 64
+    spectrum[10] = first
+    spectrum[30] = second
+    spectrum[50] = (1, 0)
+    return spectrum
+
+
+def test_second_peak_at_dominance_threshold_is_kept():
+    # M1 = 400, M2 = 50: 8 M2 == M1
+    peaks = find_peaks(dominance_spectrum((20, 0), (5, 5)))
+    assert peaks == [(10, 0, (20, 0)), (30, 0, (5, 5))]
+
+
+def test_second_peak_below_dominance_threshold_is_dropped():
+    # M1 = 401 against 8 M2 = 400, and M2 = 49 against M1 = 400. The third
+    # maximum at k = 50 does not move up either.
+    for first, second in (((20, 1), (5, 5)), ((20, 0), (7, 0))):
+        spectrum = dominance_spectrum(first, second)
+        assert local_maxima(magnitudes(spectrum)) == [10, 30, 50]
+        peaks = find_peaks(spectrum)
+        assert peaks == [(10, 0, first)]
+        assert predict(peaks, [0, 1, 7, 15], 4096) == predict(
+            [(10, 0, first)], [0, 1, 7, 15], 4096)
+
+
+def two_tones(first, second, ratio, start=(0.3, 1.1), amplitude=16000):
+    return [(round(amplitude * (math.cos(2 * math.pi * first * t / 64 + start[0])
+                                + ratio * math.cos(2 * math.pi * second * t / 64 + start[1]))),
+             round(amplitude * (math.sin(2 * math.pi * first * t / 64 + start[0])
+                                + ratio * math.sin(2 * math.pi * second * t / 64 + start[1]))))
+            for t in range(16)]
+
+
+@pytest.mark.parametrize("start", [(0.3, 1.1), (2.0, -2.5)])
+def test_second_tone_at_half_amplitude_is_kept(start):
+    # Tones on bins 8 and 40 with amplitudes 1 and 0.5 give M2 / M1 = 0.25.
+    # With the Hann window neither leaks into the other's bin or neighbours
+    # unevenly, so both are exact and the sum predicts every horizon within
+    # 3 LSB. Peak 1 alone misses by the second tone's amplitude.
+    samples = two_tones(8, 40, 0.5, start)
+    taps = [windowed_tap(x, w) for x, w in zip(samples, HANN)]
+    spectrum = dft(taps)
+    m = magnitudes(spectrum)
+    peaks = find_peaks(spectrum)
+    assert [(k, d) for k, d, _ in peaks] == [(8, 0), (40, 0)]
+    assert m[40] / m[8] == pytest.approx(0.25, abs=0.005)
+
+    gain = unity_gain(HANN)
+    for first in range(0, 16, 4):
+        horizons = list(range(first, first + 4))
+        both = predict(peaks, horizons, gain)
+        alone = predict(peaks[:1], horizons, gain)
+        for h, output, output_alone in zip(horizons, both, alone):
+            t = 15 + h
+            true = 16000 * (cmath.exp(1j * (2 * math.pi * 8 * t / 64 + start[0]))
+                            + 0.5 * cmath.exp(1j * (2 * math.pi * 40 * t / 64 + start[1])))
+            assert abs(complex(*output) - true) <= 3
+            assert abs(complex(*output_alone) - true) > 7900
+
+    # the rectangular window keeps the second tone too
+    taps = [windowed_tap(x, 0x7FFF) for x in samples]
+    assert [k for k, _, _ in find_peaks(dft(taps))] == [8, 40]
+
+
+def test_second_tone_at_0_3_amplitude_is_dropped():
+    # M2 / M1 = 0.09 is below 1/8, so a real second path this weak is
+    # predicted as absent
+    samples = two_tones(8, 40, 0.3)
+    taps = [windowed_tap(x, w) for x, w in zip(samples, HANN)]
+    spectrum = dft(taps)
+    m = magnitudes(spectrum)
+    assert local_maxima(m)[0:2] == [8, 40]
+    assert m[40] / m[8] == pytest.approx(0.09, abs=0.005)
+    assert [(k, d) for k, d, _ in find_peaks(spectrum)] == [(8, 0)]
+
+
+def test_rectangular_sidelobe_is_dropped():
+    # Tone at 5.5 bins: the first sidelobe, at k = 0, is the second local
+    # maximum with 0.049 of the main peak in M
+    taps = [windowed_tap(x, 0x7FFF) for x in tone(5.5, 0.3)]
+    spectrum = dft(taps)
+    m = magnitudes(spectrum)
+    assert local_maxima(m)[0:2] == [6, 0]
+    assert 0.045 < m[0] / m[6] < 0.125
+    assert [(k, d) for k, d, _ in find_peaks(spectrum)] == [(6, -4)]
+
+
+def test_rectangular_sidelobes_never_dominant():
+    # Tones on a 1/16 bin grid over the whole circle: the highest sidelobe
+    # reaches 0.0496 of the main peak in M and is always dropped
+    worst = 0.0
+    for step in range(64 * 16):
+        taps = [windowed_tap(x, 0x7FFF) for x in tone(step / 16, 0.3)]
+        spectrum = dft(taps)
+        m = magnitudes(spectrum)
+        first, second = local_maxima(m)[0:2]
+        worst = max(worst, m[second] / m[first])
+        assert len(find_peaks(spectrum)) == 1, step
+    assert 0.045 < worst < 0.051
 
 
 # ------------------------------------------------------------------------------
@@ -380,21 +509,25 @@ def test_sum_of_two_peaks():
 # Static users
 # ------------------------------------------------------------------------------
 
-@pytest.mark.xfail(strict=True, reason=(
-    "second peak is the window sidelobe at k = 6 (0.215 of the main peak) and "
-    "adds to the static value: the model gives (6983, 5654) at H = 1"))
 def test_c2_static_user_reproduced():
     samples = [(8192, 4096)] * 16
-    outputs = predict_bin(samples, [True] * 16, Config.reset())
-    for oi, oq in outputs:
-        assert abs(oi - 8192) <= 1 and abs(oq - 4096) <= 1
+    for horizons in ([1, 2, 3, 4], [0, 7, 14, 15]):
+        cfg = Config(horizons=horizons)
+        outputs = predict_bin(samples, [True] * 16, cfg)
+        for oi, oq in outputs:
+            assert abs(oi - 8192) <= 1 and abs(oq - 4096) <= 1
 
 
-def test_c2_static_user_main_peak():
+def test_c2_static_user_single_peak():
+    # The sidelobe at k = 6 is a local maximum with 0.046 of the main peak in
+    # M, so it is not dominant
     spectrum = dft([windowed_tap((8192, 4096), w) for w in WINDOW_RESET])
+    m = magnitudes(spectrum)
+    assert local_maxima(m)[0:2] == [0, 6]
+    assert 0.04 < m[6] / m[0] < 0.125
     peaks = find_peaks(spectrum)
-    assert peaks[0] == (0, 0, (65536, 32768))
-    assert predict(peaks[:1], HORIZONS_RESET, GAIN_RESET) == [(8192, 4096)] * 4
+    assert peaks == [(0, 0, (65536, 32768))]
+    assert predict(peaks, HORIZONS_RESET, GAIN_RESET) == [(8192, 4096)] * 4
 
 
 STATIC_CASES = [
@@ -410,17 +543,30 @@ def static_peaks(sample, w, slots):
 
 
 @pytest.mark.parametrize("sample, w, y", STATIC_CASES)
-@pytest.mark.parametrize("slots", [
-    pytest.param(1, marks=pytest.mark.xfail(strict=True, reason=(
-        "one valid slot gives |X(k)| = |y| |twiddle(15k)| in every bin, so the "
-        "rounded twiddles with the largest magnitude win: peaks at k = 2 and 14"))),
-    2,
-    3,
-])
+@pytest.mark.parametrize("slots", [2, 3, 4, 16])
 def test_r5_static_user_peaks_at_bin_0(sample, w, y, slots):
     peaks = static_peaks(sample, w, slots)
-    assert peaks[0][0:2] == (0, 0)
-    assert peaks[0][2] == ((slots * y * 2048 + 2048) >> 12,) * 2
+    assert peaks == [(0, 0, ((slots * y * 2048 + 2048) >> 12,) * 2)]
+
+
+@pytest.mark.parametrize("sample, w, y, x2, x14", [
+    ((32767, 32767), 0x7FFF, 32766, (-12871, -19271), (12871, -19271)),
+    ((-32768, -32768), -32768, 32767, (-12872, -19271), (12872, -19271)),
+])
+def test_r5_one_slot_peaks_set_by_twiddle_rounding(sample, w, y, x2, x14):
+    # One valid slot gives |X(k)| = |y| |twiddle(15k mod 64)|, so the
+    # spectrum is flat but for the twiddle rounding. The largest rounded
+    # magnitude, |(2009, 400)| = 2048.4 at n = 2, 14, 18, 30 and their
+    # mirrors, sets eight equal maxima, and the tie goes to the lowest bins.
+    # This is the specified result and carries no Doppler estimate.
+    peaks = static_peaks(sample, w, 1)
+    m = magnitudes(dft([windowed_tap(sample if t == 15 else (0, 0), w) for t in range(16)]))
+    assert local_maxima(m)[0:8] == [2, 14, 18, 30, 34, 46, 50, 62]
+    assert max(m) < 1.001 * min(m)
+    assert peaks == [(2, 3, x2), (14, -3, x14)]
+    valid = [False] * 15 + [True]
+    cfg = Config(window=[w] * 16, horizons=[0, 1, 7, 15])
+    assert predict_bin([sample] * 16, valid, cfg) == predict(peaks, [0, 1, 7, 15], GAIN_RESET)
 
 
 @pytest.mark.parametrize("sample, w, y", STATIC_CASES)
@@ -434,19 +580,23 @@ def test_r5_two_slots_single_peak(sample, w, y):
 
 
 @pytest.mark.parametrize("sample, w, y", STATIC_CASES)
-def test_r5_three_slots_alternate(sample, w, y):
+def test_r5_three_slots_no_alternating_peak(sample, w, y):
     # Taps 13, 14, 15 at k = 32 take twiddles -1, +1, -1, which leaves a
-    # second local maximum of -y. P = 256 (H + 15) flips its sign each horizon.
-    peaks = static_peaks(sample, w, 3)
+    # local maximum of -y. Its M is 1/9 of the main peak's, below 1/8, so the
+    # prediction holds the static value instead of alternating each horizon.
+    valid = [False] * 13 + [True] * 3
+    spectrum = dft([windowed_tap(sample if v else (0, 0), w) for v in valid])
     main = (3 * y * 2048 + 2048) >> 12
     side = (-y * 2048 + 2048) >> 12
-    assert peaks == [(0, 0, (main, main)), (32, 0, (side, side))]
+    assert spectrum[0] == (main, main) and spectrum[32] == (side, side)
+    assert local_maxima(magnitudes(spectrum))[0:2] == [0, 32]
+    assert 8 * (2 * side * side) < 2 * main * main
+    assert find_peaks(spectrum) == [(0, 0, (main, main))]
+
     cfg = Config(window=[w] * 16, horizons=[0, 1, 2, 15])
-    even = (((main - side) * 256) + 1024) >> 11
-    odd = (((main + side) * 256) + 1024) >> 11
-    valid = [False] * 13 + [True] * 3
+    expected = ((main * 256) + 1024) >> 11
     outputs = predict_bin([sample] * 16, valid, cfg)
-    assert outputs == [(even, even), (odd, odd), (even, even), (odd, odd)]
+    assert outputs == [(expected, expected)] * 4
 
 
 # ------------------------------------------------------------------------------
@@ -455,7 +605,7 @@ def test_r5_three_slots_alternate(sample, w, y):
 
 @functools.cache
 def phase_bound_terms(window):
-    """Interpolation bias in bins and worst second-peak ratio of a window."""
+    """Interpolation bias in bins and worst sidelobe ratio of a window."""
     def transform(nu):
         return abs(sum(w * cmath.exp(-2j * math.pi * nu * t / 64)
                        for t, w in enumerate(window)))
@@ -480,13 +630,15 @@ def phase_bound(window, h):
     # The main peak of a symmetric window is exact up to its frequency error,
     # which is half the 1/8-bin step plus the bias of three-point interpolation
     # on the sampled transform. It grows with the distance from the window
-    # centre (t = 7.5) to the horizon (t = 15 + H). The second peak is at most
-    # the highest sidelobe over the scalloped main peak and adds asin(ratio).
-    # 0.1 degree covers the rounding of samples, taps and outputs.
+    # centre (t = 7.5) to the horizon (t = 15 + H). Any other local maximum of
+    # a single tone is a sidelobe, at most ratio of the scalloped main peak in
+    # amplitude. Below 1/8 in M it is not dominant, so no peak 2 adds to the
+    # prediction and the bound has no leakage term. 0.1 degree covers the
+    # rounding of samples, taps and outputs.
     bias, ratio = phase_bound_terms(tuple(window))
+    assert 8 * ratio ** 2 < 1
     frequency_error = 1 / 16 + bias
-    return (360 * (h + 7.5) * frequency_error / 64
-            + math.degrees(math.asin(ratio)) + 0.1)
+    return 360 * (h + 7.5) * frequency_error / 64 + 0.1
 
 
 def tone(frequency, start, amplitude=16384):
@@ -511,8 +663,14 @@ def predicted_phase_errors(frequency, window, start):
 
 
 def test_phase_bound_values():
-    assert phase_bound(RECT, 15) == pytest.approx(23.1, abs=0.1)
-    assert phase_bound(HANN, 15) == pytest.approx(10.5, abs=0.1)
+    assert phase_bound(RECT, 15) == pytest.approx(10.05, abs=0.01)
+    assert phase_bound(HANN, 15) == pytest.approx(8.90, abs=0.01)
+
+
+def test_window_sidelobes_below_dominance():
+    # highest sidelobe over the scalloped main peak, in M
+    assert phase_bound_terms(tuple(RECT))[1] ** 2 == pytest.approx(0.051, abs=0.001)
+    assert phase_bound_terms(tuple(HANN))[1] ** 2 < 0.001
 
 
 TONES = [2, 5.5, -0.25, -0.125, -0.375, -0.5, 5.75, 0.0625, 0.3, 13.125,
@@ -523,15 +681,17 @@ TONES = [2, 5.5, -0.25, -0.125, -0.375, -0.5, 5.75, 0.0625, 0.3, 13.125,
 @pytest.mark.parametrize("frequency", TONES)
 def test_r1_tone_phase_at_every_horizon(frequency, window):
     for start in (0.3, 2.0, -2.5):
+        taps = [windowed_tap(x, w) for x, w in zip(tone(frequency, start), window)]
+        assert len(find_peaks(dft(taps))) == 1
         for h, error in predicted_phase_errors(frequency, window, start):
             assert error <= phase_bound(window, h), (h, error)
 
 
-def test_r1_on_grid_tone_is_tight():
-    # f = 2 bins: no frequency error, so only the second peak's leakage remains
-    _, ratio = phase_bound_terms(tuple(HANN))
-    for _, error in predicted_phase_errors(2, HANN, 0.7):
-        assert error <= math.degrees(math.asin(ratio)) + 0.1
+@pytest.mark.parametrize("window", [RECT, HANN], ids=["rect", "hann"])
+def test_r1_on_grid_tone_is_tight(window):
+    # f = 2 bins: no frequency error and no peak 2, so only rounding remains
+    for _, error in predicted_phase_errors(2, window, 0.7):
+        assert error <= 0.1
 
 
 def test_c1_negative_offset_peak():
@@ -685,18 +845,22 @@ def test_c5_lost_soundings_use_their_slots():
         outputs = core.transform_bin(0, b)
         assert outputs == expected_bin(history, 1, 0xFEBF, b, core.config)
 
-        # peak on the exact bin 16 with the two lost taps zero
+        # Peak on the exact bin 16 with the two lost taps zero. Their leakage
+        # stays below 1/8 of it in M, so there is no peak 2 and the phase is
+        # exact up to rounding. The reset window and gain are unity over
+        # sixteen taps, so the amplitude is 14/16 of the tone's.
         taps = [windowed_tap(history[(2 + t) % 16](b) if t not in (4, 6) else (0, 0), 0x7FFF)
                 for t in range(16)]
         spectrum = dft(taps)
-        peaks = find_peaks(spectrum)
-        assert peaks[0][0:2] == (16, 0)
         m = magnitudes(spectrum)
-        leakage = math.degrees(math.asin(math.sqrt(m[peaks[1][0]] / m[16])))
+        second = local_maxima(m)[1]
+        assert 0 < 8 * m[second] < m[16]
+        assert [(k, d) for k, d, _ in find_peaks(spectrum)] == [(16, 0)]
         for h, (oi, oq) in zip(core.config.horizons, outputs):
             true = math.pi / 2 * (17 + h) + 2 * math.pi * b / 256
             error = (cmath.phase(complex(oi, oq)) - true + math.pi) % (2 * math.pi) - math.pi
-            assert abs(math.degrees(error)) <= leakage + 0.1
+            assert abs(math.degrees(error)) <= 0.1
+            assert abs(abs(complex(oi, oq)) - 12000 * 14 / 16) <= 2
     core.finish_transform(0)
 
 
