@@ -108,29 +108,48 @@ module dcp_ingest
   logic [3:0]         newest   [ENTRIES];
   logic [SLOTS-1:0]   snapshot [ENTRIES];
 
+  // The active map and the apply pulse change at the same edge, so the beat
+  // in this cycle was matched under the new map. A changed entry is cleared
+  // first and then takes the beat.
+  logic [ENTRIES-1:0] reset_entry;
+  logic [ENTRIES-1:0] cur_open;
+  logic [ENTRIES-1:0] cur_pending;
+  logic [ENTRIES-1:0] cur_overrun;
+  logic [3:0]         cur_pointer [ENTRIES];
+  logic [SLOTS-1:0]   cur_valid   [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      reset_entry[e] = apply & entry_changed[e];
+      cur_open[e]    = open[e] & ~reset_entry[e];
+      cur_pending[e] = pending[e] & ~reset_entry[e];
+      cur_overrun[e] = overrun[e] & ~reset_entry[e] & ~(apply & clear_overrun);
+      cur_pointer[e] = reset_entry[e] ? 4'd0 : pointer[e];
+      cur_valid[e]   = reset_entry[e] ? '0 : valid[e];
+    end
+  end
+
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] started;
   logic [ENTRIES-1:0] in_order;
   logic [ENTRIES-1:0] accept;
   logic [ENTRIES-1:0] complete;
   logic [ENTRIES-1:0] write_word;
-  logic [ENTRIES-1:0] reset_entry;
-  logic [3:0]         fresh_slot [ENTRIES];
+  logic [3:0]         fresh_slot  [ENTRIES];
   logic [SLOTS-1:0]   valid_fresh [ENTRIES];
   logic [SLOTS-1:0]   valid_done  [ENTRIES];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       started[e]     = xfm_start & (xfm_entry == 2'(e));
-      busy[e]        = pending[e] | running[e] | started[e];
-      in_order[e]    = open[e] & (beat_pair == expected[e]);
+      busy[e]        = cur_pending[e] | running[e] | started[e];
+      in_order[e]    = cur_open[e] & (beat_pair == expected[e]);
       accept[e]      = hit[e] & ~pair_first & in_order[e];
       complete[e]    = accept[e] & pair_last;
       write_word[e]  = accept[e] & pair_odd;
-      reset_entry[e] = apply & entry_changed[e];
-      fresh_slot[e]  = pointer[e] + 4'(open[e]);
-      valid_fresh[e] = valid[e] & ~(SLOTS'(1) << fresh_slot[e]);
-      valid_done[e]  = valid[e] | (SLOTS'(1) << pointer[e]);
+      fresh_slot[e]  = cur_pointer[e] + 4'(cur_open[e]);
+      valid_fresh[e] = cur_valid[e] & ~(SLOTS'(1) << fresh_slot[e]);
+      valid_done[e]  = cur_valid[e] | (SLOTS'(1) << cur_pointer[e]);
     end
   end
 
@@ -138,34 +157,37 @@ module dcp_ingest
   // place in the time base. A restart first closes the open slot.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n || reset_entry[e]) begin
+      if (!rst_n) begin
         open[e]    <= 1'b0;
         pointer[e] <= '0;
         valid[e]   <= '0;
         overrun[e] <= 1'b0;
+      end else if (hit[e] && pair_first) begin
+        valid[e] <= valid_fresh[e];
+        if (busy[e]) begin
+          open[e]    <= 1'b0;
+          overrun[e] <= 1'b1;
+          pointer[e] <= fresh_slot[e] + 4'd1;
+        end else begin
+          open[e]    <= 1'b1;
+          overrun[e] <= cur_overrun[e];
+          pointer[e] <= fresh_slot[e];
+        end
+      end else if (complete[e]) begin
+        open[e]    <= 1'b0;
+        overrun[e] <= cur_overrun[e];
+        valid[e]   <= valid_done[e];
+        pointer[e] <= cur_pointer[e] + 4'd1;
+      end else if (hit[e] && cur_open[e] && !in_order[e]) begin
+        open[e]    <= 1'b0;
+        overrun[e] <= cur_overrun[e];
+        valid[e]   <= cur_valid[e];
+        pointer[e] <= cur_pointer[e] + 4'd1;
       end else begin
-        if (hit[e] && pair_first) begin
-          valid[e] <= valid_fresh[e];
-          if (busy[e]) begin
-            open[e]    <= 1'b0;
-            overrun[e] <= 1'b1;
-            pointer[e] <= fresh_slot[e] + 4'd1;
-          end else begin
-            open[e]    <= 1'b1;
-            pointer[e] <= fresh_slot[e];
-          end
-        end else if (complete[e]) begin
-          open[e]    <= 1'b0;
-          valid[e]   <= valid_done[e];
-          pointer[e] <= pointer[e] + 4'd1;
-        end else if (hit[e] && open[e] && !in_order[e]) begin
-          open[e]    <= 1'b0;
-          pointer[e] <= pointer[e] + 4'd1;
-        end
-
-        if (apply && clear_overrun) begin
-          overrun[e] <= 1'b0;
-        end
+        open[e]    <= cur_open[e];
+        overrun[e] <= cur_overrun[e];
+        valid[e]   <= cur_valid[e];
+        pointer[e] <= cur_pointer[e];
       end
     end
   end
@@ -188,12 +210,10 @@ module dcp_ingest
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n || reset_entry[e]) begin
+      if (!rst_n) begin
         pending[e] <= 1'b0;
-      end else if (complete[e]) begin
-        pending[e] <= 1'b1;
-      end else if (started[e]) begin
-        pending[e] <= 1'b0;
+      end else begin
+        pending[e] <= (cur_pending[e] & ~started[e]) | complete[e];
       end
     end
   end
@@ -221,7 +241,7 @@ module dcp_ingest
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= |(write_word & ~reset_entry);
+      wr_valid <= |write_word;
     end
   end
 
