@@ -1,0 +1,56 @@
+# =============================================================================
+# tools.mk: tool commands and their rules
+# =============================================================================
+# Included by the project's Makefile, which sets DESIGN, RTL_FILES,
+# SYNTH_SDC, SYNTH_DIR, SYNTH_STAMP, LANES and THREADS.
+
+# =============================================================================
+# Commands
+# =============================================================================
+
+SYNTHESIZER    := gatesyn
+LAYOUT_EXE     := /usr/local/bin/laypnr
+SIMULATOR      := poppy
+EQUIV_CHECKER  := eqcheck
+# pictures need the open tool's GUI build
+PICTURE_EXE    := openroad
+
+TOOL_VERSIONS   = $(shell $(SYNTHESIZER) --version 2>&1 | tail -n 1; \
+                          $(LAYOUT_EXE) -version 2>&1 | tail -n 1)
+
+# the flow's Makefile runs the layout tool in place of OpenROAD
+FLOW_TOOLS      = OPENROAD_EXE=$(LAYOUT_EXE)
+PICTURE_TOOLS   = OPENROAD_EXE=$(shell command -v $(PICTURE_EXE))
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_MACRO_LIB = $(SYNTH_LIB_DIR)/fakeram_256x128.lib
+SYNTH_NETLIST   = $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(DESIGN) \
+	SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
+	SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) \
+	SYNTH_MACRO_LIBS=$(SYNTH_MACRO_LIB) \
+	SYNTH_RESETS="rst_n presetn" \
+	SYNTH_OUT_DIR=$(abspath $(SYNTH_DIR)) \
+	SYNTH_THREADS=$(THREADS) \
+	TMPDIR=/tmp \
+	$(SYNTHESIZER) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(SYNTH_DIR)/synth.v $@
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# =============================================================================
+# Simulation and equivalence
+# =============================================================================
+
+SIMULATE        = $(SIMULATOR) sim
+EQUIVALENCE     = $(EQUIV_CHECKER) --config
