@@ -1,0 +1,81 @@
+# =============================================================================
+# skipper_dcp.toml: sign-off configuration of the macro
+# =============================================================================
+
+include = "signoff/skipper_dcp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/skipper_dcp-lanes8/synth/skipper_dcp.v"
+def   = "build/skipper_dcp-lanes8/final.def"
+gds   = "build/skipper_dcp-lanes8/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# own model: a write replaces the word, where the kit's model ORs it in
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# =============================================================================
+# Test logic
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in after placement; the RTL only ties scan_out low outside test mode"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain; rst_n also clears the CORE_UP synchronizer on the APB side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*commit_req_reg*", "*commit_ack_reg*", "*status_req_reg*", "*status_ack_reg*", "*core_alive_reg*"]
+to     = ["*_sync*stage1_reg*"]
+reason = "four-phase commit and status handshakes, and CORE_UP, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*prog_gain_reg*", "*prog_horizons_reg*", "*prog_map_en_reg*", "*prog_map_user_reg*", "*prog_window_reg*", "*commit_clear_reg*"]
+reason = "programmed registers are held while a commit is pending, and the core stages them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*status_hold_reg*"]
+reason = "status is held while its request is high, and the APB side takes it on the synchronized request"
+
+# =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "test=workload"
+from_ns  = "burst_start_ns"
+to_ns    = "burst_end_ns"
+
+# feed points at mid-height on M9 straps a quarter of the width in from each side
+sources.VDD = [["M9", 71.76, 95.0], ["M9", 222.96, 95.0]]
+sources.VSS = [["M9", 74.56, 95.0], ["M9", 225.76, 95.0]]
