@@ -1,0 +1,1069 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py
+# Testbench scripts with expected predictions from the model
+# ==============================================================================
+
+import copy
+import math
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.dcp_model import (BINS, PAIRS, TAPS, Config, DcpCore, dft, find_peaks,  # noqa: E402
+                             sounding_beats, windowed_tap)
+
+CASES = ROOT / "tests" / "cases"
+
+# ------------------------------------------------------------------------------
+# Script operations (one 128-bit word a line)
+# ------------------------------------------------------------------------------
+
+OP_END          = 0x00
+OP_SOUND        = 0x01
+OP_IDLE         = 0x02
+OP_EXPECT       = 0x03
+OP_ORDER        = 0x04
+OP_WAIT_USER    = 0x05
+OP_WAIT_DRAIN   = 0x06
+OP_WRITE        = 0x07
+OP_READ         = 0x08
+OP_POLL         = 0x09
+OP_RESET        = 0x0A
+OP_COMMIT_RESET = 0x0D
+OP_COMMIT_BEAT  = 0x0E
+OP_WAIT_ANY     = 0x0F
+OP_GROUP        = 0x10
+OP_MARK         = 0x11
+OP_UPSTREAM     = 0x12
+OP_QUEUE_FULL   = 0x13
+OP_LATENCY      = 0x14
+OP_FLUSH        = 0x15
+OP_WATCHDOG     = 0x16
+OP_NOTE         = 0x17
+
+RESET_CORE      = 0x01
+RESET_APB       = 0x02
+RESET_POWER_ON  = 0x04
+RESET_RANDOM    = 0x08
+RESET_WRITE     = 0x10
+RESET_PROBES    = 0x20
+
+ADDR_ID       = 0x000
+ADDR_CONTROL  = 0x004
+ADDR_STATUS   = 0x008
+ADDR_GAIN     = 0x00C
+ADDR_HORIZONS = 0x010
+ADDR_USER_MAP = 0x014
+ADDR_WINDOW   = 0x040
+CONFIG_ADDRESSES = [ADDR_GAIN, ADDR_HORIZONS, ADDR_USER_MAP] + [ADDR_WINDOW + 4 * t for t in range(TAPS)]
+
+ID_VALUE       = 0x44435001
+COMMIT_PENDING = 0x01
+CORE_UP        = 0x02
+BUSY           = 0x04
+
+RESET_NS    = 40
+PROBE_USER  = 31
+PROBE_TAG   = PROBE_USER << 11
+
+# Timing bounds in clk cycles (740.7 ps) used to keep the stimulus unambiguous
+TRANSFORM      = 256 * 128
+LATENCY_SLACK  = 2000
+APB_MIN        = 27
+APB_MAX        = 60
+GUARD          = 500
+
+
+class Ambiguous(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Sample sets
+# ------------------------------------------------------------------------------
+
+def clamp16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def tone(amplitude, frequency, phase0, time):
+    angle = 2 * math.pi * frequency * time / 64 + phase0
+    return (clamp16(amplitude * math.cos(angle)), clamp16(amplitude * math.sin(angle)))
+
+
+class Signal:
+    """One user's 256 bins, each a function of the sounding's time index."""
+
+    def __init__(self, bins):
+        self.bins = bins
+
+    def sounding(self, time):
+        return [bin_(time) for bin_ in self.bins]
+
+
+def tone_bin(amplitude, frequency, phase0):
+    return lambda time: tone(amplitude, frequency, phase0, time)
+
+
+def sum_bin(*parts):
+    def sample(time):
+        values = [part(time) for part in parts]
+        return (clamp16(sum(v[0] for v in values)), clamp16(sum(v[1] for v in values)))
+    return sample
+
+
+def static_bin(i, q):
+    return lambda time: (i, q)
+
+
+def noise_bin(seed, scale):
+    def sample(time):
+        local = random.Random(seed * 1000 + time)
+        return (clamp16(local.gauss(0, scale)), clamp16(local.gauss(0, scale)))
+    return sample
+
+
+def uniform_bin(seed):
+    def sample(time):
+        local = random.Random(seed * 7919 + time)
+        return (local.randint(-32768, 32767), local.randint(-32768, 32767))
+    return sample
+
+
+def realistic_signal(seed):
+    """Two-path Doppler channels with noise, as a sounding sees them."""
+    rng = random.Random(seed)
+    bins = []
+    for b in range(BINS):
+        amplitude = rng.uniform(1500, 9000)
+        first = tone_bin(amplitude, rng.uniform(-6, 6), rng.uniform(0, 2 * math.pi))
+        second = tone_bin(amplitude * rng.uniform(0.1, 0.6), rng.uniform(-20, 20), rng.uniform(0, 2 * math.pi))
+        bins.append(sum_bin(first, second, noise_bin(seed * 256 + b, 300)))
+    return Signal(bins)
+
+
+OFF_GRID = [(0, -1), (0, -2), (0, -3), (0, -4), (0, 1), (0, 2), (0, 3), (0, 4),
+            (63, -1), (63, -2), (63, 3), (63, 4), (2, 0), (5, 4), (5, -4), (1, -3),
+            (31, 4), (32, -4), (32, 3), (16, 2), (47, -2), (62, 1), (1, -1), (8, 3)]
+
+C2_SAMPLE = (8192, 4096)
+
+
+def arithmetic_signal(seed):
+    """Per-bin edge cases: every on-grid bin, off-grid and k = 0 tones, two tones,
+    statics, zeros, full scale and noise."""
+    rng = random.Random(seed)
+    bins = []
+    for k in range(64):
+        bins.append(tone_bin(12000, k, rng.uniform(0, 2 * math.pi)))
+    for index in range(32):
+        k, d = OFF_GRID[index % len(OFF_GRID)]
+        amplitude = 12000 if index < len(OFF_GRID) else 20000
+        bins.append(tone_bin(amplitude, k + d / 8, rng.uniform(0, 2 * math.pi)))
+    for _ in range(32):
+        bins.append(sum_bin(tone_bin(9000, rng.uniform(0, 64), rng.uniform(0, 6.3)),
+                            tone_bin(5000, rng.uniform(0, 64), rng.uniform(0, 6.3))))
+    statics = [C2_SAMPLE, C2_SAMPLE, (-8192, -4096), (32767, 32767), (-32768, -32768), (-32768, 32767),
+               (32767, -32768), (1, 0), (0, -1), (-1, -1), (100, -100), (C2_SAMPLE[1], C2_SAMPLE[0]),
+               (16384, 0), (0, 16384), (-16384, 0), (12345, -23456)]
+    for i, q in statics:
+        bins.append(static_bin(i, q))
+    for _ in range(8):
+        bins.append(static_bin(0, 0))
+    for index in range(16):
+        if index < 8:
+            bins.append(tone_bin(46341, index * 8 + 0.5, 0.3 * index))
+        else:
+            bins.append(lambda time, index=index: ((-32768, -32768) if (time + index) % 2 else (32767, 32767)))
+    for index in range(24):
+        bins.append(sum_bin(tone_bin(6000, rng.uniform(-32, 32), rng.uniform(0, 6.3)),
+                            noise_bin(seed * 100 + index, 2000)))
+    for index in range(64):
+        bins.append(uniform_bin(seed * 1000 + index))
+    assert len(bins) == BINS
+    return Signal(bins)
+
+
+def hann_window():
+    return [clamp16(32767 * math.sin(math.pi * (t + 0.5) / TAPS) ** 2) for t in range(TAPS)]
+
+
+def unity_gain(window):
+    return min(0xFFFF, max(0, round(4096 / (sum(window) / 32768))))
+
+
+def user_map(*entries):
+    table = [(False, 0)] * 4
+    for e, user in entries:
+        table[e] = (True, user)
+    return table
+
+
+# ------------------------------------------------------------------------------
+# Script builder
+# ------------------------------------------------------------------------------
+
+class Transform:
+    def __init__(self, entry, user, start_low, start_high, beats):
+        self.entry = entry
+        self.user = user
+        self.start_low = start_low
+        self.start_high = start_high
+        self.beats = beats
+
+    @property
+    def finish_low(self):
+        return self.start_low + TRANSFORM
+
+    @property
+    def finish_high(self):
+        return self.start_high + TRANSFORM + LATENCY_SLACK
+
+
+class Script:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.core = DcpCore()
+        self.programmed = Config.reset()
+        self.core_up = False
+        self.segment = 0
+        self.group = 0
+        self.low = 0
+        self.high = 0
+        self.running = None
+        self.deferred = None
+        self.apb_pending = False
+        self.stall = 0
+        self.emitted_user = {}
+        self.emitted_segment = 0
+        self.transforms = 0
+        self.last_beats = {}
+
+    # --------------------------------------------------------------------------
+    # Lines
+    # --------------------------------------------------------------------------
+
+    def emit(self, op, a=0, b=0, c=0, d=0):
+        assert 0 <= a < 1 << 24 and 0 <= b < 1 << 16 and 0 <= c < 1 << 16 and 0 <= d < 1 << 64
+        self.lines.append(f"{op:02x}{a:06x}{b:04x}{c:04x}{d:016x}")
+
+    def note(self, text):
+        data = int.from_bytes(text[:8].encode().ljust(8, b"\0"), "big")
+        self.emit(OP_NOTE, d=data)
+
+    def advance(self, low, high=None):
+        self.low += low
+        self.high += low if high is None else high
+        if self.running is None:
+            self.low = self.high
+
+    # --------------------------------------------------------------------------
+    # Transform timeline
+    # --------------------------------------------------------------------------
+
+    def settle(self, what):
+        """Finish transforms that have surely ended; refuse an event that may
+        fall on either side of a transform's end."""
+        while self.running is not None:
+            if self.running.finish_high + self.stall < self.low:
+                self.finish_running()
+            elif self.high < self.running.finish_low:
+                return
+            else:
+                raise Ambiguous(f"{self.name}: {what} may fall on either side of the end of the transform "
+                                f"of user {self.running.user} (clock {self.low}..{self.high}, end "
+                                f"{self.running.finish_low}..{self.running.finish_high + self.stall})")
+
+    def start_pending(self, low, high):
+        if self.running is not None:
+            return
+        entry = self.core.start_transform()
+        if entry is None:
+            return
+        user = self.core.config.user_map[entry][1]
+        beats = self.core.transform_beats(entry)
+        self.expect(user, beats)
+        self.emit(OP_ORDER, a=self.segment, b=user)
+        self.running = Transform(entry, user, low, high, beats)
+        self.last_beats[user] = beats
+        self.transforms += 1
+
+    def expect(self, user, beats, group=0):
+        for tag, data in beats:
+            self.emit(OP_EXPECT, a=self.segment, b=tag, c=group, d=data)
+        if group == 0:
+            self.emitted_user[user] = self.emitted_user.get(user, 0) + len(beats)
+            self.emitted_segment += len(beats)
+
+    def finish_running(self):
+        done = self.running
+        self.core.finish_transform(done.entry)
+        self.running = None
+        self.start_pending(done.finish_low, done.finish_high + self.stall)
+        if self.running is None and not self.core.pending():
+            self.apply_deferred()
+        return done
+
+    def synchronize(self, last):
+        """A wait ends a few cycles after the transform's end, so later events are
+        timed from there; a transform that started at that end is rebased too."""
+        self.high = max(self.high, last.finish_high + self.stall) + 100
+        self.low = self.high
+        if self.running is not None:
+            self.running.start_low = self.high - 300
+            self.running.start_high = self.high
+
+    def wait_user(self, user):
+        """Wait for every transform of the user that has started or is pending."""
+        last = None
+        while self.running is not None:
+            pending_users = [self.core.config.user_map[e][1] for e in self.core.pending()]
+            if self.running.user != user and user not in pending_users:
+                break
+            last = self.finish_running()
+            if last.user == user and user not in pending_users:
+                break
+        if last is None:
+            raise ValueError(f"{self.name}: no transform of user {user} to wait for")
+        timeout = max(self.high, last.finish_high + self.stall) + 100 - self.low + 4 * TRANSFORM
+        self.synchronize(last)
+        self.emit(OP_WAIT_USER, a=min(timeout, (1 << 24) - 1), b=user, d=self.emitted_user[user])
+
+    def wait_drain(self):
+        last = None
+        while self.running is not None:
+            last = self.finish_running()
+        timeout = 4 * TRANSFORM
+        if last is not None:
+            timeout += max(self.high, last.finish_high + self.stall) + 100 - self.low
+            self.synchronize(last)
+        self.emit(OP_WAIT_DRAIN, a=min(timeout, (1 << 24) - 1), d=self.emitted_segment)
+
+    # --------------------------------------------------------------------------
+    # Chains
+    # --------------------------------------------------------------------------
+
+    def beat(self, tag, data, mark=False):
+        user = tag >> 11
+        if self.core.match(user) is not None:
+            self.settle(f"beat {tag:#06x}")
+            if self.deferred is not None and (tag >> 4) & 0x7F == PAIRS - 1:
+                raise Ambiguous(f"{self.name}: sounding completes while a commit waits")
+        self.emit(OP_SOUND, b=tag, c=1 if mark else 0, d=data)
+        self.advance(1)
+        self.core.beat(tag, data)
+        self.start_pending(self.low, self.high)
+
+    def sound(self, user, samples, tag_low=0, pairs=None, mark=False):
+        beats = sounding_beats(user, samples, tag_low)
+        for index, pair in enumerate(range(PAIRS) if pairs is None else pairs):
+            self.beat(*beats[pair], mark=mark and index == 0)
+
+    def interleave(self, soundings):
+        """Soundings of several users, beat by beat."""
+        streams = [sounding_beats(user, samples, tag_low) for user, samples, tag_low in soundings]
+        for pair in range(PAIRS):
+            for stream in streams:
+                self.beat(*stream[pair])
+
+    def foreign(self, count, user=None):
+        for _ in range(count):
+            chosen = self.rng.choice([u for u in range(31) if self.core.match(u) is None]) if user is None else user
+            tag = (chosen << 11) | (self.rng.randrange(PAIRS) << 4) | self.rng.randrange(16)
+            self.beat(tag, self.rng.getrandbits(64))
+
+    def idle(self, cycles):
+        self.emit(OP_IDLE, a=cycles)
+        self.advance(cycles)
+
+    def upstream(self, density):
+        self.emit(OP_UPSTREAM, a=density)
+        self.advance(1)
+
+    def latency(self):
+        self.emit(OP_LATENCY, b=PROBE_TAG | 0x5)
+        self.advance(13)
+
+    # --------------------------------------------------------------------------
+    # APB
+    # --------------------------------------------------------------------------
+
+    def refused(self, address, value):
+        word = address & 0xFFC
+        if word == ADDR_CONTROL:
+            return bool(value & 1) and (self.apb_pending or not self.core_up)
+        if word in CONFIG_ADDRESSES:
+            return self.apb_pending or not self.core_up
+        return False
+
+    def write(self, address, value, expect=None):
+        word = address & 0xFFC
+        refused = self.refused(address, value) if expect is None else expect
+        self.emit(OP_WRITE, b=address, c=1 if refused else 0, d=value)
+        self.advance(APB_MIN, APB_MAX)
+        if refused:
+            return
+        if word in CONFIG_ADDRESSES:
+            words = self.programmed.registers()
+            words[word] = value
+            self.programmed = config_from(words)
+        if word == ADDR_CONTROL and value & 1:
+            self.apb_pending = True
+            self.deferred = (self.programmed.copy(), bool(value & 2))
+            if self.running is None and not self.core.pending():
+                self.apply_deferred()
+
+    def read(self, address, value, mask=0xFFFFFFFF):
+        self.emit(OP_READ, b=address, d=(mask << 32) | (value & mask))
+        self.advance(APB_MIN, APB_MAX)
+
+    def poll(self, address, value, mask, high_cycles):
+        reads = high_cycles // APB_MIN + 20
+        self.emit(OP_POLL, a=min(reads, (1 << 24) - 1), b=address, d=(mask << 32) | (value & mask))
+        self.advance(APB_MIN, high_cycles + APB_MAX)
+
+    def program(self, cfg):
+        words = cfg.registers()
+        current = self.programmed.registers()
+        for address in CONFIG_ADDRESSES:
+            if words[address] != current[address]:
+                self.write(address, words[address])
+
+    def check_programmed(self):
+        for address, value in self.programmed.registers().items():
+            self.read(address, value)
+
+    def status(self, busy=None, pending=False):
+        value = CORE_UP | (COMMIT_PENDING if pending else 0)
+        mask = CORE_UP | COMMIT_PENDING | 0xF0
+        value |= sum(1 << (4 + e) for e, flag in enumerate(self.core.overrun) if flag)
+        if busy is not None:
+            mask |= BUSY
+            value |= BUSY if busy else 0
+        return value, mask
+
+    def poll_status(self, busy=None, high_cycles=400):
+        value, mask = self.status(busy)
+        self.poll(ADDR_STATUS, value, mask, high_cycles)
+
+    def wait_core_up(self):
+        self.poll(ADDR_STATUS, CORE_UP, CORE_UP, 400)
+        self.core_up = True
+
+    def apply_deferred(self):
+        if self.deferred is None:
+            return
+        cfg, clear = self.deferred
+        self.deferred = None
+        self.core.commit(cfg, clear)
+        self.start_pending(self.low, self.high)
+
+    def finish_commit(self):
+        """The core applies a waiting commit once idle; wait until COMMIT_PENDING falls."""
+        transforms = (1 if self.running is not None else 0) + len(self.core.pending())
+        if self.deferred is not None and transforms:
+            last = None
+            while self.running is not None:
+                last = self.finish_running()
+            if last is not None:
+                self.synchronize(last)
+            self.apply_deferred()
+        self.poll(ADDR_STATUS, 0, COMMIT_PENDING, transforms * (TRANSFORM + LATENCY_SLACK) + 400)
+        self.apb_pending = False
+
+    def commit(self, clear=False):
+        self.write(ADDR_CONTROL, 0x3 if clear else 0x1)
+        self.finish_commit()
+
+    def configure(self, cfg, clear=False):
+        self.program(cfg)
+        self.commit(clear)
+
+    # --------------------------------------------------------------------------
+    # Resets
+    # --------------------------------------------------------------------------
+
+    def reset(self, core=True, apb=True, power_on=False, randomize=False, write=None, probes=True,
+              length=RESET_NS):
+        flags = (RESET_CORE if core else 0) | (RESET_APB if apb else 0) | (RESET_POWER_ON if power_on else 0)
+        flags |= (RESET_RANDOM if randomize else 0) | (RESET_PROBES if probes else 0)
+        address, data = (0, 0) if write is None else write
+        if write is not None:
+            flags |= RESET_WRITE
+        gain_probe = self.rng.randrange(1, 0x10000)
+        gain_now = self.programmed.gain
+        self.emit(OP_RESET, a=length, b=address, c=flags, d=(gain_now << 48) | (gain_probe << 32) | data)
+        self.advance(length * 1000 // 740 + 2)
+        self.apb_pending = False
+        if core:
+            self.core.reset()
+            self.running = None
+            self.deferred = None
+            self.emit(OP_FLUSH)
+            self.segment += 1
+            self.emitted_user = {}
+            self.emitted_segment = 0
+            self.core_up = False
+        if apb:
+            self.programmed = Config.reset()
+            self.deferred = None
+        if probes:
+            self.advance(6 * APB_MIN, 6 * APB_MAX + 200)
+            if core:
+                self.wait_core_up()
+                restore = self.programmed.gain
+                self.emit(OP_WRITE, b=ADDR_GAIN, c=0, d=restore)
+                self.advance(APB_MIN, APB_MAX)
+            else:
+                words = self.programmed.registers()
+                words[ADDR_GAIN] = gain_probe
+                self.programmed = config_from(words)
+        elif core:
+            self.wait_core_up()
+
+    # --------------------------------------------------------------------------
+    # Special operations
+    # --------------------------------------------------------------------------
+
+    def mark(self, which):
+        self.emit(OP_MARK, a=which)
+
+    def wait_any(self, count, timeout):
+        self.emit(OP_WAIT_ANY, a=timeout, b=count)
+        self.advance(0, timeout)
+
+    def check_group(self, group, exactly_one, minimum):
+        self.emit(OP_GROUP, a=1 if exactly_one else 2, b=minimum, c=group)
+
+    def new_group(self):
+        self.group += 1
+        return self.group
+
+    def queue_full(self, minimum=15):
+        self.emit(OP_QUEUE_FULL, a=minimum)
+        self.advance(minimum + 10)
+
+    def commit_reset(self, core, offset):
+        """COMMIT write with a reset of one side at an offset of clk cycles
+        from the setup edge; the caller sorts out the outcome."""
+        flags = (RESET_CORE if core else 0) | (RESET_APB if not core else 0)
+        self.emit(OP_COMMIT_RESET, a=offset, c=flags, d=0x1)
+        self.advance(offset + 60, offset + 120)
+
+    def commit_beat(self, offset, tag, data):
+        self.emit(OP_COMMIT_BEAT, a=offset, b=tag, c=0x1, d=data)
+        self.advance(offset + 2, offset + 60)
+
+    # --------------------------------------------------------------------------
+    # Output
+    # --------------------------------------------------------------------------
+
+    def write_file(self):
+        self.emit(OP_END)
+        watchdog = (self.high * 3 // 2 + 200000) // 1024 + 1
+        header = f"{OP_WATCHDOG:02x}{watchdog:06x}{0:04x}{0:04x}{0:016x}"
+        path = CASES / f"{self.name}.hex"
+        with open(path, "w") as stream:
+            stream.write("// Generated by tests/gen_cases.py from the reference model; do not edit.\n")
+            stream.write(header + "\n")
+            stream.write("\n".join(self.lines) + "\n")
+        print(f"{path.relative_to(ROOT)}: {len(self.lines) + 1} lines, {self.transforms} transforms, "
+              f"about {self.low} to {self.high} cycles")
+
+
+def config_from(words):
+    window = [((words[ADDR_WINDOW + 4 * t] & 0xFFFF) ^ 0x8000) - 0x8000 for t in range(TAPS)]
+    horizons = [(words[ADDR_HORIZONS] >> (4 * i)) & 0xF for i in range(4)]
+    table = []
+    for e in range(4):
+        byte = (words[ADDR_USER_MAP] >> (8 * e)) & 0xFF
+        table.append((bool(byte & 0x80), byte & 0x1F))
+    return Config(window, words[ADDR_GAIN] & 0xFFFF, horizons, table)
+
+
+# ------------------------------------------------------------------------------
+# Checks of the stimulus itself
+# ------------------------------------------------------------------------------
+
+def bin_outputs(beats, bin_):
+    """Four (I, Q) outputs of one bin from a transform's beats."""
+    values = []
+    for tag, data in beats[2 * bin_:2 * bin_ + 2]:
+        for half in range(2):
+            word = data >> (32 * half)
+            values.append((((word >> 16) & 0xFFFF ^ 0x8000) - 0x8000, ((word & 0xFFFF) ^ 0x8000) - 0x8000))
+    return values
+
+
+def peaks_of(signal, bin_, times, valid, window):
+    taps = [windowed_tap(signal.bins[bin_](time) if present else (0, 0), w)
+            for time, present, w in zip(times, valid, window)]
+    return find_peaks(dft(taps))
+
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+def register_checks(script):
+    script.read(ADDR_ID, ID_VALUE)
+    script.check_programmed()
+    script.read(ADDR_CONTROL, 0)
+    for address in (0x018, 0x03C, 0x080, 0x100, 0xFFC):
+        script.read(address, 0)
+    script.write(ADDR_ID, 0x12345678)
+    script.write(ADDR_STATUS, 0xFFFFFFFF)
+    script.write(0x020, 0xFFFFFFFF)
+    script.read(ADDR_ID, ID_VALUE)
+    script.read(0x020, 0)
+    script.write(ADDR_CONTROL, 0x2)
+    script.write(ADDR_CONTROL, 0x0)
+    script.read(ADDR_CONTROL, 0)
+    script.read(ADDR_STATUS, CORE_UP)
+    for address in CONFIG_ADDRESSES[:4]:
+        script.write(address, 0xFFFFFFFF)
+    script.write(ADDR_GAIN | 0x2, 0x00001234)
+    script.read(ADDR_GAIN | 0x1, 0x1234)
+    script.check_programmed()
+    script.program(Config.reset())
+    script.check_programmed()
+
+
+def run_workload(bursts):
+    script = Script("workload", 11)
+    script.reset(power_on=True, probes=False)
+    users = [3, 12, 20, 27]
+    signals = [realistic_signal(100 + e) for e in range(4)]
+    window = hann_window()
+    script.configure(Config(window, unity_gain(window), [1, 2, 3, 4], user_map(*enumerate(users))))
+    script.latency()
+    script.upstream(24)
+    for burst in range(bursts):
+        last = burst == bursts - 1
+        if last:
+            script.upstream(0)
+            script.idle(300)
+            script.mark(1)
+            script.idle(2700)
+            script.mark(2)
+            script.upstream(24)
+        for e, user in enumerate(users):
+            script.sound(user, signals[e].sounding(burst), mark=last and e == 0)
+        if last:
+            script.latency()
+        script.wait_drain()
+        if last:
+            script.mark(4)
+    script.upstream(0)
+    script.idle(20)
+    script.latency()
+    script.write_file()
+
+
+def run_arithmetic():
+    script = Script("arith", 21)
+    script.reset(power_on=True, probes=False)
+    register_checks(script)
+
+    user = 5
+    signal = arithmetic_signal(7)
+    hann = hann_window()
+    rng = random.Random(5)
+    random_window = [rng.randint(-32768, 32767) for _ in range(TAPS)]
+    table = user_map((2, user))
+    phases = [
+        (range(0, 4), Config([0x7FFF] * TAPS, 0x0100, [1, 2, 3, 4], table)),
+        (range(4, 8), Config(hann, unity_gain(hann), [0, 15, 7, 8], table)),
+        (range(8, 10), Config(random_window, 0xFFFF, [5, 6, 9, 10], table)),
+        (range(10, 12), Config([-32768] * TAPS, 0x0100, [0, 1, 8, 15], table)),
+        (range(12, 16), Config([0x7FFF] * TAPS, 0x0100, [11, 12, 13, 14], table)),
+    ]
+    for times, cfg in phases:
+        script.configure(cfg)
+        for time in times:
+            script.sound(user, signal.sounding(time), tag_low=time % 16)
+            script.wait_user(user)
+
+    # full history with the reset window: statics within 1 LSB, tones at their peaks
+    outputs = script.last_beats[user]
+    for bin_ in (128, 129):
+        for value in bin_outputs(outputs, bin_):
+            assert abs(value[0] - C2_SAMPLE[0]) <= 1 and abs(value[1] - C2_SAMPLE[1]) <= 1, value
+    for bin_, (k, d) in zip(range(64, 64 + len(OFF_GRID)), OFF_GRID):
+        peaks = peaks_of(signal, bin_, list(range(16)), [True] * TAPS, [0x7FFF] * TAPS)
+        found = (8 * peaks[0][0] + peaks[0][1]) % 512
+        assert found == (8 * k + d) % 512, (bin_, k, d, peaks[0][:2])
+
+    # remap after a full history: the new user's first transform has one slot
+    script.configure(Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((2, 9))))
+    script.sound(user, signal.sounding(16))
+    script.idle(400)
+    script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY)
+    script.sound(9, signal.sounding(17))
+    script.wait_user(9)
+    script.write_file()
+
+
+def run_history():
+    script = Script("history", 31)
+    script.reset(power_on=True, probes=False)
+    hann = hann_window()
+    gain = unity_gain(hann)
+    table = user_map((0, 7), (1, 8), (2, 9), (3, 10))
+    script.configure(Config(hann, gain, [1, 2, 3, 4], table))
+    rotating = Signal([tone_bin(10000 + 40 * b, 16, 0.01 * b) if b % 4 else tone_bin(9000, 16.5, 0.3)
+                       for b in range(BINS)])
+    others = {user: realistic_signal(user) for user in (8, 9, 10, 11)}
+
+    # slot 0 kept, slot 1 lost to a drop while the transform is busy
+    script.sound(7, rotating.sounding(0))
+    script.foreign(5)
+    script.sound(7, rotating.sounding(1), tag_low=3)
+    script.poll_status(busy=True)
+    script.wait_user(7)
+    script.poll_status(busy=False)
+
+    # slot 2 broken off, slot 3 restarted, slot 4 kept
+    script.sound(7, rotating.sounding(2), pairs=list(range(0, 71)) + list(range(72, 128)))
+    script.idle(300)
+    script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY)
+    script.sound(7, rotating.sounding(3), pairs=range(0, 31))
+    script.idle(17)
+    script.sound(7, rotating.sounding(4), pairs=range(0, 64))
+    script.idle(40)
+    script.foreign(3)
+    script.sound(7, rotating.sounding(4), pairs=range(64, 128))
+    script.wait_user(7)
+
+    # interleaved users while a third user's transform reads the banks; a
+    # sounding of a pending entry is dropped too
+    script.sound(10, others[10].sounding(0))
+    script.idle(200)
+    streams = [(9, others[9].sounding(0), 5), (7, rotating.sounding(5), 0)]
+    script.interleave(streams)
+    script.foreign(4)
+    script.sound(7, rotating.sounding(6), tag_low=9)
+    script.wait_drain()
+    script.poll_status(busy=False)
+
+    # overrun of a second entry; an unchanged commit keeps the bits
+    script.sound(8, others[8].sounding(0))
+    script.sound(8, others[8].sounding(1))
+    script.poll_status(busy=True)
+    script.wait_drain()
+    script.commit()
+    script.poll_status(busy=False)
+    script.commit(clear=True)
+    script.poll_status(busy=False)
+
+    # a dropped sounding again, then a remap clears the changed entries only
+    script.sound(9, others[9].sounding(1))
+    script.sound(9, others[9].sounding(2))
+    script.idle(100)
+    script.foreign(2)
+    script.sound(7, rotating.sounding(7), pairs=range(0, 50))
+    script.poll_status(busy=True)
+    script.wait_drain()
+    script.configure(Config(hann, gain, [2, 4, 6, 8], user_map((0, 11), (1, 8), (2, 9), (3, 9))))
+    script.poll_status(busy=False)
+    script.sound(11, others[11].sounding(0))
+    script.sound(9, others[9].sounding(3))
+    script.wait_drain()
+    script.write_file()
+
+
+def run_chain():
+    script = Script("chain", 41)
+    script.reset(power_on=True, probes=False)
+    hann = hann_window()
+    script.configure(Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((1, 4), (3, 30))))
+    signal = realistic_signal(4)
+    script.latency()
+
+    script.upstream(128)
+    script.sound(4, signal.sounding(0))
+    script.foreign(40)
+    script.idle(1500)
+    script.latency()
+
+    # busy prediction chain fills the output queue and stalls the transform
+    script.stall += 8000
+    script.upstream(256)
+    script.idle(6000)
+    script.queue_full(15)
+    script.upstream(192)
+    script.idle(3000)
+    script.upstream(256)
+    script.idle(1500)
+    script.queue_full(15)
+    script.upstream(32)
+    script.sound(30, realistic_signal(30).sounding(0))
+    script.wait_drain()
+
+    script.stall += 20000
+    script.upstream(250)
+    script.sound(4, signal.sounding(1))
+    script.idle(2000)
+    script.latency()
+    script.wait_drain()
+    script.upstream(0)
+    script.idle(10)
+    script.latency()
+    script.write_file()
+
+
+def run_resets():
+    script = Script("resets", 51)
+    script.reset(power_on=True, probes=True)
+    register_checks(script)
+    hann = hann_window()
+    cfg = Config(hann, unity_gain(hann), [3, 1, 4, 1], user_map((0, 2), (1, 6), (2, 13)))
+    signals = {user: realistic_signal(user) for user in (2, 6, 13)}
+    script.configure(cfg)
+
+    # core reset alone in mid-traffic, a commit refused while it lasts
+    script.upstream(80)
+    script.sound(2, signals[2].sounding(0))
+    script.sound(6, signals[6].sounding(0))
+    script.idle(3000)
+    script.sound(13, signals[13].sounding(0), pairs=range(0, 61))
+    script.reset(core=True, apb=False, write=(ADDR_CONTROL, 0x1))
+    script.poll_status(busy=False)
+    script.check_programmed()
+    script.sound(2, signals[2].sounding(1))
+    script.idle(300)
+    script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY | COMMIT_PENDING)
+
+    # a configuration write refused in core reset
+    script.reset(core=True, apb=False, write=(ADDR_GAIN, 0x0777))
+    script.check_programmed()
+    script.commit()
+    script.sound(2, signals[2].sounding(2))
+    script.sound(6, signals[6].sounding(2))
+    script.idle(5000)
+
+    # APB reset alone in mid-traffic: the core keeps its active copy
+    script.sound(13, signals[13].sounding(2), pairs=range(0, 40))
+    script.reset(core=False, apb=True)
+    script.check_programmed()
+    script.sound(13, signals[13].sounding(2), pairs=range(40, 128))
+    script.poll_status(busy=True)
+    script.wait_drain()
+
+    # APB reset while a commit waits for a busy core: no transfer
+    script.program(Config(hann, 0x0200, [1, 2, 3, 4], user_map((0, 2))))
+    script.sound(2, signals[2].sounding(3))
+    script.write(ADDR_CONTROL, 0x1)
+    script.read(ADDR_CONTROL, 0x1)
+    script.idle(2000)
+    script.deferred = None
+    script.reset(core=False, apb=True)
+    script.poll_status(busy=True)
+    script.check_programmed()
+    script.wait_drain()
+    script.sound(6, signals[6].sounding(3))
+    script.wait_user(6)
+
+    # core reset while a commit waits: the commit ends without a transfer
+    script.program(Config(hann, 0x0300, [1, 2, 3, 4], user_map((0, 2))))
+    script.sound(2, signals[2].sounding(4))
+    script.idle(500)
+    script.write(ADDR_CONTROL, 0x1)
+    script.idle(1000)
+    script.reset(core=True, apb=False)
+    script.poll(ADDR_STATUS, CORE_UP, CORE_UP | COMMIT_PENDING | BUSY, 400)
+    script.sound(2, signals[2].sounding(5))
+    script.idle(300)
+    script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY)
+    script.commit()
+    script.sound(2, signals[2].sounding(6))
+    script.wait_user(2)
+    script.upstream(0)
+    script.write_file()
+
+
+def run_resets_random():
+    script = Script("resets_random", 61)
+    script.reset(power_on=True, probes=True)
+    hann = hann_window()
+    cfg = Config(hann, unity_gain(hann), [1, 5, 9, 13], user_map((0, 17), (3, 22)))
+    signals = {user: realistic_signal(user) for user in (17, 22)}
+    script.configure(cfg)
+    script.upstream(60)
+    script.sound(17, signals[17].sounding(0))
+    script.sound(22, signals[22].sounding(0), pairs=range(0, 90))
+    script.idle(2000)
+    script.reset(core=True, apb=True, randomize=True)
+    script.check_programmed()
+    script.poll_status(busy=False)
+    script.sound(17, signals[17].sounding(1))
+    script.idle(300)
+    script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY)
+    script.configure(cfg)
+    script.sound(22, signals[22].sounding(1))
+    script.idle(700)
+    script.reset(core=True, apb=True, randomize=True)
+    script.configure(cfg)
+    script.sound(17, signals[17].sounding(2))
+    script.sound(22, signals[22].sounding(2))
+    script.wait_drain()
+    script.upstream(0)
+    script.write_file()
+
+
+def run_commit_reset(offsets):
+    script = Script("commit_reset", 71)
+    script.reset(power_on=True, probes=False)
+    hann = hann_window()
+    first, second = 14, 19
+    old = Config([0x7FFF] * 15 + [0x4000], 0x0180, [1, 2, 3, 4], user_map((0, first)))
+    new = Config([0x7FFF] * 15 + [0x2000], 0x0300, [6, 7, 8, 9], user_map((0, second), (2, 25)))
+    samples = {first: realistic_signal(first).sounding(0), second: realistic_signal(second).sounding(0)}
+
+    # APB reset: the active copy is the old or the new one whole
+    for offset in offsets:
+        script.configure(old)
+        script.program(new)
+        script.commit_reset(core=False, offset=offset)
+        script.apb_pending = False
+        script.programmed = Config.reset()
+        script.poll(ADDR_STATUS, CORE_UP, CORE_UP | COMMIT_PENDING, 800)
+        script.read(ADDR_GAIN, script.programmed.gain)
+        script.read(ADDR_USER_MAP, 0)
+        group = script.new_group()
+        outcomes = []
+        for cfg in (old, new):
+            branch = copy.deepcopy(script.core)
+            branch.commit(cfg)
+            for user in (first, second):
+                for tag, data in sounding_beats(user, samples[user]):
+                    branch.beat(tag, data)
+            entry = branch.start_transform()
+            outcomes.append((branch.config.user_map[entry][1], branch.transform_beats(entry)[:32]))
+        for user, beats in outcomes:
+            script.expect(user, beats, group)
+        for user in (first, second):
+            for tag, data in sounding_beats(user, samples[user]):
+                script.emit(OP_SOUND, b=tag, d=data)
+            script.advance(PAIRS)
+        script.wait_any(16, 4000)
+        script.check_group(group, exactly_one=True, minimum=16)
+        script.reset(core=True, apb=False, probes=False)
+
+    # core reset: the core returns to its reset copy and no transfer follows
+    script.program(new)
+    for offset in offsets:
+        script.commit_reset(core=True, offset=offset)
+        script.emit(OP_FLUSH)
+        script.segment += 1
+        script.apb_pending = False
+        script.core.reset()
+        script.poll(ADDR_STATUS, CORE_UP, CORE_UP | COMMIT_PENDING, 800)
+        script.core_up = True
+        for user in (first, second):
+            script.sound(user, samples[user])
+        script.idle(250)
+        script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY | COMMIT_PENDING)
+    script.check_programmed()
+    script.commit()
+    script.sound(second, samples[second])
+    script.wait_user(second)
+    script.write_file()
+
+
+def run_remap(offsets):
+    script = Script("remap", 81)
+    script.reset(power_on=True, probes=False)
+    hann = hann_window()
+    rng = random.Random(3)
+    other_window = [rng.randint(1000, 32767) for _ in range(TAPS)]
+    signals = {user: realistic_signal(200 + user) for user in (1, 2, 3, 4, 23, 24)}
+    first = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((0, 1), (1, 2)))
+    second = Config(other_window, 0x0090, [9, 3, 0, 12], user_map((0, 1), (1, 3)))
+
+    # commit in mid-burst waits for every transform; writes refused meanwhile
+    script.configure(first)
+    script.sound(1, signals[1].sounding(0))
+    script.sound(2, signals[2].sounding(0))
+    script.idle(5000)
+    script.program(second)
+    script.write(ADDR_CONTROL, 0x1)
+    script.read(ADDR_CONTROL, 0x1)
+    script.poll(ADDR_STATUS, COMMIT_PENDING | CORE_UP | BUSY, 0x7, 200)
+    for address, value in ((ADDR_GAIN, 0x1111), (ADDR_HORIZONS, 0x2222), (ADDR_USER_MAP, 0x8181),
+                           (ADDR_WINDOW + 8, 0x3333), (ADDR_CONTROL, 0x1), (ADDR_CONTROL, 0x3)):
+        script.write(address, value)
+    script.write(ADDR_CONTROL, 0x0)
+    script.check_programmed()
+    script.finish_commit()
+    script.read(ADDR_CONTROL, 0)
+    script.sound(2, signals[2].sounding(1))
+    script.sound(3, signals[3].sounding(1))
+    script.wait_drain()
+
+    # remap in mid-sounding; an unchanged entry keeps its open sounding
+    script.sound(1, signals[1].sounding(2), pairs=range(0, 64))
+    script.sound(3, signals[3].sounding(2), pairs=range(0, 41))
+    script.configure(Config(other_window, 0x0120, [9, 3, 0, 12], user_map((0, 4), (1, 3))))
+    script.sound(1, signals[1].sounding(2), pairs=range(64, 128))
+    script.sound(3, signals[3].sounding(2), pairs=range(41, 128))
+    script.sound(4, signals[4].sounding(2))
+    script.wait_drain()
+
+    # a sounding completing around the staging window of a commit that remaps it
+    old = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((0, 23)))
+    new = Config(hann, 0x0200, [2, 3, 4, 5], user_map((0, 24)))
+    beats = {user: sounding_beats(user, signals[user].sounding(0)) for user in (23, 24)}
+    for offset in offsets:
+        script.reset(core=True, apb=False, probes=False)
+        script.configure(old)
+        script.program(new)
+        group = script.new_group()
+        for cfg, feed in ((old, beats[23]), (new, beats[24])):
+            branch = copy.deepcopy(script.core)
+            branch.commit(cfg)
+            for tag, data in feed:
+                branch.beat(tag, data)
+            entry = branch.start_transform()
+            script.expect(branch.config.user_map[entry][1], branch.transform_beats(entry)[:32], group)
+        for tag, data in beats[23][:-1]:
+            script.emit(OP_SOUND, b=tag, d=data)
+        script.commit_beat(offset, *beats[23][-1])
+        script.idle(300)
+        for tag, data in beats[24]:
+            script.emit(OP_SOUND, b=tag, d=data)
+        script.advance(3 * PAIRS)
+        script.wait_any(16, 4000)
+        script.check_group(group, exactly_one=True, minimum=16)
+        script.apb_pending = False
+        script.deferred = None
+    script.reset(core=True, apb=False, probes=False)
+    script.write_file()
+
+
+RUNS = {
+    "workload":      lambda: run_workload(bursts=1),
+    "arith":         run_arithmetic,
+    "history":       run_history,
+    "chain":         run_chain,
+    "resets":        run_resets,
+    "resets_random": run_resets_random,
+    "commit_reset":  lambda: run_commit_reset(offsets=range(0, 140)),
+    "remap":         lambda: run_remap(offsets=range(0, 41)),
+}
+
+
+def main(names):
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in names or RUNS:
+        RUNS[name]()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
