@@ -1,0 +1,127 @@
+# =============================================================================
+# Makefile: synthesis and layout of Skipper-DCP
+# =============================================================================
+
+DESIGN    := skipper_dcp
+LANES     ?= 8
+THREADS   ?= 8
+BUILD     := build/$(DESIGN)-lanes$(LANES)
+
+# the sources in the order that sign-off reads them
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files)
+endif
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC  := constraints/func.sdc
+
+SYNTH_DIR   := $(BUILD)/synth
+SYNTH_STAMP := $(BUILD)/synth.stamp
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final check_floorplan timing picture FORCE
+all: place
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp holds the hashes of a stage's inputs and its settings. It is
+# rewritten only when they change, so a stage is redone only then, whatever
+# the files' times.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_STAMP): FORCE
+	$(call write_stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk,\
+	  LANES=$(LANES) "$(TOOL_VERSIONS)")
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+FLOW_WORK    := $(abspath $(BUILD)/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+                PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+                FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS)
+# the netlist comes from synthesis, never from the flow's own
+FLOW_KEEP     = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_RUN      = $(FLOW_MAKE) $(FLOW_TOOLS) run
+
+FLOORPLAN_DEF := $(BUILD)/floorplan.def
+PLACE_DEF     := $(BUILD)/placed.def
+
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
+                    flow/scan_swap.tcl $(FLOW_SDC) tools/tools.mk
+PLACE_INPUTS     := flow/config.mk flow/place.tcl
+
+floorplan: $(FLOORPLAN_DEF)
+place: $(PLACE_DEF)
+
+$(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),THREADS=$(THREADS))
+
+$(FLOORPLAN_DEF): $(BUILD)/floorplan.stamp
+	$(FLOW_MAKE) clean_synth clean_floorplan clean_place
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) floorplan
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_floorplan_def \
+	  LAYOUT_IN=$(FLOW_RESULTS)/2_floorplan.odb LAYOUT_OUT=$(abspath $@)
+	test -s $@
+
+$(BUILD)/place.stamp: $(FLOORPLAN_DEF) FORCE
+	$(call write_stamp,$(FLOORPLAN_DEF) $(PLACE_INPUTS),THREADS=$(THREADS))
+
+$(PLACE_DEF): $(BUILD)/place.stamp
+	$(FLOW_MAKE) clean_place
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) place
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_placed_def \
+	  LAYOUT_IN=$(FLOW_RESULTS)/3_place.odb LAYOUT_OUT=$(abspath $@)
+	test -s $@
+
+# clock tree, routing and the final views follow
+cts route final:
+	@echo "$@: not in the flow yet" >&2
+	@exit 1
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+# floorplan targets on the floorplan and, once there, the placed layout
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
+                  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --chains unstitched
+
+check_floorplan: $(FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --stage floorplan
+	$(if $(wildcard $(PLACE_DEF)),$(CHECK_FLOORPLAN) --def $(PLACE_DEF) --stage place)
+
+# setup and hold at the slow corner on the placed layout
+timing: $(PLACE_DEF)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_placed \
+	  LAYOUT_IN=$(abspath $(PLACE_DEF)) TIMING_SDC=$(abspath $(FLOW_SDC)) > $(BUILD)/timing_placed.rpt
+	grep -A2 'worst slack\|tns' $(BUILD)/timing_placed.rpt
+	! grep -q 'Error' $(BUILD)/timing_placed.rpt
+
+picture: $(PLACE_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=picture \
+	  LAYOUT_IN=$(abspath $(PLACE_DEF)) IMAGE_OUT=$(CURDIR)/doc/images/placed.png
+	test -s doc/images/placed.png
+
+FORCE:

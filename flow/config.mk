@@ -1,0 +1,78 @@
+# =============================================================================
+# config.mk: flow settings for the ASAP7 macro
+# =============================================================================
+# Read by the flow's Makefile. PROJECT_ROOT, SYNTH_NETLIST and FLOW_SDC come
+# from the project's Makefile.
+
+export DESIGN_NAME     = skipper_dcp
+export DESIGN_NICKNAME = skipper_dcp
+export PLATFORM        = asap7
+
+FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The platform bars the scan flops and clock gates. Scan flops come in by
+# the swap after the floorplan, and the gates are the design's own.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export VERILOG_FILES       = $(SYNTH_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# outline targets
+export FLOORPLAN_UTILIZATION = 62
+export FLOORPLAN_RATIO       = 1.6
+export FLOORPLAN_MARGIN      = 2.16
+export FLOORPLAN_STRIP       = 15.12
+export FLOORPLAN_CHANNEL     = 14.04
+# Core width and height in um, fixed at RTL freeze. Until then the outline
+# follows the synthesized area.
+export FLOORPLAN_CORE_SIZE  ?=
+
+# rows stop this far from a bank, so its pins keep their M4 access
+export MACRO_ROWS_HALO_X     = 2.16
+export MACRO_ROWS_HALO_Y     = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

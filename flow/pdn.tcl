@@ -1,0 +1,54 @@
+# =============================================================================
+# pdn.tcl: power grid, M1 rails to M9 supply pins
+# =============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps. M5 also crosses the SRAMs, whose M4 stripes it picks up through
+# the macro grid below, so its pitch gives each bank at least two straps of
+# each net.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 6.48  -offset 1.50
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.00
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 21.6  -offset 3.00
+
+# Mesh. M8 and M9 straps of this length need 1 um of spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.00
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.00
+
+# Vias from M6 up keep the cut spacing of the DRC deck, which the default
+# arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# =============================================================================
+# SRAM grid
+# =============================================================================
+
+# The banks' supply stripes run on M4 and meet the core grid's M5 straps.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $sram_masters} {
+    lappend sram_masters $master
+  }
+}
+
+define_pdn_grid -macro -cells $sram_masters -name sram -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
