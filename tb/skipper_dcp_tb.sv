@@ -156,6 +156,8 @@ module skipper_dcp_tb;
   int segment = 0;
 
   int own_beats = 0;
+  int transforms_seen [32];
+  int bad_beats [int];
   int upstream_beats = 0;
   int sounding_beats = 0;
   int last_own_edge = 0;
@@ -299,9 +301,13 @@ module skipper_dcp_tb;
     expected_tag  = script[index][95:80];
     expected_data = script[index][63:0];
     group_ = line_group(index);
+    if (tag[10:2] == 9'd0) begin
+      transforms_seen[user]++;
+    end
     if (tag != expected_tag || data != expected_data) begin
       fail($sformatf("own beat mismatch: got %s, expected %s", beat_text(tag, data),
                      beat_text(expected_tag, expected_data)));
+      add_count(bad_beats, user * 65536 + transforms_seen[user], 1);
     end
 
     if (group_ != 0) begin
@@ -1047,6 +1053,10 @@ module skipper_dcp_tb;
     if (order_queue.size() > 0) begin
       fail($sformatf("%0d expected transforms never started", order_queue.size()));
     end
+    foreach (bad_beats[key]) begin
+      $display("SUMMARY user %0d transform %0d: %0d of 512 predictions differ from the model", key / 65536,
+               key % 65536, bad_beats[key]);
+    end
     $display("SUMMARY test %s: %0d own predictions, %0d upstream and %0d sounding beats forwarded, %0d errors",
              test_name, own_beats, upstream_beats, sounding_beats, errors);
     $display("FIGURE cycles %0d", cycle);
@@ -1069,6 +1079,14 @@ module skipper_dcp_tb;
     int pc;
     logic [127:0] line;
     int seed;
+
+    foreach (reset_ring[index]) begin
+      reset_ring[index] = 1'b0;
+      own_ring[index] = 1'b0;
+    end
+    foreach (transforms_seen[index]) begin
+      transforms_seen[index] = 0;
+    end
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL no +test given");

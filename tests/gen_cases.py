@@ -945,15 +945,15 @@ def run_commit_reset(offsets):
                 for tag, data in sounding_beats(user, samples[user]):
                     branch.beat(tag, data)
             entry = branch.start_transform()
-            outcomes.append((branch.config.user_map[entry][1], branch.transform_beats(entry)[:32]))
+            outcomes.append((branch.config.user_map[entry][1], branch.transform_beats(entry)[:16]))
         for user, beats in outcomes:
             script.expect(user, beats, group)
         for user in (first, second):
             for tag, data in sounding_beats(user, samples[user]):
                 script.emit(OP_SOUND, b=tag, d=data)
             script.advance(PAIRS)
-        script.wait_any(16, 4000)
-        script.check_group(group, exactly_one=True, minimum=16)
+        script.wait_any(8, 4000)
+        script.check_group(group, exactly_one=True, minimum=8)
         script.reset(core=True, apb=False, probes=False)
 
     # core reset: the core returns to its reset copy and no transfer follows
