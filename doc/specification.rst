@@ -357,11 +357,19 @@ Address        Name             Access  Reset         Fields
 =============  ===============  ======  ============  ===================================================
 
 ``apb_pready`` is high, with no wait states, except while the APB side is in
-reset, when it is low. Reads never give an error. Undefined addresses read 0.
+reset, when it is low. It rises on the first ``pclk`` edge after the
+synchronized release of ``presetn``. The response of a transfer (``apb_pslverr``
+and ``apb_prdata``) is decided from the setup phase and registered, so that no
+path runs from an APB input to an APB output. A COMMIT write whose setup phase
+is accepted while the core is still up, with ``rst_n`` falling before its access
+phase, is dropped without an error, because the core reset ends every commit. Reads never give an error. Undefined addresses read 0.
 Writes to them and to read-only registers are ignored without an error.
 
-BUSY is set while a transform is pending or running or the output queue is
-not empty. OVERRUN[e] is set by a dropped sounding of entry e and stays set
+BUSY is set while a transform is pending or running, a bin is in flight or the
+output queue is not empty. BUSY and OVERRUN are sampled from the core
+continuously through a handshake, so they follow the core a few ``pclk`` cycles
+late. They read 0 while CORE_UP is 0, and keep their last sample through a
+``presetn`` alone. OVERRUN[e] is set by a dropped sounding of entry e and stays set
 until a commit with CLEAR_OVERRUN, a commit that changes entry e, or a core
 reset.
 
@@ -433,7 +441,7 @@ sampled on the third rising ``clk`` edge after the release. Beats sampled on
 the first two edges are dropped and not forwarded.
 
 ``presetn`` alone returns the programmed registers to their reset values and
-drops the request. A staged copy whose request is then seen low is discarded,
+drops the request on the first ``pclk`` edge of the reset. A staged copy whose request is then seen low is discarded,
 so the core keeps its previous active configuration whole. The core keeps
 running. An APB transfer that starts before the APB side has left reset waits
 with ``apb_pready`` low.
