@@ -65,8 +65,8 @@ module dcp_ingest
   // User match, lowest entry wins
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] user_match;
-  logic [ENTRIES-1:0] hit;
-  logic [1:0]         hit_entry;
+  logic [ENTRIES-1:0] lowest_match;
+  logic [1:0]         lowest_entry;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -75,27 +75,51 @@ module dcp_ingest
   end
 
   always_comb begin
-    hit       = '0;
-    hit_entry = '0;
+    lowest_match = '0;
+    lowest_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (user_match[e]) begin
-        hit       = '0;
-        hit[e]    = beat_valid;
-        hit_entry = 2'(e);
+        lowest_match    = '0;
+        lowest_match[e] = 1'b1;
+        lowest_entry    = 2'(e);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Beat classification
+  // Matched beat
   // --------------------------------------------------------------------------
-  logic pair_first;
-  logic pair_odd;
-  logic pair_last;
+  logic               match_valid;
+  logic [ENTRIES-1:0] hit;
+  logic [1:0]         hit_entry;
+  logic [5:0]         hit_word;
+  logic [6:0]         hit_pair_next;
+  logic [63:0]        hit_data;
+  logic               pair_first;
+  logic               pair_odd;
+  logic               pair_last;
 
-  assign pair_first = (beat_pair == 7'd0);
-  assign pair_odd   = beat_pair[0];
-  assign pair_last  = (beat_pair == 7'(PAIRS - 1));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      hit         <= '0;
+    end else begin
+      match_valid <= beat_valid;
+      hit         <= beat_valid ? lowest_match : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      hit_entry     <= lowest_entry;
+      hit_word      <= beat_pair[6:1];
+      hit_pair_next <= beat_pair + 7'd1;
+      hit_data      <= beat_data;
+      pair_first    <= (beat_pair == 7'd0);
+      pair_odd      <= beat_pair[0];
+      pair_last     <= (beat_pair == 7'(PAIRS - 1));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -108,48 +132,34 @@ module dcp_ingest
   logic [3:0]         newest   [ENTRIES];
   logic [SLOTS-1:0]   snapshot [ENTRIES];
 
-  // The active map and the apply pulse change at the same edge, so the beat
-  // in this cycle was matched under the new map. A changed entry is cleared
-  // first and then takes the beat.
-  logic [ENTRIES-1:0] reset_entry;
-  logic [ENTRIES-1:0] cur_open;
-  logic [ENTRIES-1:0] cur_pending;
-  logic [ENTRIES-1:0] cur_overrun;
-  logic [3:0]         cur_pointer [ENTRIES];
-  logic [SLOTS-1:0]   cur_valid   [ENTRIES];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      reset_entry[e] = apply & entry_changed[e];
-      cur_open[e]    = open[e] & ~reset_entry[e];
-      cur_pending[e] = pending[e] & ~reset_entry[e];
-      cur_overrun[e] = overrun[e] & ~reset_entry[e] & ~(apply & clear_overrun);
-      cur_pointer[e] = reset_entry[e] ? 4'd0 : pointer[e];
-      cur_valid[e]   = reset_entry[e] ? '0 : valid[e];
-    end
-  end
-
+  logic [ENTRIES-1:0] pair_match;
+  logic [ENTRIES-1:0] expected_update;
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] started;
   logic [ENTRIES-1:0] in_order;
   logic [ENTRIES-1:0] accept;
   logic [ENTRIES-1:0] complete;
   logic [ENTRIES-1:0] write_word;
+  logic [ENTRIES-1:0] reset_entry;
   logic [3:0]         fresh_slot  [ENTRIES];
   logic [SLOTS-1:0]   valid_fresh [ENTRIES];
   logic [SLOTS-1:0]   valid_done  [ENTRIES];
 
+  // A beat in this stage was matched a cycle earlier. In the apply cycle
+  // that was under the old map, so the beat acts first and the apply then
+  // clears every changed entry.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       started[e]     = xfm_start & (xfm_entry == 2'(e));
-      busy[e]        = cur_pending[e] | running[e] | started[e];
-      in_order[e]    = cur_open[e] & (beat_pair == expected[e]);
+      busy[e]        = pending[e] | running[e] | started[e];
+      in_order[e]    = open[e] & pair_match[e];
       accept[e]      = hit[e] & ~pair_first & in_order[e];
       complete[e]    = accept[e] & pair_last;
       write_word[e]  = accept[e] & pair_odd;
-      fresh_slot[e]  = cur_pointer[e] + 4'(cur_open[e]);
-      valid_fresh[e] = cur_valid[e] & ~(SLOTS'(1) << fresh_slot[e]);
-      valid_done[e]  = cur_valid[e] | (SLOTS'(1) << cur_pointer[e]);
+      reset_entry[e] = apply & entry_changed[e];
+      fresh_slot[e]  = pointer[e] + 4'(open[e]);
+      valid_fresh[e] = valid[e] & ~(SLOTS'(1) << fresh_slot[e]);
+      valid_done[e]  = valid[e] | (SLOTS'(1) << pointer[e]);
     end
   end
 
@@ -157,50 +167,68 @@ module dcp_ingest
   // place in the time base. A restart first closes the open slot.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n) begin
+      if (!rst_n || reset_entry[e]) begin
         open[e]    <= 1'b0;
         pointer[e] <= '0;
         valid[e]   <= '0;
         overrun[e] <= 1'b0;
-      end else if (hit[e] && pair_first) begin
-        valid[e] <= valid_fresh[e];
-        if (busy[e]) begin
-          open[e]    <= 1'b0;
-          overrun[e] <= 1'b1;
-          pointer[e] <= fresh_slot[e] + 4'd1;
-        end else begin
-          open[e]    <= 1'b1;
-          overrun[e] <= cur_overrun[e];
-          pointer[e] <= fresh_slot[e];
-        end
-      end else if (complete[e]) begin
-        open[e]    <= 1'b0;
-        overrun[e] <= cur_overrun[e];
-        valid[e]   <= valid_done[e];
-        pointer[e] <= cur_pointer[e] + 4'd1;
-      end else if (hit[e] && cur_open[e] && !in_order[e]) begin
-        open[e]    <= 1'b0;
-        overrun[e] <= cur_overrun[e];
-        valid[e]   <= cur_valid[e];
-        pointer[e] <= cur_pointer[e] + 4'd1;
       end else begin
-        open[e]    <= cur_open[e];
-        overrun[e] <= cur_overrun[e];
-        valid[e]   <= cur_valid[e];
-        pointer[e] <= cur_pointer[e];
+        if (hit[e] && pair_first) begin
+          valid[e] <= valid_fresh[e];
+          if (busy[e]) begin
+            open[e]    <= 1'b0;
+            overrun[e] <= 1'b1;
+            pointer[e] <= fresh_slot[e] + 4'd1;
+          end else begin
+            open[e]    <= 1'b1;
+            pointer[e] <= fresh_slot[e];
+          end
+        end else if (complete[e]) begin
+          open[e]    <= 1'b0;
+          valid[e]   <= valid_done[e];
+          pointer[e] <= pointer[e] + 4'd1;
+        end else if (hit[e] && open[e] && !in_order[e]) begin
+          open[e]    <= 1'b0;
+          pointer[e] <= pointer[e] + 4'd1;
+        end
+
+        if (apply && clear_overrun) begin
+          overrun[e] <= 1'b0;
+        end
       end
     end
   end
 
   // Pair counter and gather register
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      expected_update[e] = hit[e] & (pair_first | accept[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (hit[e] && (pair_first || accept[e])) begin
-        expected[e] <= beat_pair + 7'd1;
+      if (expected_update[e]) begin
+        expected[e] <= hit_pair_next;
       end
 
-      if (hit[e] && !pair_odd && (pair_first || accept[e])) begin
-        gather[e] <= beat_data;
+      if (expected_update[e] && !pair_odd) begin
+        gather[e] <= hit_data;
+      end
+    end
+  end
+
+  // The pair order check is made in the match stage, against the expected
+  // pair that this stage is writing in the same cycle, so the compare stays
+  // off the state update path.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (beat_valid) begin
+        if (expected_update[e]) begin
+          pair_match[e] <= (beat_pair == hit_pair_next);
+        end else begin
+          pair_match[e] <= (beat_pair == expected[e]);
+        end
       end
     end
   end
@@ -210,10 +238,12 @@ module dcp_ingest
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!rst_n) begin
+      if (!rst_n || reset_entry[e]) begin
         pending[e] <= 1'b0;
-      end else begin
-        pending[e] <= (cur_pending[e] & ~started[e]) | complete[e];
+      end else if (complete[e]) begin
+        pending[e] <= 1'b1;
+      end else if (started[e]) begin
+        pending[e] <= 1'b0;
       end
     end
   end
@@ -248,14 +278,14 @@ module dcp_ingest
   always_ff @(posedge clk) begin
     if (|write_word) begin
       wr_bank <= pointer[hit_entry];
-      wr_addr <= {hit_entry, beat_pair[6:1]};
-      wr_data <= {beat_data, gather[hit_entry]};
+      wr_addr <= {hit_entry, hit_word};
+      wr_data <= {hit_data, gather[hit_entry]};
     end
   end
 
   // --------------------------------------------------------------------------
   // Clock request
   // --------------------------------------------------------------------------
-  assign active = tap_valid | beat_valid | wr_valid | apply | clear_overrun | xfm_start;
+  assign active = tap_valid | beat_valid | match_valid | wr_valid | apply | clear_overrun | xfm_start;
 
 endmodule
