@@ -723,8 +723,10 @@ module skipper_dcp_tb;
     if (!done || error_ || rdata !== ID_VALUE) begin
       fail($sformatf("first APB read after reset: done %0d pslverr %0d data %08h", done, error_, rdata));
     end
-    if (apb && waits < 1) begin
-      fail("first APB transfer after presetn did not wait for the APB side to leave reset");
+    // Release synchronized on the second pclk edge, pready high from the third,
+    // so a transfer set up for the first edge takes two wait states.
+    if (apb && waits != 2) begin
+      fail($sformatf("first APB transfer after presetn took %0d wait states, 2 expected", waits));
     end
     if (!apb && waits != 0) begin
       fail($sformatf("APB read waited %0d cycles with only the core in reset", waits));
@@ -762,6 +764,7 @@ module skipper_dcp_tb;
     bit  randomize;
     bit  write_in_reset;
     bit  probes;
+    bit  read_in_reset;
     real length_ns;
     real release_ns;
     logic [31:0] rdata;
@@ -775,6 +778,7 @@ module skipper_dcp_tb;
     randomize      = line[67];
     write_in_reset = line[68];
     probes         = line[69];
+    read_in_reset  = line[70];
     length_ns      = real'(line[119:96]);
 
     if (power_on) begin
@@ -795,8 +799,14 @@ module skipper_dcp_tb;
             fail($sformatf("write of %08h to %03h with the core in reset: done %0d pslverr %0d",
                            line[31:0], line[91:80], done, error_));
           end
+          if (read_in_reset) begin
+            apb_read(ADDR_STATUS, rdata);
+            if (rdata !== 32'h0) begin
+              fail($sformatf("STATUS %08h with the core in reset, 0 expected", rdata));
+            end
+          end
           if ($realtime >= release_ns) begin
-            fail("in-reset APB write outlasted the reset");
+            fail("APB transfers in reset outlasted the reset");
           end
         end
       end

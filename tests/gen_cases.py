@@ -51,6 +51,7 @@ RESET_POWER_ON  = 0x04
 RESET_RANDOM    = 0x08
 RESET_WRITE     = 0x10
 RESET_PROBES    = 0x20
+RESET_READ      = 0x40
 
 ADDR_ID       = 0x000
 ADDR_CONTROL  = 0x004
@@ -490,12 +491,14 @@ class Script:
     # --------------------------------------------------------------------------
 
     def reset(self, core=True, apb=True, power_on=False, randomize=False, write=None, probes=True,
-              length=RESET_NS):
+              length=RESET_NS, read_status=False):
         flags = (RESET_CORE if core else 0) | (RESET_APB if apb else 0) | (RESET_POWER_ON if power_on else 0)
         flags |= (RESET_RANDOM if randomize else 0) | (RESET_PROBES if probes else 0)
         address, data = (0, 0) if write is None else write
         if write is not None:
             flags |= RESET_WRITE
+        if read_status:
+            flags |= RESET_READ
         gain_probe = self.rng.randrange(1, 0x10000)
         gain_now = self.programmed.gain
         self.emit(OP_RESET, a=length, b=address, c=flags, d=(gain_now << 48) | (gain_probe << 32) | data)
@@ -832,11 +835,13 @@ def run_resets():
     script.sound(2, signals[2].sounding(0))
     script.sound(6, signals[6].sounding(0))
     script.idle(3000)
+    script.sound(2, signals[2].sounding(1))
+    script.poll_status(busy=True)
     script.sound(13, signals[13].sounding(0), pairs=range(0, 61))
-    script.reset(core=True, apb=False, write=(ADDR_CONTROL, 0x1))
+    script.reset(core=True, apb=False, write=(ADDR_CONTROL, 0x1), read_status=True, length=80)
     script.poll_status(busy=False)
     script.check_programmed()
-    script.sound(2, signals[2].sounding(1))
+    script.sound(2, signals[2].sounding(7))
     script.idle(300)
     script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY | COMMIT_PENDING)
 
