@@ -2,8 +2,6 @@
 // dcp_pkg.sv : Skipper-DCP shared sizes and register map
 // ============================================================================
 
-// Not every build uses every constant.
-/* verilator lint_off UNUSEDPARAM */
 package dcp_pkg;
 
   // ------------------------------------------------------------------------
@@ -14,15 +12,14 @@ package dcp_pkg;
   localparam int BINS       = 256;
   localparam int PAIRS      = 128;
   localparam int QDEPTH     = 16;
-  localparam int USER_WIDTH = 5;
-  localparam int BANK_WORDS = 256;
-  localparam int WORD_WIDTH = 128;
 
   // Cycles from a granted history read request to its rd_valid. The request
   // passes the center-band register, the channel register and the falling-edge
   // launch register, then the macro, the capture after the 4:1 select and the
-  // crossbar register.
+  // crossbar register. The loader follows rd_valid and does not use it.
+  /* verilator lint_off UNUSEDPARAM */
   localparam int RD_LATENCY = 5;
+  /* verilator lint_on UNUSEDPARAM */
 
   // ------------------------------------------------------------------------
   // Register map (byte addresses)
@@ -34,7 +31,6 @@ package dcp_pkg;
   localparam logic [11:0] ADDR_HORIZONS    = 12'h010;
   localparam logic [11:0] ADDR_USER_MAP    = 12'h014;
   localparam logic [11:0] ADDR_WINDOW_BASE = 12'h040;
-  localparam logic [11:0] ADDR_WINDOW_LAST = 12'h07C;
 
   // ------------------------------------------------------------------------
   // Reset values
@@ -42,7 +38,6 @@ package dcp_pkg;
   localparam logic [31:0] ID_VALUE         = 32'h4443_5001;
   localparam logic [15:0] GAIN_RESET       = 16'h0100;
   localparam logic [15:0] HORIZONS_RESET   = 16'h4321;
-  localparam logic [7:0]  USER_MAP_RESET   = 8'h00;
   localparam logic [15:0] WINDOW_RESET     = 16'h7FFF;
 
   // ------------------------------------------------------------------------
@@ -53,4 +48,3 @@ package dcp_pkg;
   endfunction
 
 endpackage
-/* verilator lint_on UNUSEDPARAM */
