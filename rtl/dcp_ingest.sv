@@ -151,7 +151,7 @@ module dcp_ingest
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       started[e]     = xfm_start & (xfm_entry == 2'(e));
-      busy[e]        = pending[e] | running[e] | started[e];
+      busy[e]        = pending[e] | running[e];
       in_order[e]    = open[e] & pair_match[e];
       accept[e]      = hit[e] & ~pair_first & in_order[e];
       complete[e]    = accept[e] & pair_last;
