@@ -78,25 +78,35 @@ proc fence {block name box registers} {
 # West and east strips
 # =============================================================================
 
+# The strips' fences span the chain pins and 10 um more each way, so the
+# registers stand at their pins in line with the row channel.
+set pin_margin [expr {round(10.0 * $dbu)}]
+set pin_bottom [$core yMax]
+set pin_top    [$core yMin]
 set west_registers {}
 set east_registers {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net  [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || ![regexp {^(sounding|prediction)_(in|out)_} $name -> chain direction]} {
     continue
   }
-  if {[regexp {^(sounding|prediction)_in_} $name]} {
+  set box [$bterm getBBox]
+  set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
+  set pin_top    [expr {max($pin_top, [$box yMax])}]
+  if {$direction eq "in"} {
     lappend west_registers {*}[registers_after $net $::chain_depth]
-  } elseif {[regexp {^(sounding|prediction)_out_} $name]} {
+  } else {
     lappend east_registers {*}[registers_before $net $::chain_depth]
   }
 }
 if {[llength $west_registers] == 0 || [llength $east_registers] == 0} {
   error "place: no chain registers found at the pins"
 }
+set fence_bottom [expr {max([$core yMin], $pin_bottom - $pin_margin)}]
+set fence_top    [expr {min([$core yMax], $pin_top + $pin_margin)}]
 
 fence $block west_strip \
-  [list [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax]] $west_registers
+  [list [$core xMin] $fence_bottom [expr {[$core xMin] + $strip}] $fence_top] $west_registers
 fence $block east_strip \
-  [list [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax]] $east_registers
+  [list [expr {[$core xMax] - $strip}] $fence_bottom [$core xMax] $fence_top] $east_registers

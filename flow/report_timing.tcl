@@ -18,5 +18,5 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 200 -slack_max 0 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1

@@ -7,8 +7,11 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(LAYOUT_IN)
 
-# cells and macros only, the grid would hide them
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-save_image -width 900 $::env(IMAGE_OUT)
+# Cells and banks only: the supply straps would cover them. Outside the GUI
+# the display is set per picture.
+save_image -width 640 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {{Misc/Detailed view} true} \
+  $::env(IMAGE_OUT)
