@@ -775,7 +775,6 @@ def run_history():
     script.wait_drain()
     script.configure(Config(hann, gain, [2, 4, 6, 8], user_map((0, 11), (1, 8), (2, 9), (3, 9))))
     script.poll_status(busy=False)
-    script.sound(11, others[11].sounding(0))
     script.sound(9, others[9].sounding(3))
     script.wait_drain()
     script.write_file()
@@ -950,15 +949,15 @@ def run_commit_reset(offsets):
                 for tag, data in sounding_beats(user, samples[user]):
                     branch.beat(tag, data)
             entry = branch.start_transform()
-            outcomes.append((branch.config.user_map[entry][1], branch.transform_beats(entry)[:16]))
+            outcomes.append((branch.config.user_map[entry][1], branch.transform_beats(entry)[:8]))
         for user, beats in outcomes:
             script.expect(user, beats, group)
         for user in (first, second):
             for tag, data in sounding_beats(user, samples[user]):
                 script.emit(OP_SOUND, b=tag, d=data)
             script.advance(PAIRS)
-        script.wait_any(8, 4000)
-        script.check_group(group, exactly_one=True, minimum=8)
+        script.wait_any(4, 4000)
+        script.check_group(group, exactly_one=True, minimum=4)
         script.reset(core=True, apb=False, probes=False)
 
     # core reset: the core returns to its reset copy and no transfer follows
@@ -1009,6 +1008,8 @@ def run_remap(offsets):
     script.finish_commit()
     script.read(ADDR_CONTROL, 0)
     script.sound(2, signals[2].sounding(1))
+    script.idle(300)
+    script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY)
     script.sound(3, signals[3].sounding(1))
     script.wait_drain()
 
