@@ -1,9 +1,11 @@
 # =============================================================================
-# place.tcl: chain edge registers fenced into the pin strips
+# place.tcl: chain registers fenced to the strips and center
 # =============================================================================
 # Sourced before global placement. Left alone, the placer pulls the east
 # output registers towards their fan-in in the center band, and the 260 ps
-# output budget is then spent on the wire to the pin.
+# output budget is then spent on the wire to the pin. It also let the center
+# stage drift to one side, so that one hop of the chain crossed the whole die
+# in a cycle.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -75,7 +77,7 @@ proc fence {block name box registers} {
 }
 
 # =============================================================================
-# West and east strips
+# West and east strips, center band
 # =============================================================================
 
 # The strips' fences span the chain pins and 10 um more each way, so the
@@ -110,3 +112,50 @@ fence $block west_strip \
   [list [$core xMin] $fence_bottom [expr {[$core xMin] + $strip}] $fence_top] $west_registers
 fence $block east_strip \
   [list [expr {[$core xMax] - $strip}] $fence_bottom [$core xMax] $fence_top] $east_registers
+
+# The center stage lies between the edge registers: driven by a west
+# register and driving an east one. The merge of prediction beats puts more
+# logic ahead of it, so the search from the west goes deeper.
+set center_depth 6
+set from_west {}
+foreach inst [lsort -unique $west_registers] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend from_west {*}[registers_after [$iterm getNet] $center_depth]
+    }
+  }
+}
+set to_east {}
+foreach inst [lsort -unique $east_registers] {
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL"} {
+    lappend to_east {*}[registers_before $net $::chain_depth]
+  }
+}
+set center_registers {}
+foreach inst [lsort -unique $from_west] {
+  if {[lsearch -exact $to_east $inst] >= 0} {
+    lappend center_registers $inst
+  }
+}
+if {[llength $center_registers] != [llength [lsort -unique $west_registers]]} {
+  error "place: [llength $center_registers] center registers for [llength [lsort -unique $west_registers]] at the west pins"
+}
+
+# the center band lies between the west and east SRAM blocks
+set middle     [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_left  [$core xMin]
+set band_right [$core xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] <= $middle} {
+    set band_left [expr {max($band_left, [$box xMax])}]
+  } elseif {[$box xMin] >= $middle} {
+    set band_right [expr {min($band_right, [$box xMin])}]
+  }
+}
+fence $block center_band \
+  [list $band_left $fence_bottom $band_right $fence_top] $center_registers
