@@ -157,5 +157,21 @@ foreach inst [$block getInsts] {
     set band_right [expr {min($band_right, [$box xMin])}]
   }
 }
+# The placer keeps every other cell out of a fence, so the center fence is
+# only large enough for its registers at 30% density, twice as wide as tall,
+# and sits mid-band in line with the row channel.
+set register_area 0
+foreach inst $center_registers {
+  set master [$inst getMaster]
+  incr register_area [expr {[$master getWidth] * [$master getHeight]}]
+}
+set fence_area   [expr {$register_area / 0.3}]
+set fence_width  [expr {min($band_right - $band_left, round(sqrt(2.0 * $fence_area)))}]
+set fence_height [expr {round($fence_area / $fence_width)}]
+set fence_x      [expr {($band_left + $band_right - $fence_width) / 2}]
+set fence_y      [expr {($fence_bottom + $fence_top - $fence_height) / 2}]
 fence $block center_band \
-  [list $band_left $fence_bottom $band_right $fence_top] $center_registers
+  [list $fence_x $fence_y [expr {$fence_x + $fence_width}] [expr {$fence_y + $fence_height}]] \
+  $center_registers
+puts [format "place: center fence %.1f x %.1f um" \
+        [expr {$fence_width / double($dbu)}] [expr {$fence_height / double($dbu)}]]
