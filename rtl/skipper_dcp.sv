@@ -5,7 +5,7 @@
 module skipper_dcp
   import dcp_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   // Sounding chain
   input  logic        sounding_in_valid,
