@@ -23,6 +23,10 @@ module dcp_history
   output logic [31:0]  rd_data
 );
 
+  // Banks 4g to 4g+3 form group g, which is one row of one SRAM block.
+  localparam int GROUPS     = 4;
+  localparam int GROUP_SIZE = SLOTS / GROUPS;
+
   // --------------------------------------------------------------------------
   // Bank arbitration
   // --------------------------------------------------------------------------
@@ -31,94 +35,169 @@ module dcp_history
   // --------------------------------------------------------------------------
   // Center-band register
   // --------------------------------------------------------------------------
-  logic         center_wr;
-  logic [3:0]   center_wr_bank;
-  logic [7:0]   center_wr_addr;
-  logic [127:0] center_wr_data;
-  logic         center_rd;
-  logic [3:0]   center_rd_bank;
-  logic [7:0]   center_rd_addr;
-  logic [1:0]   center_rd_sel;
+  // Bank selects are decoded here, so the long wires to the groups carry
+  // one-hot enables and no decoder.
+  logic [SLOTS-1:0] center_wr_en;
+  logic [SLOTS-1:0] center_rd_en;
+  logic [7:0]       center_wr_addr;
+  logic [127:0]     center_wr_data;
+  logic [7:0]       center_rd_addr;
+  logic [1:0]       center_rd_sel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      center_wr <= 1'b0;
-      center_rd <= 1'b0;
+      center_wr_en <= '0;
+      center_rd_en <= '0;
     end else begin
-      center_wr <= wr_valid;
-      center_rd <= rd_grant;
+      for (int k = 0; k < SLOTS; k++) begin
+        center_wr_en[k] <= wr_valid & (wr_bank == 4'(k));
+        center_rd_en[k] <= rd_grant & (rd_bank == 4'(k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (wr_valid) begin
-      center_wr_bank <= wr_bank;
       center_wr_addr <= wr_addr;
       center_wr_data <= wr_data;
     end
 
     if (rd_grant) begin
-      center_rd_bank <= rd_bank;
       center_rd_addr <= rd_addr;
       center_rd_sel  <= rd_sel;
     end
   end
 
   // --------------------------------------------------------------------------
+  // Group registers
+  // --------------------------------------------------------------------------
+  // One copy per group, placed between the center band and the group's
+  // channels, so that no register drives all sixteen banks across the die.
+  // Reads and writes take the same number of stages, which keeps them in
+  // request order at every bank.
+  logic [GROUP_SIZE-1:0] group_wr_en   [GROUPS];
+  logic [GROUP_SIZE-1:0] group_rd_en   [GROUPS];
+  logic [7:0]            group_wr_addr [GROUPS];
+  logic [127:0]          group_wr_data [GROUPS];
+  logic [7:0]            group_rd_addr [GROUPS];
+  logic [1:0]            group_rd_sel  [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group_request
+    logic [GROUP_SIZE-1:0] wr_en;
+    logic [GROUP_SIZE-1:0] rd_en;
+
+    assign wr_en = center_wr_en[GROUP_SIZE*g +: GROUP_SIZE];
+    assign rd_en = center_rd_en[GROUP_SIZE*g +: GROUP_SIZE];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_wr_en[g] <= '0;
+        group_rd_en[g] <= '0;
+      end else begin
+        group_wr_en[g] <= wr_en;
+        group_rd_en[g] <= rd_en;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|wr_en) begin
+        group_wr_addr[g] <= center_wr_addr;
+        group_wr_data[g] <= center_wr_data;
+      end
+
+      if (|rd_en) begin
+        group_rd_addr[g] <= center_rd_addr;
+        group_rd_sel[g]  <= center_rd_sel;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
-  logic [31:0] bank_data [SLOTS];
+  logic [SLOTS-1:0] bank_valid;
+  logic [31:0]      bank_data [SLOTS];
 
   for (genvar k = 0; k < SLOTS; k++) begin : gen_bank
+    localparam int G = k / GROUP_SIZE;
+    localparam int J = k % GROUP_SIZE;
+
     dcp_sram_bank u_bank (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .wr_en   (center_wr & (center_wr_bank == 4'(k))),
-      .wr_addr (center_wr_addr),
-      .wr_data (center_wr_data),
-      .rd_en   (center_rd & (center_rd_bank == 4'(k))),
-      .rd_addr (center_rd_addr),
-      .rd_sel  (center_rd_sel),
-      .rd_data (bank_data[k])
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .wr_en    (group_wr_en[G][J]),
+      .wr_addr  (group_wr_addr[G]),
+      .wr_data  (group_wr_data[G]),
+      .rd_en    (group_rd_en[G][J]),
+      .rd_addr  (group_rd_addr[G]),
+      .rd_sel   (group_rd_sel[G]),
+      .rd_valid (bank_valid[k]),
+      .rd_data  (bank_data[k])
     );
   end
 
   // --------------------------------------------------------------------------
-  // Read tracking
+  // Group read select
   // --------------------------------------------------------------------------
-  // The bank index follows the read through the channel register, the
-  // macro and the bank capture, so it meets the data at the crossbar.
-  logic [2:0] track_valid;
-  logic [3:0] track_bank [3];
+  // Every read takes the same number of cycles, and one is granted a cycle,
+  // so at most one bank valid is set at a time and an AND-OR select suffices.
+  logic        group_valid [GROUPS];
+  logic [31:0] group_data  [GROUPS];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      track_valid <= '0;
-    end else begin
-      track_valid <= {track_valid[1:0], center_rd};
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group_read
+    logic [GROUP_SIZE-1:0] valid;
+    logic [31:0]           selected;
+
+    assign valid = bank_valid[GROUP_SIZE*g +: GROUP_SIZE];
+
+    always_comb begin
+      selected = '0;
+      for (int j = 0; j < GROUP_SIZE; j++) begin
+        selected |= {32{valid[j]}} & bank_data[GROUP_SIZE*g + j];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_valid[g] <= 1'b0;
+      end else begin
+        group_valid[g] <= |valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|valid) begin
+        group_data[g] <= selected;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    track_bank[0] <= center_rd_bank;
-    track_bank[1] <= track_bank[0];
-    track_bank[2] <= track_bank[1];
+  // --------------------------------------------------------------------------
+  // Center read select
+  // --------------------------------------------------------------------------
+  logic        any_group;
+  logic [31:0] gathered;
+
+  always_comb begin
+    any_group = 1'b0;
+    gathered  = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      any_group |= group_valid[g];
+      gathered  |= {32{group_valid[g]}} & group_data[g];
+    end
   end
 
-  // --------------------------------------------------------------------------
-  // Read crossbar
-  // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_valid <= track_valid[2];
+      rd_valid <= any_group;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (track_valid[2]) begin
-      rd_data <= bank_data[track_bank[2]];
+    if (any_group) begin
+      rd_data <= gathered;
     end
   end
 

@@ -14,11 +14,12 @@ package dcp_pkg;
   localparam int QDEPTH     = 16;
 
   // Cycles from a granted history read request to its rd_valid. The request
-  // passes the center-band register, the channel register and the falling-edge
-  // launch register, then the macro, the capture after the 4:1 select and the
-  // crossbar register. The loader follows rd_valid and does not use it.
+  // passes the center-band register, the group register, the channel register
+  // and the falling-edge launch register, then the macro, the capture after
+  // the 4:1 bin select, the group's 4:1 bank select and the center's 4:1 group
+  // select. The loader follows rd_valid and does not use it.
   /* verilator lint_off UNUSEDPARAM */
-  localparam int RD_LATENCY = 5;
+  localparam int RD_LATENCY = 7;
   /* verilator lint_on UNUSEDPARAM */
 
   // ------------------------------------------------------------------------

@@ -14,6 +14,7 @@ module dcp_sram_bank (
   input  logic [7:0]   rd_addr,
   input  logic [1:0]   rd_sel,
 
+  output logic         rd_valid,
   output logic [31:0]  rd_data
 );
 
@@ -93,8 +94,10 @@ module dcp_sram_bank (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       macro_rd <= 1'b0;
+      rd_valid <= 1'b0;
     end else begin
       macro_rd <= channel_rd;
+      rd_valid <= macro_rd;
     end
   end
 
