@@ -71,8 +71,10 @@ RESET_NS    = 40
 PROBE_USER  = 31
 PROBE_TAG   = PROBE_USER << 11
 
-# Timing bounds in clk cycles (740.7 ps) used to keep the stimulus unambiguous
-TRANSFORM      = 256 * 128
+# Timing bounds in clk cycles (740.7 ps) used to keep the stimulus unambiguous;
+# a transform takes 256 bins of 112 (10 lanes) to 128 (8 lanes) cycles
+TRANSFORM_MIN  = 256 * 112
+TRANSFORM_MAX  = 256 * 128
 LATENCY_SLACK  = 2000
 APB_MIN        = 27
 APB_MAX        = 60
@@ -218,11 +220,11 @@ class Transform:
 
     @property
     def finish_low(self):
-        return self.start_low + TRANSFORM
+        return self.start_low + TRANSFORM_MIN
 
     @property
     def finish_high(self):
-        return self.start_high + TRANSFORM + LATENCY_SLACK
+        return self.start_high + TRANSFORM_MAX + LATENCY_SLACK
 
 
 class Script:
@@ -332,7 +334,7 @@ class Script:
                 break
         if last is None:
             raise ValueError(f"{self.name}: no transform of user {user} to wait for")
-        timeout = max(self.high, last.finish_high + self.stall) + 100 - self.low + 4 * TRANSFORM
+        timeout = max(self.high, last.finish_high + self.stall) + 100 - self.low + 4 * TRANSFORM_MAX
         self.synchronize(last)
         self.emit(OP_WAIT_USER, a=min(timeout, (1 << 24) - 1), b=user, d=self.emitted_user[user])
 
@@ -340,7 +342,7 @@ class Script:
         last = None
         while self.running is not None:
             last = self.finish_running()
-        timeout = 4 * TRANSFORM
+        timeout = 4 * TRANSFORM_MAX
         if last is not None:
             timeout += max(self.high, last.finish_high + self.stall) + 100 - self.low
             self.synchronize(last)
@@ -475,7 +477,7 @@ class Script:
             if last is not None:
                 self.synchronize(last)
             self.apply_deferred()
-        self.poll(ADDR_STATUS, 0, COMMIT_PENDING, transforms * (TRANSFORM + LATENCY_SLACK) + 400)
+        self.poll(ADDR_STATUS, 0, COMMIT_PENDING, transforms * (TRANSFORM_MAX + LATENCY_SLACK) + 400)
         self.apb_pending = False
 
     def commit(self, clear=False):
@@ -646,6 +648,12 @@ def run_workload(bursts):
     window = hann_window()
     script.configure(Config(window, unity_gain(window), [1, 2, 3, 4], user_map(*enumerate(users))))
     script.latency()
+
+    # broken-off soundings move every entry to slot 7, so the burst's words of
+    # all four entries share one bank
+    for _ in range(7):
+        for e, user in enumerate(users):
+            script.sound(user, signals[e].sounding(0), pairs=[0, 2])
     script.upstream(24)
     for burst in range(bursts):
         last = burst == bursts - 1
@@ -691,6 +699,8 @@ def run_arithmetic():
         script.configure(cfg)
         for time in times:
             script.sound(user, signal.sounding(time), tag_low=time % 16)
+            if time == 15:
+                script.sound(user, signal.sounding(16))
             script.wait_user(user)
 
     # full history with the reset window: statics within 1 LSB, tones at their peaks
@@ -703,12 +713,17 @@ def run_arithmetic():
         found = (8 * peaks[0][0] + peaks[0][1]) % 512
         assert found == (8 * k + d) % 512, (bin_, k, d, peaks[0][:2])
 
+    # a drop and a break-off on slots of the previous lap leave them not valid
+    script.sound(user, signal.sounding(17), pairs=list(range(0, 41)) + [42])
+    script.sound(user, signal.sounding(18))
+    script.wait_user(user)
+
     # remap after a full history: the new user's first transform has one slot
     script.configure(Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((2, 9))))
-    script.sound(user, signal.sounding(16))
+    script.sound(user, signal.sounding(19))
     script.idle(400)
     script.read(ADDR_STATUS, CORE_UP, CORE_UP | BUSY)
-    script.sound(9, signal.sounding(17))
+    script.sound(9, signal.sounding(20))
     script.wait_user(9)
     script.write_file()
 
@@ -747,6 +762,7 @@ def run_history():
     # interleaved users while a third user's transform reads the banks; a
     # sounding of a pending entry is dropped too
     script.sound(10, others[10].sounding(0))
+    script.sound(10, others[10].sounding(1), tag_low=2)
     script.idle(200)
     streams = [(9, others[9].sounding(0), 5), (7, rotating.sounding(5), 0)]
     script.interleave(streams)
