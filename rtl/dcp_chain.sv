@@ -92,7 +92,7 @@ module dcp_chain (
       if (west_prediction_valid) begin
         center_prediction_tag  <= west_prediction_tag;
         center_prediction_data <= west_prediction_data;
-      end else begin
+      end else if (q_valid) begin
         center_prediction_tag  <= q_tag;
         center_prediction_data <= q_data;
       end
