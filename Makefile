@@ -3,7 +3,7 @@
 # =============================================================================
 
 DESIGN    := skipper_dcp
-LANES     ?= 8
+LANES     ?= 10
 THREADS   ?= 8
 BUILD     := build/$(DESIGN)-lanes$(LANES)
 
@@ -19,6 +19,7 @@ SYNTH_DIR   := $(BUILD)/synth
 SYNTH_STAMP := $(BUILD)/synth.stamp
 
 include tools/tools.mk
+include checks.mk
 
 .PHONY: all synth floorplan place cts route final check_floorplan timing picture FORCE
 all: place
@@ -123,5 +124,28 @@ picture: $(PLACE_DEF)
 	  RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=picture \
 	  LAYOUT_IN=$(abspath $(PLACE_DEF)) IMAGE_OUT=$(CURDIR)/doc/images/placed.png
 	test -s doc/images/placed.png
+
+# =============================================================================
+# Tests
+# =============================================================================
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: test ci model_test bench early
+model_test:
+	python3 -m pytest -q model/tests
+
+# testbench, mutants and the locked limits; coverage joins at RTL freeze
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/bench
+
+# constraints and taps on the placed layout
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/early
+
+test ci: model_test bench xcheck place check_floorplan timing early vt_share
 
 FORCE:

@@ -6,9 +6,9 @@ include = "signoff/skipper_dcp.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/skipper_dcp-lanes8/synth/skipper_dcp.v"
-def   = "build/skipper_dcp-lanes8/final.def"
-gds   = "build/skipper_dcp-lanes8/final.gds"
+synth = "build/skipper_dcp-lanes10/synth/skipper_dcp.v"
+def   = "build/skipper_dcp-lanes10/final.def"
+gds   = "build/skipper_dcp-lanes10/final.gds"
 
 # =============================================================================
 # Modes
