@@ -558,6 +558,7 @@ module dcp_predictor
   // Control admits a bin only while the queue has room for its two beats, so
   // a write never meets a full queue. Beats are written in pairs from reset,
   // so beat 0 always sits in an even slot and the pair shares one tag entry.
+  // q_count counts the head register too.
   localparam int PTR_WIDTH = $clog2(QDEPTH);
 
   logic [63:0]          queue_data [QDEPTH];
@@ -565,8 +566,12 @@ module dcp_predictor
   logic [PTR_WIDTH-1:0] queue_write;
   logic [PTR_WIDTH-1:0] queue_read;
   logic                 queue_pop;
+  logic                 queue_stored;
+  logic                 head_load;
 
-  assign queue_pop = q_valid & q_ready;
+  assign queue_pop    = q_valid & q_ready;
+  assign queue_stored = (q_count != {4'b0000, q_valid});
+  assign head_load    = queue_stored & (~q_valid | q_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -577,7 +582,7 @@ module dcp_predictor
       if (beat_write) begin
         queue_write <= queue_write + 1'b1;
       end
-      if (queue_pop) begin
+      if (head_load) begin
         queue_read <= queue_read + 1'b1;
       end
       q_count <= q_count + 5'(beat_write) - 5'(queue_pop);
@@ -593,14 +598,29 @@ module dcp_predictor
     end
   end
 
-  assign q_valid = (q_count != '0);
-  assign q_tag   = {queue_tag[queue_read[PTR_WIDTH-1:1]], queue_read[0], 2'b00};
-  assign q_data  = queue_data[queue_read];
+  // The head is a register, so the chain's merge stage in the middle of the
+  // die reads no queue array. A beat reaches the head one cycle after its
+  // write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_valid <= 1'b0;
+    end else begin
+      q_valid <= head_load | (q_valid & ~q_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      q_tag  <= {queue_tag[queue_read[PTR_WIDTH-1:1]], queue_read[0], 2'b00};
+      q_data <= queue_data[queue_read];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Clock request
   // --------------------------------------------------------------------------
   assign active = pk_valid | issue | phase_valid | coef_valid | part_valid | prod_valid
-                | total_valid | round_valid | gain_second | scale_valid | out_valid | bin_done | q_valid;
+                | total_valid | round_valid | gain_second | scale_valid | out_valid | bin_done
+                | (q_count != '0);
 
 endmodule
