@@ -118,6 +118,14 @@ timing: $(PLACE_DEF)
 	grep -A2 'worst slack\|tns' $(BUILD)/timing_placed.rpt
 	! grep -q 'Error' $(BUILD)/timing_placed.rpt
 
+# legal placement and connected supplies
+check_layout: $(PLACE_DEF)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
+	  LAYOUT_IN=$(abspath $(PLACE_DEF)) > $(BUILD)/check_layout.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/check_layout.log; exit 1; }
+	grep -q '^check_layout: placement legal' $(BUILD)/check_layout.log
+	tail -n 3 $(BUILD)/check_layout.log
+
 picture: $(PLACE_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) run \
@@ -132,7 +140,7 @@ picture: $(PLACE_DEF)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: test ci model_test bench early
+.PHONY: test ci model_test bench early check_layout
 model_test:
 	python3 -m pytest -q model/tests
 
@@ -146,6 +154,6 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early
 
-test ci: model_test bench xcheck place check_floorplan timing early vt_share
+test ci: model_test bench xcheck place check_floorplan check_layout timing early vt_share
 
 FORCE:
