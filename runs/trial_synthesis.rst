@@ -26,22 +26,18 @@ Standard-cell area (um2)   9,257.5       10,315.5
 Worst slack (ps)           -159.4        -177.9
 =========================  ============  ============
 
-The synthesis estimate of the layout, which counts wires and the clock tree,
-met the 740.7 ps clock at both sizes::
-
-    [FLOW-040] 62910 cells, 16474 of them registers, area 31729.2; the clock
-    of 741 ps is met with 1 ps to spare
-    [FLOW-040] 70180 cells, 17610 of them registers, area 32787.2; the clock
-    of 741 ps is met with 3 ps to spare
+The synthesis tool's own estimate of the layout, which counts wires and the
+clock tree, met the 740.7 ps clock at both sizes, with 1 ps to spare at 8
+lanes and 3 ps at 10. Its log lines are kept with the tool's other log
+excerpts under tools/.
 
 2 Choice of LANES
 =================
 
 The planned size is about 80,000 cells. LANES = 10 comes nearer (70,180,
 and 75,779 after placement) than LANES = 8 (62,910, and 68,490 after
-placement), so by the plan's rule the design would take 10 lanes, at the
-112-cycle bin rate. The Makefile still defaults to LANES = 8 until that choice
-is made. Both builds and their layouts are kept side by side under
+placement), so by the plan's rule the design takes 10 lanes, at the 112-cycle bin rate.
+The RTL and the Makefile default to LANES = 10 from commit 836a15d on. Both builds and their layouts are kept side by side under
 ``build/skipper_dcp-lanes8`` and ``build/skipper_dcp-lanes10``.
 
 3 Notes
