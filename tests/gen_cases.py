@@ -700,6 +700,7 @@ def run_arithmetic():
         for time in times:
             script.sound(user, signal.sounding(time), tag_low=time % 16)
             if time == 15:
+                script.idle(300)
                 script.sound(user, signal.sounding(16))
             script.wait_user(user)
 
@@ -739,9 +740,11 @@ def run_history():
                        for b in range(BINS)])
     others = {user: realistic_signal(user) for user in (8, 9, 10, 11)}
 
-    # slot 0 kept, slot 1 lost to a drop while the transform is busy
+    # slot 0 kept, slot 1 lost to a drop while the transform runs (a sounding
+    # right behind another meets a pending transform instead)
     script.sound(7, rotating.sounding(0))
     script.foreign(5)
+    script.idle(300)
     script.sound(7, rotating.sounding(1), tag_low=3)
     script.poll_status(busy=True)
     script.wait_user(7)
@@ -762,6 +765,7 @@ def run_history():
     # interleaved users while a third user's transform reads the banks; a
     # sounding of a pending entry is dropped too
     script.sound(10, others[10].sounding(0))
+    script.idle(300)
     script.sound(10, others[10].sounding(1), tag_low=2)
     script.idle(200)
     streams = [(9, others[9].sounding(0), 5), (7, rotating.sounding(5), 0)]
