@@ -59,7 +59,7 @@
       "+test=remap",
       "+test=commit_reset",
       "+test=resets",
-      "+test=resets_random"
+      "+test=resets_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",
