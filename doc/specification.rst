@@ -518,11 +518,15 @@ Read data appears 218 ps after the clock, and every input needs 50 ps of setup
 and hold. The view is typical only, so it carries a 10% derate, and figures
 that depend on it are estimates. Every SRAM input is launched from a
 negative-edge register beside the macro's pins, fed by a rising-edge register
-in the same channel, which is fed in turn from the center band. The macro's
-hold is then met by half a cycle without delay buffers, only the short hop
-inside the channel has half a cycle (370 ps), and the long wire from the center
-band has a full cycle. Read data is selected 4:1 and captured on the rising
-edge in the channel.
+in the same channel. Requests go from the center band to one register for each
+group of four banks (west south, west north, east south and east north), and
+from there to the channel registers, so that no register drives all sixteen
+banks. The macro's hold is then met by half a cycle without delay buffers,
+only the short hop inside the channel has half a cycle (370 ps), and each long
+wire has a full cycle. Read data is selected 4:1 by bin and captured on the
+rising edge in the channel, then selected 4:1 and registered in its group, and
+then selected 4:1 into the center band. A read returns its sample seven cycles
+after its request is granted.
 
 10.4 Clock tree and power
 -------------------------
