@@ -24,15 +24,15 @@ second review of the plan and requirements.
      - high
      - Phase index refers the value to the window's centre and on to the
        horizon (specification, section 4.6). Exact for a symmetric window.
-     - Model tests with on-grid and off-grid tones at every horizon; testbench
-       tone run.
+     - Model tone tests at every horizon; bench run ``arith`` (on-grid and
+       off-grid tones).
    * - R2
      - A commit at cycle 50,000 of a burst was copied at once, so one user's
        bins 0 to 133 used the old window and the rest the new.
      - high
      - The copy is taken only when no transform is running or pending and the
        queue is empty (section 7).
-     - Testbench commit in mid-burst.
+     - Bench run ``remap`` (commit in mid-burst).
    * - R3
      - A user leaving in mid-sounding blocked a commit that waited for open
        soundings. A remapped entry kept the old user's valid mask, so the new
@@ -40,7 +40,8 @@ second review of the plan and requirements.
      - high
      - A commit does not wait for open soundings, and a changed entry loses
        its sounding, mask, pointer, pending transform and overrun bit.
-     - Testbench remap in mid-sounding and after a full history.
+     - Bench runs ``remap`` (mid-sounding) and ``arith`` (after a full
+       history).
    * - R4
      - An APB write during a pending commit could fall in the copy's capture
        window. ``presetn`` alone tore the copy. A commit written during
@@ -49,8 +50,9 @@ second review of the plan and requirements.
      - Writes and commits are refused with ``apb_pslverr`` while a commit is
        pending or the core is down. The core stages the copy and applies it
        only if the request is still high a synchronizer delay later.
-     - Testbench runs with writes during a pending commit, each reset in each
-       cycle of a commit transfer, and a commit during core reset.
+     - Bench runs ``remap`` (writes refused while pending), ``resets`` (commit
+       during core reset) and ``commit_reset`` (each reset at 140 offsets of a
+       commit transfer).
    * - R5
      - Q1.11 cannot hold +1.0, so a generated table wrapped twiddle 0 to −1.
        Bins with one or no local maximum and a zero interpolation denominator
@@ -59,35 +61,38 @@ second review of the plan and requirements.
      - Quarter-turn twiddles and phase entries are exact. A missing peak
        contributes zero, plateaus and ties are stated, and d is 0 for a zero
        denominator (section 4).
-     - Model tests and testbench cases: static user after reset, zero bin,
-       full-scale samples and window, peaks at bins 0 and 63.
+     - Model tests; bench run ``arith`` (static user, zero bin, full-scale
+       samples and window, peaks at bins 0 and 63).
    * - R6
      - From 4 to 7 lanes the burst takes 163,840 cycles or more, over the
        135,000-cycle limit. Nine lanes are no faster than eight.
      - medium
      - LANES is 8 or 10, and the 112-cycle bin at 10 lanes is stated.
-     - The burst goal at sign-off; trial synthesis at 8 and 10 lanes.
+     - Trial synthesis at 8 and 10 lanes (10 taken); the burst goal on bench
+       run ``workload`` (114,916 cycles).
    * - R7
      - A rising-edge register in the center band feeding a falling-edge
        register about 200 µm away has about 190 ps at SS and needs 200 to 220.
      - medium
      - A rising-edge register in each channel ahead of the falling-edge launch
        register, so only the short hop has half a cycle.
-     - Placed timing at SS of the half-cycle paths, in the run records.
+     - Placed timing at SS: half-cycle hops +80.8 ps and +101.4 ps (run
+       record on the history's group registers).
    * - R8
      - Rotated SRAMs' M4 supply stripes run parallel to M5, and one strap set
        missed half the banks.
      - medium
      - Superseded by C3: the SRAMs stand upright and M5 straps cross their
        horizontal M4 stripes.
-     - One-bank trial of pin access and supply, then the grid check.
+     - One-bank trial (run record): pins routed and M4 stripes joined in R0,
+       MY and MX; the layout check's supply test.
    * - R9
      - Root buffer, trunk, unit gate, branch levels and a fine gate add up to
        386 to 426 ps at SS against 380 ps.
      - medium
      - The limit holds at SS. Chain stages and SRAM clock pins hang on ungated
        branches and unit gates sit one level below the root.
-     - Clock-tree trial on the floorplan; the insertion and skew script.
+     - Open: the clock tree is not built yet.
    * - R10
      - Counting the 260 ps output delay from the clock pin's edge, an east
        register's data arrived 25 ps late at 380 ps of insertion.
@@ -95,8 +100,7 @@ second review of the plan and requirements.
      - Budgets count from the mean clock arrival, so only the 5% derate on the
        launch path remains. The hold between two abutted copies, each derated
        the other way, is real and the west input registers carry that margin.
-     - Two-copy check on the Liberty models at SS and FF, and flat timing of
-       two routed copies.
+     - Open: needs the routed macro and its Liberty models.
    * - C1
      - A peak at k = 0 with offset −2/8 bin has a 9-bit frequency of 510. The
        index 510 · 8.5 mod 512 = 239 differs by 256 from the correct 495, so
@@ -104,8 +108,8 @@ second review of the plan and requirements.
      - high
      - The offset d is kept signed and the index is computed from k and d
        without wrapping, with odd half steps rounded up (section 4.6).
-     - Model test of the example; testbench tone at k = 0 with negative
-       offsets at every horizon.
+     - Model test of the example; bench run ``arith`` (k = 0 with negative
+       offsets, every horizon).
    * - C2
      - The DFT value had no binary point and the prediction no output scale.
        A static 0.25 + j0.125 with a full window gave a peak of about 4 + j2,
@@ -113,15 +117,14 @@ second review of the plan and requirements.
      - high
      - X is Q6.14 (20 bits, proved to fit), and the GAIN register (Q4.12)
        scales the rounded sum before saturation (section 4.6).
-     - Model test and testbench case: the static user is reproduced within
-       1 LSB.
+     - Model test; bench run ``arith`` (static user within 1 LSB).
    * - C3
      - SRAMs placed R90 or R270 in a FinFET process with one gate direction
        cannot be manufactured, though the abstract passes DRC and LVS.
      - high
      - Upright macros only: two rows of four on each side in face-to-face
        pairs around vertical channels (section 10.2).
-     - The floorplan check fails on any other orientation.
+     - Floorplan check, seen to fail on a bank turned to R90.
    * - C4
      - A sounding completing between the copy's staging and its application
        started a transform that the application then orphaned, sending 512
@@ -129,8 +132,8 @@ second review of the plan and requirements.
      - high
      - No transform starts while a copy is staged, and the pending transform
        of a changed entry is cleared when the copy is applied (section 7).
-     - Testbench run that completes a sounding inside the staging window of a
-       commit that remaps its entry.
+     - Bench run ``remap`` (sounding completing at 41 offsets around the
+       staging window of a remapping commit).
    * - C5
      - A broken-off or dropped sounding left the slot pointer in place, so the
        next sounding took its slot and the history lost a time step; a tone
@@ -138,8 +141,8 @@ second review of the plan and requirements.
      - high
      - A broken-off or dropped sounding uses up its slot as a zero tap at its
        own time (section 4.1).
-     - Model test and testbench run with a rotating tone and one lost
-       sounding.
+     - Model test; bench run ``history`` (rotating tone with a lost
+       sounding).
    * - C6
      - Interleaved soundings of two users either mixed their bins in one
        gather register or were taken as broken off. A read waiting one cycle
@@ -147,5 +150,5 @@ second review of the plan and requirements.
      - medium
      - Interleaving is allowed. Gather state is kept per entry, and a read
        waits for as long as its bank has writes (sections 3.1 and 4.2).
-     - Testbench run interleaving two users beat by beat while a third user's
-       transform reads.
+     - Bench run ``history`` (two users interleaved while a third user's
+       transform reads).
