@@ -19,8 +19,12 @@ TOOL_VERSIONS   = $(shell $(SYNTHESIZER) --version 2>&1 | tail -n 1; \
                           $(LAYOUT_EXE) -version 2>&1 | tail -n 1)
 
 # the flow's Makefile runs the layout tool in place of OpenROAD
-FLOW_TOOLS      = OPENROAD_EXE=$(LAYOUT_EXE)
+FLOW_TOOLS      = OPENROAD_EXE=$(LAYOUT_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 PICTURE_TOOLS   = OPENROAD_EXE=$(shell command -v $(PICTURE_EXE))
+
+# Without a bound the tree builder spends skew on timing. The bound holds a
+# reserve for routing inside the 60 ps of the specification.
+CTS_TOOL_ARGS   = -max_skew 40
 
 # =============================================================================
 # Synthesis
