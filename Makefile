@@ -21,7 +21,7 @@ SYNTH_STAMP := $(BUILD)/synth.stamp
 include tools/tools.mk
 include checks.mk
 
-.PHONY: all synth floorplan place cts route final check_floorplan timing picture FORCE
+.PHONY: all synth floorplan place cts clock_tree route final check_floorplan timing picture FORCE
 all: place
 
 # =============================================================================
@@ -94,8 +94,36 @@ $(PLACE_DEF): $(BUILD)/place.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/3_place.odb LAYOUT_OUT=$(abspath $@)
 	test -s $@
 
-# clock tree, routing and the final views follow
-cts route final:
+# clock tree and repair
+CTS_DEF    := $(BUILD)/cts.def
+CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/cts.tcl $(FLOW_SDC) tools/tools.mk
+
+cts: $(CTS_DEF)
+
+$(BUILD)/cts.stamp: $(PLACE_DEF) FORCE
+	$(call write_stamp,$(PLACE_DEF) $(CTS_INPUTS),THREADS=$(THREADS))
+
+$(CTS_DEF): $(BUILD)/cts.stamp
+	$(FLOW_MAKE) clean_cts
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) cts
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_cts_def \
+	  LAYOUT_IN=$(FLOW_RESULTS)/4_cts.odb LAYOUT_OUT=$(abspath $@)
+	test -s $@
+
+# insertion delay and skew over every clk sink, and timing after the tree
+CLOCK_TREE_MAX_INSERTION ?= 380
+CLOCK_TREE_MAX_SKEW      ?= 60
+
+clock_tree: $(CTS_DEF)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
+	  LAYOUT_IN=$(abspath $(CTS_DEF)) TIMING_SDC=$(abspath $(FLOW_SDC)) \
+	  MAX_INSERTION=$(CLOCK_TREE_MAX_INSERTION) MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
+	  > $(BUILD)/clock_tree.rpt 2>&1; status=$$?; \
+	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
+	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
+
+# routing and the final views follow
+route final:
 	@echo "$@: not in the flow yet" >&2
 	@exit 1
 

@@ -76,3 +76,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Timing is repaired in the POST hook, after the constraints are read again
+# on the propagated clocks, so that the port budgets follow the tree. The
+# flow has unset SDC_FILE by then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC         = $(FLOW_SDC)
+
+# The tree builder here keeps the SRAM clock pins on the register tree. Set
+# to 1 for a builder that gives macros a tree of their own.
+export CTS_CLOCK_LAYER            = M5
+export CTS_SRAM_ON_REGISTER_TREE ?= 0
+export CTS_SRAM_MASTER            = fakeram_256x128
+export CTS_SRAM_CLOCK_PIN         = clk
+
+# Strong cells only: the insertion delay budget is 380 ps. CTS_ARGS replaces
+# the flow's own flags, so those are repeated. The router's own options (a
+# bound on skew) come in as CTS_TOOL_ARGS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
+                  $(CTS_TOOL_ARGS)
