@@ -11,3 +11,4 @@ place_lanes10_center_fence,2026-12-22,5690bc5,global and detailed placement,-102
 place_lanes8_small_center_fence,2026-12-22,c948e33,global and detailed placement,-105.2,-571.5,38.5,0.099,,34102.6,68490
 place_lanes10_small_center_fence,2026-12-22,c948e33,global and detailed placement,-80.4,-431.8,38.7,0.097,,35251.7,75779
 place_lanes10_history_groups,2026-12-22,707d6ff,global and detailed placement,-16.2,-75.4,37.7,0.095,,35690.7,78251
+cts_lanes10,2026-12-22,ae0e4df,clock tree and repair,12.0,0,31.5,,,36175.0,79883
