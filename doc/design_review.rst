@@ -92,7 +92,9 @@ second review of the plan and requirements.
      - medium
      - The limit holds at SS. Chain stages and SRAM clock pins hang on ungated
        branches and unit gates sit one level below the root.
-     - Open: the clock tree is not built yet.
+     - Clock-tree trial (run record): 329.6 ps latest and 39.2 ps skew at SS
+       over every sink. Open: synthesis's fine gates sit 2 to 7 levels below
+       the root, not unit gates one level below it.
    * - R10
      - Counting the 260 ps output delay from the clock pin's edge, an east
        register's data arrived 25 ps late at 380 ps of insertion.

@@ -12,9 +12,9 @@ predictions onto a chain that passes through eight abutted copies.
 The placed layout at 10 lanes: banks 0 to 7 in the west block, 8 to 15 in
 the east block, all upright, in face-to-face pairs around vertical channels.
 
-**Status: not signed off.** The RTL, testbench and model are complete and the
-design is placed on its floorplan. The clock tree, routing, GDS and the full
-sign-off run are still open (see "Open" below).
+**Status: not signed off.** The RTL, testbench and model are complete, and the
+design is placed on its floorplan with its clock tree built. Scan stitching,
+routing, GDS and the full sign-off run are still open (see "Open" below).
 
 ## Targets and results
 
@@ -33,7 +33,8 @@ unless a row names another run.
 | Unknown control outputs after reset | none | none over three seeds | four-state check |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | runs/first_signoff_checks.rst (8 lanes, commit 368c3a6) |
 | Mutants | sign-off's bars | 28 of 30 (bar 85%), 16 of 20 in control (bar 70%) | bench step of `make test` |
-| Insertion delay and skew at SS | 380 ps, 60 ps | not measured (no clock tree yet) | |
+| Insertion delay and skew at SS | 380 ps, 60 ps | 329.6 ps latest (307.3 mean), 39.2 ps skew, SRAM clock pins included | `make clock_tree`; runs/clock_tree_trial.rst |
+| Setup and hold at SS after the clock tree | no negative slack | WNS +12.0 ps, hold +31.5 ps (+10.1 ps at FF) | same run |
 | Static IR drop | 3% per rail | not measured | |
 | Idle standard-cell power at TT | 15% of the burst | not measured | |
 | Liberty port timing, two-copy check | 5 ps; met at SS and FF | not measured | |
@@ -44,11 +45,11 @@ Closed: the specification and interface document, the bit-exact reference
 model and its tests, the full RTL, the self-checking testbench (eight runs,
 passing in sign-off's bench, coverage and mutant checks), constraints for both
 modes, synthesis, the floorplan, power grid, scan flop swap and placement,
-early sign-off on the placed layout, and the floorplan, layout, four-state and
-Vt checks.
+early sign-off on the placed layout, the clock tree with its insertion and
+skew check, and the floorplan, layout, four-state and Vt checks.
 
-Open: placed setup timing (see the table), scan stitching and the scan shift
-simulation, clock tree synthesis and its insertion and skew script, routing,
+Open: scan stitching and the scan shift simulation, unit clock gates one level
+below the root (synthesis makes fine gates 2 to 7 levels down), routing,
 GDS, the full sign-off in both modes, IR drop, idle power, the hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with their model checks, and
 the equivalence check of the flow's netlist. The RTL is not frozen yet.
@@ -106,6 +107,7 @@ The test command, which CI runs, is
 It runs the model tests, sign-off's lock, design, bench and mutant checks, the
 four-state check, synthesis, floorplan and placement at full size, the
 floorplan and layout checks, placed timing, early sign-off on the placed
-layout and the Vt share check. `make synth`, `make floorplan` and `make place`
+layout, the clock tree with its insertion and skew check, and the Vt share
+check. `make synth`, `make floorplan` and `make place`
 run single stages. A stage is redone only when the content of its inputs
 changes.
