@@ -32,6 +32,7 @@ module skipper_dcp_tb;
   localparam logic [7:0] OP_FLUSH       = 8'h15;
   localparam logic [7:0] OP_WATCHDOG    = 8'h16;
   localparam logic [7:0] OP_NOTE        = 8'h17;
+  localparam logic [7:0] OP_WAIT_BEAT   = 8'h18;
 
   localparam int SCRIPT_DEPTH = 131072;
   localparam int RING         = 256;
@@ -154,6 +155,7 @@ module skipper_dcp_tb;
   int segment_consumed [int];
   int group_seen [int];
   int segment = 0;
+  int tag_seen [int];
 
   int own_beats = 0;
   int transforms_seen [32];
@@ -284,6 +286,7 @@ module skipper_dcp_tb;
     last_own_edge = edge_;
     last_own_ns = $realtime + half_ns;
     own_ring[edge_ % RING] = 1'b1;
+    add_count(tag_seen, segment * 65536 + int'(tag), 1);
 
     if (tag[1:0] != 2'b00) begin
       fail($sformatf("own beat with tag bits 1:0 set: %s", beat_text(tag, data)));
@@ -928,6 +931,21 @@ module skipper_dcp_tb;
     end
   endtask
 
+  // Returns as soon as the given own beat has left the east pins for the
+  // count-th time in this segment.
+  task automatic do_wait_beat(logic [15:0] tag, int count, int timeout);
+    int waited;
+    waited = 0;
+    while (count_of(tag_seen, segment * 65536 + int'(tag)) < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("timeout: own beat %04h not seen %0d times after %0d cycles", tag, count, timeout));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic do_wait_any(int count, int timeout);
     int start;
     int waited;
@@ -1143,6 +1161,7 @@ module skipper_dcp_tb;
         OP_FLUSH:        flush_segment();
         OP_WATCHDOG:     watchdog_cycles = int'(line[119:96]) * 1024;
         OP_NOTE:         note(note_text(line[63:0]));
+        OP_WAIT_BEAT:    do_wait_beat(line[95:80], int'(line[31:0]), int'(line[119:96]));
         default: begin
           fail($sformatf("script line %0d: unknown operation %02h", pc, line[127:120]));
           break;
