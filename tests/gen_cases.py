@@ -44,6 +44,7 @@ OP_LATENCY      = 0x14
 OP_FLUSH        = 0x15
 OP_WATCHDOG     = 0x16
 OP_NOTE         = 0x17
+OP_WAIT_BEAT    = 0x18
 
 RESET_CORE      = 0x01
 RESET_APB       = 0x02
@@ -243,10 +244,12 @@ class Script:
         self.deferred = None
         self.apb_pending = False
         self.stall = 0
+        self.density = 0
         self.emitted_user = {}
         self.emitted_segment = 0
         self.transforms = 0
         self.last_beats = {}
+        self.tag_emitted = {}
 
     # --------------------------------------------------------------------------
     # Lines
@@ -303,6 +306,9 @@ class Script:
         if group == 0:
             self.emitted_user[user] = self.emitted_user.get(user, 0) + len(beats)
             self.emitted_segment += len(beats)
+            for tag, _ in beats:
+                key = (self.segment, tag)
+                self.tag_emitted[key] = self.tag_emitted.get(key, 0) + 1
 
     def finish_running(self):
         done = self.running
@@ -348,13 +354,34 @@ class Script:
             self.synchronize(last)
         self.emit(OP_WAIT_DRAIN, a=min(timeout, (1 << 24) - 1), d=self.emitted_segment)
 
+    def wait_beat(self, user, bin_, beat):
+        """Wait until a beat of the running transform leaves the east pins. With
+        no upstream traffic the beat left the queue as soon as it was written,
+        so the transform still has its remaining bins to run."""
+        if self.running is None or self.running.user != user:
+            raise ValueError(f"{self.name}: user {user} does not run a transform")
+        if self.density:
+            raise Ambiguous(f"{self.name}: upstream traffic may hold beat {bin_}.{beat} of user {user} in the queue")
+        tag = (user << 11) | (bin_ << 3) | (beat << 2)
+        count = self.tag_emitted[(self.segment, tag)]
+        self.emit(OP_WAIT_BEAT, a=TRANSFORM_MAX + LATENCY_SLACK + self.stall, b=tag, d=count)
+
+        # the queue and both chain stages take a few cycles either way
+        remaining = BINS - 1 - bin_
+        self.high += 1
+        self.low = self.high
+        self.running.start_low = self.high + remaining * (TRANSFORM_MIN // BINS) - 40 - TRANSFORM_MIN
+        self.running.start_high = self.high + remaining * (TRANSFORM_MAX // BINS) + 40 - TRANSFORM_MAX - LATENCY_SLACK
+
     # --------------------------------------------------------------------------
     # Chains
     # --------------------------------------------------------------------------
 
     def beat(self, tag, data, mark=False):
         user = tag >> 11
-        if self.core.match(user) is not None:
+        entry = self.core.match(user)
+        ignored = entry is not None and self.core.entries[entry].dropping and (tag >> 4) & 0x7F != 0
+        if entry is not None and not ignored:
             self.settle(f"beat {tag:#06x}")
             if self.deferred is not None and (tag >> 4) & 0x7F == PAIRS - 1:
                 raise Ambiguous(f"{self.name}: sounding completes while a commit waits")
@@ -386,6 +413,7 @@ class Script:
         self.advance(cycles)
 
     def upstream(self, density):
+        self.density = density
         self.emit(OP_UPSTREAM, a=density)
         self.advance(1)
 
@@ -765,6 +793,7 @@ def run_history():
     # interleaved users while a third user's transform reads the banks; a
     # sounding of a pending entry is dropped too
     script.sound(10, others[10].sounding(0))
+    script.sound(10, others[10].sounding(3), tag_low=4)
     script.idle(300)
     script.sound(10, others[10].sounding(1), tag_low=2)
     script.idle(200)
@@ -772,12 +801,23 @@ def run_history():
     script.interleave(streams)
     script.foreign(4)
     script.sound(7, rotating.sounding(6), tag_low=9)
+
+    # a transform runs until its last bin has entered the queue, so a sounding
+    # that starts during the last bin is dropped; entry 2 then drops one while
+    # its transform runs
+    script.wait_beat(10, BINS - 2, 1)
+    script.sound(10, others[10].sounding(2))
+    script.wait_user(7)
+    script.sound(9, others[9].sounding(4), tag_low=1)
     script.wait_drain()
     script.poll_status(busy=False)
 
-    # overrun of a second entry; an unchanged commit keeps the bits
+    # overrun of a second entry, pending and then running; an unchanged commit
+    # keeps the bits
     script.sound(8, others[8].sounding(0))
     script.sound(8, others[8].sounding(1))
+    script.idle(300)
+    script.sound(8, others[8].sounding(2), tag_low=6)
     script.poll_status(busy=True)
     script.wait_drain()
     script.commit()
@@ -944,7 +984,6 @@ def run_resets_random():
 def run_commit_reset(offsets):
     script = Script("commit_reset", 71)
     script.reset(power_on=True, probes=False)
-    hann = hann_window()
     first, second = 14, 19
     old = Config([0x7FFF] * 15 + [0x4000], 0x0180, [1, 2, 3, 4], user_map((0, first)))
     new = Config([0x7FFF] * 15 + [0x2000], 0x0300, [6, 7, 8, 9], user_map((0, second), (2, 25)))
