@@ -58,3 +58,5 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 SIMULATE        = $(SIMULATOR) sim
 EQUIVALENCE     = $(EQUIV_CHECKER) --config
+
+include tools/equiv.mk
