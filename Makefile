@@ -182,6 +182,10 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/early
 
+# synthesized netlist against the RTL
+.PHONY: equiv
+equiv: $(EQUIV_PASS)
+
 test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree vt_share
 
 FORCE:
