@@ -32,7 +32,7 @@ unless a row names another run.
 | SLVT share | at most 32% | 13.4% of synthesized cells | scripts/vt_share.py |
 | Unknown control outputs after reset | none | none over three seeds | four-state check |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | runs/first_signoff_checks.rst (8 lanes, commit 368c3a6) |
-| Mutants | sign-off's bars | 28 of 30 (bar 85%), 16 of 20 in control (bar 70%) | bench step of `make test` |
+| Mutants | sign-off's bars | 28 of 30 (bar 85%), 17 of 20 in control (bar 70%) | sign-off mutant check, commit 858e5c1 |
 | Insertion delay and skew at SS | 380 ps, 60 ps | 329.6 ps latest (307.3 mean), 39.2 ps skew, SRAM clock pins included | `make clock_tree`; runs/clock_tree_trial.rst |
 | Setup and hold at SS after the clock tree | no negative slack | WNS +12.0 ps, hold +31.5 ps (+10.1 ps at FF) | same run |
 | Static IR drop | 3% per rail | not measured | |
@@ -56,9 +56,17 @@ the equivalence check of the flow's netlist. The RTL is not frozen yet.
 
 ## Known weaknesses
 
-* Mutants that survive the bench are listed by sign-off's mutant check on
-  every run of `make test`. They pass its bars but are still being answered
-  with better tests.
+* Sign-off's mutant check passes its bars (28 of 30, and 17 of 20 in
+  control logic), with these survivors left. They change no output, so no
+  test can catch them: the predictor's clock-gate enable with its `scale_valid`
+  term inverted (another term keeps the gate open), the reset value of a
+  history group's read-valid bit (one stray pulse after reset, while the
+  loader's clock is stopped), and bank 9's address register loading while the
+  bank is idle. Two lane mutants that the proof settles as equivalent on a
+  quiet machine survive when its time runs out under load.
+* The entry bits of a bank's word address are tested only where entries meet
+  in bank 7. Stored data for every entry in every bank would take about 64
+  transforms, far over the bench's time budget.
 * Placement moves lanes into the SRAM channels when the RTL changes, and the
   placed WNS has swung by about 50 ps between runs. A fence for the lanes in
   the center band is not in the flow yet.
