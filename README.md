@@ -31,6 +31,7 @@ unless a row names another run.
 | Utilization and outline | 62%, 1.6:1 | 61.96% at floorplan (62.81% placed), 1.600; core 302.832 x 187.650 um | floorplan check |
 | SLVT share | at most 32% | 13.4% of synthesized cells | scripts/vt_share.py |
 | Unknown control outputs after reset | none | none over three seeds | four-state check |
+| Synthesized netlist against the RTL | equivalent | equivalent, 2,473 points in 53 s | `make equiv`; runs/equivalence.rst |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | runs/first_signoff_checks.rst (8 lanes, commit 368c3a6) |
 | Mutants | sign-off's bars | 28 of 30 (bar 85%), 17 of 20 in control (bar 70%) | sign-off mutant check, commit 858e5c1 |
 | Insertion delay and skew at SS | 380 ps, 60 ps | 329.6 ps latest (307.3 mean), 39.2 ps skew, SRAM clock pins included | `make clock_tree`; runs/clock_tree_trial.rst |
@@ -52,7 +53,8 @@ Open: scan stitching and the scan shift simulation, unit clock gates one level
 below the root (synthesis makes fine gates 2 to 7 levels down), routing,
 GDS, the full sign-off in both modes, IR drop, idle power, the hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with their model checks, and
-the equivalence check of the flow's netlist. The RTL is not frozen yet.
+the equivalence check of the scanned and placed netlists (the synthesized
+netlist is proved equal to the RTL). The RTL is not frozen yet.
 
 ## Known weaknesses
 
@@ -115,7 +117,7 @@ The test command, which CI runs, is
 It runs the model tests, sign-off's lock, design, bench and mutant checks, the
 four-state check, synthesis, floorplan and placement at full size, the
 floorplan and layout checks, placed timing, early sign-off on the placed
-layout, the clock tree with its insertion and skew check, and the Vt share
-check. `make synth`, `make floorplan` and `make place`
-run single stages. A stage is redone only when the content of its inputs
-changes.
+layout, the clock tree with its insertion and skew check, the Vt share check
+and the equivalence check of the synthesized netlist against the RTL.
+`make synth`, `make floorplan`, `make place` and `make cts` run single stages.
+A stage is redone only when the content of its inputs changes.
