@@ -21,7 +21,7 @@ SYNTH_STAMP := $(BUILD)/synth.stamp
 include tools/tools.mk
 include checks.mk
 
-.PHONY: all synth floorplan place cts clock_tree route final check_floorplan timing picture FORCE
+.PHONY: all synth floorplan place cts clock_tree route congestion_picture final check_floorplan timing picture FORCE
 all: place
 
 # =============================================================================
@@ -122,8 +122,42 @@ clock_tree: $(CTS_DEF)
 	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
 
-# routing and the final views follow
-route final:
+# Global route on the clock-tree database. Clock wires keep to M5 and up,
+# where the tree was sized, and M8 and M9 stay with the supply mesh. Timing is
+# read as the tree's repair left it, so the stage skips the flow's own repair.
+ROUTE_RPT      := $(BUILD)/route.rpt
+GRT_DEF        := $(BUILD)/grt.def
+ROUTE_INPUTS   := flow/config.mk flow/route.tcl $(FLOW_SDC) tools/tools.mk
+ROUTE_SETTINGS  = MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
+                  SKIP_INCREMENTAL_REPAIR=1 SKIP_REPORT_METRICS=1 \
+                  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl
+
+route: $(ROUTE_RPT)
+
+$(BUILD)/route.stamp: $(CTS_DEF) FORCE
+	$(call write_stamp,$(CTS_DEF) $(ROUTE_INPUTS),THREADS=$(THREADS) $(ROUTE_SETTINGS))
+
+$(ROUTE_RPT): $(BUILD)/route.stamp
+	$(FLOW_MAKE) clean_route
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) $(ROUTE_SETTINGS) grt
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_grt_def \
+	  LAYOUT_IN=$(FLOW_RESULTS)/5_1_grt.odb LAYOUT_OUT=$(abspath $(GRT_DEF))
+	cp $(FLOW_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log $@
+	grep '^route: .* WNS\|^route: overflow [a-z_]* ' $@
+
+# Congestion map of the global route, kept under 200 KB. The open tool routes
+# the DEF again to fill its heat map.
+congestion_picture: $(ROUTE_RPT)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) $(ROUTE_SETTINGS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/save_congestion.tcl RUN_LOG_NAME_STEM=congestion_picture \
+	  LAYOUT_IN=$(abspath $(GRT_DEF)) IMAGE_OUT=$(abspath $(BUILD))/congestion.png \
+	  HEATMAP_OUT=$(abspath $(BUILD))/congestion.csv
+	convert $(BUILD)/congestion.png -resize 640x -colors 64 PNG8:doc/images/congestion.png
+	test $$(stat -c %s doc/images/congestion.png) -lt 204800
+
+# the final views follow
+final:
 	@echo "$@: not in the flow yet" >&2
 	@exit 1
 
