@@ -122,9 +122,10 @@ clock_tree: $(CTS_DEF)
 	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
 
-# Global route on the clock-tree database. Clock wires keep to M5 and up,
-# where the tree was sized, and M8 and M9 stay with the supply mesh. Timing is
-# read as the tree's repair left it, so the stage skips the flow's own repair.
+# Global route on the clock-tree database. M8 and M9 stay with the supply
+# mesh. The clock range M5 to M7 binds only clock nets that reach no register
+# or macro clock pin, so leaf nets still use every layer. Timing is read as
+# the tree's repair left it, so the stage skips the flow's own repair.
 ROUTE_RPT      := $(BUILD)/route.rpt
 GRT_DEF        := $(BUILD)/grt.def
 ROUTE_INPUTS   := flow/config.mk flow/route.tcl $(FLOW_SDC) tools/tools.mk
