@@ -12,3 +12,5 @@ place_lanes8_small_center_fence,2026-12-22,c948e33,global and detailed placement
 place_lanes10_small_center_fence,2026-12-22,c948e33,global and detailed placement,-80.4,-431.8,38.7,0.097,,35251.7,75779
 place_lanes10_history_groups,2026-12-22,707d6ff,global and detailed placement,-16.2,-75.4,37.7,0.095,,35690.7,78251
 cts_lanes10,2026-12-22,ae0e4df,clock tree and repair,12.0,0,31.5,,,36175.0,79883
+global_route_lanes10,2026-12-22,c6a7390,global route,2.7,0,30.5,0,,36175.0,79883
+detailed_route_lanes10,2026-12-22,(scratch),detailed route,11.9,0,29.9,0,0,36175.0,79883
