@@ -221,6 +221,6 @@ early: $(PLACE_DEF)
 .PHONY: equiv
 equiv: $(EQUIV_PASS)
 
-test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree vt_share equiv
+test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route vt_share equiv
 
 FORCE:
