@@ -19,8 +19,8 @@ in the flow, GDS and the full sign-off run are still open (see "Open" below).
 
 ## Targets and results
 
-Figures come from a run of `make test` on a clean clone of commit `af944ff`
-unless a row names another run.
+Figures come from a run of `make test` on a clean clone of commit `1c1901d`
+(18 minutes) unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ unless a row names another run.
 | Synthesized netlist against the RTL | equivalent | equivalent, 2,473 points in 53 s | `make equiv`; runs/equivalence.rst |
 | Line and branch coverage | 90% | 99.7% lines, 99.3% branches | runs/first_signoff_checks.rst (8 lanes, commit 368c3a6) |
 | Mutants | sign-off's bars | 28 of 30 (bar 85%), 17 of 20 in control (bar 70%) | sign-off mutant check, commit 858e5c1 |
-| Global route | no overflow | 0 overflow against real tracks; setup +2.7 ps, hold +30.5 ps at SS | `make route`; runs/global_route_trial.rst |
+| Global route | no overflow | 0 overflow against real tracks; setup +2.7 ps, hold +30.5 ps at SS; hold -1.6 ps at FF with both corners in one session (+6.5 ps with FF alone) | `make route`; runs/global_route_trial.rst |
 | Detailed route (scratch run of the flow) | no violation, timing met | 0 router violations; SS setup +11.9 ps, SS hold +29.9 ps, FF hold +6.5 ps extracted | runs/global_route_trial.rst |
 | Insertion delay and skew at SS | 380 ps, 60 ps | 329.6 ps latest (307.3 mean), 39.2 ps skew, SRAM clock pins included | `make clock_tree`; runs/clock_tree_trial.rst |
 | Setup and hold at SS after the clock tree | no negative slack | WNS +12.0 ps, hold +31.5 ps (+10.1 ps at FF) | same run |
@@ -55,8 +55,7 @@ skew check, and the floorplan, layout, four-state and Vt checks.
 Open: scan stitching and the scan shift simulation, unit clock gates one level
 below the root (synthesis makes fine gates 2 to 7 levels down), clock wires
 held to M5 and above (half the tree runs on M2 to M4), detailed routing as a
-flow stage,
-GDS, the full sign-off in both modes, IR drop, idle power, the hand-off views
+flow stage, GDS, the full sign-off in both modes, IR drop, idle power, the hand-off views
 (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with their model checks, and
 the equivalence check of the scanned and placed netlists (the synthesized
 netlist is proved equal to the RTL). The RTL is not frozen yet.
