@@ -72,10 +72,10 @@ read_sdc -read_dir $sdc_dir $sdc_file
 # -----------------------------------------------------------------------------
 # Clock gating
 # -----------------------------------------------------------------------------
-# Inferred gates tie their test pin low. The scan step ties it to scan_en.
-# Sets under 16 bits keep their multiplexer: at 4 bits the design had 1,416
-# gates against 588, each a branch for the clock tree to balance.
-set clock_gate [setting SYNTH_CLOCK_GATE ICGx1_ASAP7_75t_L]
+# No gates are inferred. The RTL's unit gates stay one level below the root,
+# and register enables keep their multiplexers. Inferred gates had sat two to
+# seven levels deep and cost 25 ps of insertion delay and 8 ps of skew.
+set clock_gate [setting SYNTH_CLOCK_GATE none]
 if {$clock_gate ne "none"} {
   set_clock_gating -cells $clock_gate -min_bits 16
 }
