@@ -23,7 +23,9 @@ module dcp_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2_reg;
+  // Scan drives the reset straight from the pin. A low pin clears stage2_reg
+  // at once, so the OR equals a multiplexer, and it leaves synthesis no
+  // consensus term that would carry the pin past test_mode = 0.
+  assign rst_n_out = stage2_reg | (test_mode & rst_n_in);
 
 endmodule
