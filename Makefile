@@ -207,9 +207,9 @@ SIGNOFF_JOBS   ?= 8
 model_test:
 	python3 -m pytest -q model/tests
 
-# testbench, mutants and the locked limits; coverage joins at RTL freeze
+# testbench, mutants, coverage and the locked limits
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/bench
 
 # constraints and taps on the placed layout
@@ -221,6 +221,11 @@ early: $(PLACE_DEF)
 .PHONY: equiv
 equiv: $(EQUIV_PASS)
 
-test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route vt_share equiv
+# last netlist of the layout flow against the RTL
+.PHONY: equiv_final
+equiv_final: $(EQUIV_FINAL_PASS)
+
+test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route vt_share equiv \
+        equiv_final
 
 FORCE:
