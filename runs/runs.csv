@@ -14,3 +14,6 @@ place_lanes10_history_groups,2026-12-22,707d6ff,global and detailed placement,-1
 cts_lanes10,2026-12-22,ae0e4df,clock tree and repair,12.0,0,31.5,,,36175.0,79883
 global_route_lanes10,2026-12-22,c6a7390,global route,2.7,0,30.5,0,,36175.0,79883
 detailed_route_lanes10,2026-12-22,(scratch),detailed route,11.9,0,29.9,0,0,36175.0,79883
+coverage_lanes10,2026-12-23,04fd07b,RTL bench coverage: 99.673 % of lines and 99.317 % of branches,,,,,,,
+gatesim_synth_lanes10,2026-12-23,04fd07b,gate-level bench on the synthesized netlist: 32 of 32 runs pass (final netlist not written),,,,,,33107.0,72093
+equiv_final_placed_lanes10,2026-12-23,04fd07b,equivalence of the placed netlist with scratch chains: equivalent in 47 s (one-gate fault found),,,,,,,78267
