@@ -1,0 +1,19 @@
+# =============================================================================
+# views.sdc: lines of the Liberty views after the functional mode
+# =============================================================================
+
+# The views are written from the functional mode with its driving cells left
+# out, followed by these lines. A driving cell on clk would be counted into
+# every arc of a view, and the top brings its own drivers.
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# A Liberty check cannot hold a bound that ignores clock latency, so a view
+# would give each reset pin a setup arc that is one insertion delay looser
+# than the bound of the functional mode. Both resets are asserted
+# asynchronously and released through synchronizers inside the macro, so the
+# views leave them untimed. The bound from pin to synchronizer is held by the
+# macro's own sign-off.
+set_false_path -from [get_ports {rst_n presetn}]
