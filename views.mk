@@ -2,7 +2,7 @@
 # views.mk: Liberty and LEF views of the routed macro
 # =============================================================================
 
-.PHONY: views
+.PHONY: views port_timing
 
 VIEW_CORNERS := ss tt ff
 
@@ -62,3 +62,43 @@ $(VIEW_LEF): $(ROUTED_DEF) flow/write_views.tcl
 	  ROUTED_DEF=$(abspath $(ROUTED_DEF)) VIEW_LEF_OUT=$(abspath $@) \
 	  > $(VIEWS_DIR)/views_lef.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_lef.log; exit 1; }
 	test -s $@
+
+# =============================================================================
+# Port timing of the views against the flat macro
+# =============================================================================
+
+# Each corner is measured twice with the views' constraints: flat on the
+# routed macro with its extraction, and on the view alone in a wrapper. The
+# figures must agree within 5 ps. VIEW_LIB_<corner> may name another view.
+PORT_TIMING_DIR ?= $(BUILD)/port_timing
+PORT_VIEW_TOP   := $(PORT_TIMING_DIR)/$(DESIGN)_view_top.v
+
+$(PORT_VIEW_TOP): $(ROUTED_NETLIST) scripts/port_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/port_timing.py wrapper --netlist $(ROUTED_NETLIST) --module $(DESIGN) \
+	  --top $(DESIGN)_view_top --out $@
+
+define port_timing_rule
+$(PORT_TIMING_DIR)/flat_$(1).csv: $(ROUTED_DEF) $(ROUTED_SPEF_$(1)) $(VIEW_SDC) scripts/port_timing.tcl
+	@mkdir -p $(PORT_TIMING_DIR)
+	$$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=port_timing_flat_$(1) \
+	  PORT_SOURCE=flat PORT_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(1))" \
+	  ROUTED_DEF=$(abspath $(ROUTED_DEF)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(1))) \
+	  PORT_SDC=$(abspath $(VIEW_SDC)) PORT_TABLE=$$(abspath $$@) \
+	  > $(PORT_TIMING_DIR)/flat_$(1).log 2>&1 || { tail -n 20 $(PORT_TIMING_DIR)/flat_$(1).log; exit 1; }
+
+$(PORT_TIMING_DIR)/view_$(1).csv: $(VIEW_LIB_$(1)) $(PORT_VIEW_TOP) $(VIEW_SDC) scripts/port_timing.tcl
+	@mkdir -p $(PORT_TIMING_DIR)
+	$$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=port_timing_view_$(1) \
+	  PORT_SOURCE=view PORT_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(1))" \
+	  VIEW_LIB=$(abspath $(VIEW_LIB_$(1))) VIEW_TOP=$(abspath $(PORT_VIEW_TOP)) \
+	  VIEW_TOP_NAME=$(DESIGN)_view_top \
+	  PORT_SDC=$(abspath $(VIEW_SDC)) PORT_TABLE=$$(abspath $$@) \
+	  > $(PORT_TIMING_DIR)/view_$(1).log 2>&1 || { tail -n 20 $(PORT_TIMING_DIR)/view_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call port_timing_rule,$(corner))))
+
+port_timing: $(foreach corner,$(VIEW_CORNERS),$(PORT_TIMING_DIR)/flat_$(corner).csv $(PORT_TIMING_DIR)/view_$(corner).csv)
+	python3 scripts/port_timing.py compare \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(PORT_TIMING_DIR)/flat_$(corner).csv $(PORT_TIMING_DIR)/view_$(corner).csv) \
+	  --report $(PORT_TIMING_DIR)/port_timing.rpt
