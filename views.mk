@@ -2,7 +2,7 @@
 # views.mk: Liberty and LEF views of the routed macro
 # =============================================================================
 
-.PHONY: views port_timing
+.PHONY: views port_timing pair_timing
 
 VIEW_CORNERS := ss tt ff
 
@@ -102,3 +102,42 @@ port_timing: $(foreach corner,$(VIEW_CORNERS),$(PORT_TIMING_DIR)/flat_$(corner).
 	python3 scripts/port_timing.py compare \
 	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(PORT_TIMING_DIR)/flat_$(corner).csv $(PORT_TIMING_DIR)/view_$(corner).csv) \
 	  --report $(PORT_TIMING_DIR)/port_timing.rpt
+
+# =============================================================================
+# Two abutted copies
+# =============================================================================
+
+# The west copy's chain outputs drive the east copy's chain inputs, timed
+# once with the views alone and once flat from two copies of the routed
+# netlist, each with its own extraction.
+PAIR_DIR     ?= $(BUILD)/pair
+PAIR_CORNERS := ss ff
+PAIR_TOP     := $(PAIR_DIR)/$(DESIGN)_pair.v
+PAIR_TABLES  := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views_$(corner).csv $(PAIR_DIR)/flat_$(corner).csv)
+
+$(PAIR_TOP): $(ROUTED_NETLIST) $(VIEW_LEF) scripts/pair_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/pair_timing.py top --netlist $(ROUTED_NETLIST) --lef $(VIEW_LEF) \
+	  --module $(DESIGN) --top $(DESIGN)_pair --out $@
+
+define pair_rule
+$(PAIR_DIR)/views_$(1).csv: $(VIEW_LIB_$(1)) $(PAIR_TOP) constraints/pair.sdc scripts/pair_timing.tcl
+	$$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pair_timing.tcl RUN_LOG_NAME_STEM=pair_views_$(1) \
+	  PAIR_MODEL=views PAIR_CORNER=$(1) PAIR_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(1))" \
+	  VIEW_LIB=$(abspath $(VIEW_LIB_$(1))) VIEW_ARRIVAL=$(abspath $(BUILD)/$(DESIGN)_$(1)_arrival.tcl) \
+	  PAIR_TOP=$(abspath $(PAIR_TOP)) PAIR_TOP_NAME=$(DESIGN)_pair \
+	  PAIR_SDC=$(CURDIR)/constraints/pair.sdc PAIR_TABLE=$$(abspath $$@) \
+	  > $(PAIR_DIR)/views_$(1).log 2>&1 || { tail -n 20 $(PAIR_DIR)/views_$(1).log; exit 1; }
+
+$(PAIR_DIR)/flat_$(1).csv: $(ROUTED_NETLIST) $(ROUTED_SPEF_$(1)) $(PAIR_TOP) constraints/pair.sdc scripts/pair_timing.tcl
+	$$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pair_timing.tcl RUN_LOG_NAME_STEM=pair_flat_$(1) \
+	  PAIR_MODEL=flat PAIR_CORNER=$(1) PAIR_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(1))" \
+	  ROUTED_NETLIST=$(abspath $(ROUTED_NETLIST)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(1))) \
+	  PAIR_TOP=$(abspath $(PAIR_TOP)) PAIR_TOP_NAME=$(DESIGN)_pair \
+	  PAIR_SDC=$(CURDIR)/constraints/pair.sdc PAIR_TABLE=$$(abspath $$@) \
+	  > $(PAIR_DIR)/flat_$(1).log 2>&1 || { tail -n 20 $(PAIR_DIR)/flat_$(1).log; exit 1; }
+endef
+$(foreach corner,$(PAIR_CORNERS),$(eval $(call pair_rule,$(corner))))
+
+pair_timing: $(PAIR_TABLES)
+	python3 scripts/pair_timing.py report $(PAIR_TABLES)
