@@ -14,3 +14,10 @@ place_lanes10_history_groups,2026-12-22,707d6ff,global and detailed placement,-1
 cts_lanes10,2026-12-22,ae0e4df,clock tree and repair,12.0,0,31.5,,,36175.0,79883
 global_route_lanes10,2026-12-22,c6a7390,global route,2.7,0,30.5,0,,36175.0,79883
 detailed_route_lanes10,2026-12-22,(scratch),detailed route,11.9,0,29.9,0,0,36175.0,79883
+views_ss_lanes10,2026-12-23,0af4042,Liberty view at SS,11.9,0,28.6,0,0,36175.0,79883
+views_tt_lanes10,2026-12-23,0af4042,Liberty view at TT,166.5,0,13.4,0,0,36175.0,79883
+views_ff_lanes10,2026-12-23,0af4042,Liberty view at FF,200.3,0,0.4,0,0,36175.0,79883
+pair_views_ss_lanes10,2026-12-23,61f6d92,two abutted copies with the views,201.4,0,38.2,,,,
+pair_flat_ss_lanes10,2026-12-23,61f6d92,two abutted copies flat,11.1,0,29.9,,,,
+pair_views_ff_lanes10,2026-12-23,61f6d92,two abutted copies with the views,336.5,0,6.0,,,,
+pair_flat_ff_lanes10,2026-12-23,61f6d92,two abutted copies flat,201.8,0,6.0,,,,
