@@ -17,3 +17,10 @@ detailed_route_lanes10,2026-12-22,(scratch),detailed route,11.9,0,29.9,0,0,36175
 coverage_lanes10,2026-12-23,04fd07b,RTL bench coverage: 99.673 % of lines and 99.317 % of branches,,,,,,,
 gatesim_synth_lanes10,2026-12-23,04fd07b,gate-level bench on the synthesized netlist: 32 of 32 runs pass (final netlist not written),,,,,,33107.0,72093
 equiv_final_placed_lanes10,2026-12-23,04fd07b,equivalence of the placed netlist with scratch chains: equivalent in 47 s (one-gate fault found),,,,,,,78267
+views_ss_lanes10,2026-12-23,0af4042,Liberty view at SS,11.9,0,28.6,0,0,36175.0,79883
+views_tt_lanes10,2026-12-23,0af4042,Liberty view at TT,166.5,0,13.4,0,0,36175.0,79883
+views_ff_lanes10,2026-12-23,0af4042,Liberty view at FF,200.3,0,0.4,0,0,36175.0,79883
+pair_views_ss_lanes10,2026-12-23,61f6d92,two abutted copies with the views,201.4,0,38.2,,,,
+pair_flat_ss_lanes10,2026-12-23,61f6d92,two abutted copies flat,11.1,0,29.9,,,,
+pair_views_ff_lanes10,2026-12-23,61f6d92,two abutted copies with the views,336.5,0,6.0,,,,
+pair_flat_ff_lanes10,2026-12-23,61f6d92,two abutted copies flat,201.8,0,6.0,,,,
