@@ -21,7 +21,8 @@ SYNTH_STAMP := $(BUILD)/synth.stamp
 include tools/tools.mk
 include checks.mk
 
-.PHONY: all synth floorplan place cts clock_tree route congestion_picture final check_floorplan timing picture FORCE
+.PHONY: all synth floorplan place cts clock_tree route congestion_picture eco final check_floorplan \
+        timing picture FORCE
 all: place
 
 # =============================================================================
@@ -53,6 +54,8 @@ $(SYNTH_STAMP): FORCE
 
 FLOW_WORK    := $(abspath $(BUILD)/flow)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
                 PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
@@ -122,45 +125,129 @@ clock_tree: $(CTS_DEF)
 	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
 
+# =============================================================================
+# Routing
+# =============================================================================
+
 # Global route on the clock-tree database. M8 and M9 stay with the supply
 # mesh. The clock range M5 to M7 binds only clock nets that reach no register
 # or macro clock pin, so leaf nets still use every layer. Timing is read as
 # the tree's repair left it, so the stage skips the flow's own repair.
-ROUTE_RPT      := $(BUILD)/route.rpt
-GRT_DEF        := $(BUILD)/grt.def
-ROUTE_INPUTS   := flow/config.mk flow/route.tcl $(FLOW_SDC) tools/tools.mk
-ROUTE_SETTINGS  = MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
-                  SKIP_INCREMENTAL_REPAIR=1 SKIP_REPORT_METRICS=1 \
-                  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl
+# Only the stage's own results are removed, so that later stages keep theirs
+# while the global route comes out the same.
+GRT_RPT       := $(BUILD)/grt.rpt
+GRT_DEF       := $(BUILD)/grt.def
+GRT_INPUTS    := flow/config.mk flow/route.tcl $(FLOW_SDC) tools/tools.mk
+GRT_SETTINGS   = MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
+                 SKIP_INCREMENTAL_REPAIR=1 SKIP_REPORT_METRICS=1 \
+                 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl
 
-route: $(ROUTE_RPT)
+$(BUILD)/grt.stamp: $(CTS_DEF) FORCE
+	$(call write_stamp,$(CTS_DEF) $(GRT_INPUTS),THREADS=$(THREADS) $(GRT_SETTINGS))
 
-$(BUILD)/route.stamp: $(CTS_DEF) FORCE
-	$(call write_stamp,$(CTS_DEF) $(ROUTE_INPUTS),THREADS=$(THREADS) $(ROUTE_SETTINGS))
-
-$(ROUTE_RPT): $(BUILD)/route.stamp
-	$(FLOW_MAKE) clean_route
-	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) $(ROUTE_SETTINGS) grt
+$(GRT_DEF): $(BUILD)/grt.stamp
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) $(GRT_SETTINGS) grt
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_grt_def \
-	  LAYOUT_IN=$(FLOW_RESULTS)/5_1_grt.odb LAYOUT_OUT=$(abspath $(GRT_DEF))
-	cp $(FLOW_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log $@
-	grep '^route: .* WNS\|^route: overflow [a-z_]* ' $@
+	  LAYOUT_IN=$(FLOW_RESULTS)/5_1_grt.odb LAYOUT_OUT=$(abspath $@)
+	cp $(FLOW_LOGS)/5_1_grt.log $(GRT_RPT)
+	grep '^route: .* WNS\|^route: overflow [a-z_]* ' $(GRT_RPT)
 
 # Congestion map of the global route, kept under 200 KB. The open tool routes
 # the DEF again to fill its heat map.
-congestion_picture: $(ROUTE_RPT)
+congestion_picture: $(GRT_DEF)
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) $(ROUTE_SETTINGS) run \
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) $(GRT_SETTINGS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/save_congestion.tcl RUN_LOG_NAME_STEM=congestion_picture \
 	  LAYOUT_IN=$(abspath $(GRT_DEF)) IMAGE_OUT=$(abspath $(BUILD))/congestion.png \
 	  HEATMAP_OUT=$(abspath $(BUILD))/congestion.csv
 	convert $(BUILD)/congestion.png -resize 640x -colors 64 PNG8:doc/images/congestion.png
 	test $$(stat -c %s doc/images/congestion.png) -lt 204800
 
-# the final views follow
-final:
-	@echo "$@: not in the flow yet" >&2
-	@exit 1
+# Detailed route along the global route's guides on the same layers, the
+# router's antenna repair, then filler cells. The flow saves a database after
+# each step (5_2_route, 5_3_fillcell). Violations that the router leaves are
+# judged by check_routed, not here.
+ROUTED_DEF    := $(BUILD)/routed.def
+DRT_INPUTS    := flow/config.mk $(FLOW_SDC) tools/tools.mk
+DRT_ARGS      := -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+DRT_SETTINGS   = DETAILED_ROUTE_ARGS="$(DRT_ARGS)" SKIP_REPORT_METRICS=1
+
+route: $(ROUTED_DEF)
+
+$(BUILD)/detail_route.stamp: $(GRT_DEF) FORCE
+	$(call write_stamp,$(GRT_DEF) $(DRT_INPUTS),THREADS=$(THREADS) $(DRT_SETTINGS))
+
+$(ROUTED_DEF): $(BUILD)/detail_route.stamp
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb \
+	  $(FLOW_REPORTS)/5_route_drc.rpt
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(DRT_SETTINGS) do-5_2_route do-5_3_fillcell
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_routed_def \
+	  LAYOUT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb LAYOUT_OUT=$(abspath $@)
+	cat $(FLOW_LOGS)/5_2_route.log $(FLOW_LOGS)/5_3_fillcell.log > $(BUILD)/detail_route.rpt
+	@echo "route: $$(grep -c 'violation type' $(FLOW_REPORTS)/5_route_drc.rpt) violations left by the router"
+
+# =============================================================================
+# ECO and final views
+# =============================================================================
+
+# Timing repair on the routed database with extracted wires, in both modes
+# at both corners, since the flow before it times only the functional mode.
+# A database that meets every margin passes through unchanged, so the stage
+# always runs. Its result is the flow's 5_route, which the final views take.
+MODES            := func shift
+MODE_SDCS        := $(foreach mode,$(MODES),constraints/$(mode).sdc)
+ECO_DEF          := $(BUILD)/eco.def
+ECO_INPUTS       := flow/config.mk flow/eco.tcl $(MODE_SDCS) tools/tools.mk
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0
+ECO_SETTINGS      = $(DRT_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+                    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+                    ECO_MODES="$(foreach mode,$(MODES),$(mode)=$(CURDIR)/constraints/$(mode).sdc)"
+
+eco: $(ECO_DEF)
+
+$(BUILD)/eco.stamp: $(ROUTED_DEF) FORCE
+	$(call write_stamp,$(ROUTED_DEF) $(ECO_INPUTS),THREADS=$(THREADS) $(ECO_SETTINGS))
+
+$(ECO_DEF): $(BUILD)/eco.stamp
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_REPORTS)/5_4_eco_drc.rpt
+	$(FLOW_RUN) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_MAKE) do-5_route.sdc
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_eco_def \
+	  LAYOUT_IN=$(FLOW_RESULTS)/5_route.odb LAYOUT_OUT=$(abspath $@)
+	cp $(FLOW_LOGS)/5_4_eco.log $(BUILD)/eco.rpt
+	grep '^eco: ' $(BUILD)/eco.rpt
+
+# Final views from the flow's last steps: global connections, DEF, netlists,
+# extraction and the GDS merge. The flow's drop analysis is left out, since
+# the platform gives M8 and M9 no resistance, and sign-off judges the drop.
+FINAL_DEF      := $(BUILD)/final.def
+FINAL_INPUTS   := flow/config.mk flow/final.tcl $(FLOW_SDC) tools/tools.mk
+FINAL_SETTINGS  = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
+                  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final.tcl
+
+final: $(FINAL_DEF)
+
+$(BUILD)/final.stamp: $(ECO_DEF) FORCE
+	$(call write_stamp,$(ECO_DEF) $(FINAL_INPUTS),THREADS=$(THREADS) $(FINAL_SETTINGS))
+
+$(FINAL_DEF): $(BUILD)/final.stamp
+	$(FLOW_MAKE) clean_finish
+	rm -f $(FINAL_DEF) $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_physical.v \
+	  $(BUILD)/final.sdc $(BUILD)/final_*.spef $(BUILD)/final_drc.rpt $(BUILD)/final.rpt
+	$(FLOW_MAKE) $(FLOW_TOOLS) $(FINAL_SETTINGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_MAKE) $(FINAL_SETTINGS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final_physical.v $(BUILD)/final_physical.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	for spef in $(FLOW_RESULTS)/6_final_*.spef; do \
+	  cp $$spef $(BUILD)/final_$${spef##*/6_final_}; \
+	done
+	cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(BUILD)/final_drc.rpt
+	cp $(FLOW_LOGS)/6_report.log $(BUILD)/final.rpt
+	cp $(FLOW_RESULTS)/6_final.def $@
 
 # =============================================================================
 # Reports
@@ -221,6 +308,7 @@ early: $(PLACE_DEF)
 .PHONY: equiv
 equiv: $(EQUIV_PASS)
 
-test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route vt_share equiv
+test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route \
+         vt_share equiv
 
 FORCE:
