@@ -22,7 +22,7 @@ include tools/tools.mk
 include checks.mk
 
 .PHONY: all synth floorplan place cts clock_tree route congestion_picture eco final check_floorplan \
-        timing picture FORCE
+        timing picture routed_picture check_routed FORCE
 all: place
 
 # =============================================================================
@@ -283,6 +283,33 @@ picture: $(PLACE_DEF)
 	  LAYOUT_IN=$(abspath $(PLACE_DEF)) IMAGE_OUT=$(CURDIR)/doc/images/placed.png
 	test -s doc/images/placed.png
 
+# routed macro, kept under 200 KB
+routed_picture: $(FINAL_DEF)
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=routed_picture \
+	  LAYOUT_IN=$(abspath $(FINAL_DEF)) IMAGE_OUT=$(abspath $(BUILD))/routed.png
+	convert $(BUILD)/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
+	test $$(stat -c %s doc/images/routed.png) -lt 204800
+
+# Routed layout against the CI rules: macros, placement, supplies, routing,
+# the router's violations, constraints and slack at SS and FF in both modes,
+# each corner in a session of its own on the extracted SPEF. Slack and router
+# violations that signoff/pending lists are excused.
+CHECK_ROUTED_DEF     ?= $(FINAL_DEF)
+CHECK_ROUTED_MODES   ?= $(foreach mode,$(MODES),$(mode)=constraints/$(mode).sdc)
+CHECK_ROUTED_DRC     ?= $(BUILD)/final_drc.rpt
+CHECK_ROUTED_PENDING ?= signoff/pending
+
+check_routed: $(FINAL_DEF)
+	python3 scripts/check_routed.py --design $(DESIGN) \
+	  --run '$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_routed.tcl' \
+	  --def $(abspath $(CHECK_ROUTED_DEF)) $(addprefix --mode ,$(CHECK_ROUTED_MODES)) \
+	  --corner SS=slow:$(abspath $(BUILD))/final_slow.spef \
+	  --corner FF=fast:$(abspath $(BUILD))/final_fast.spef \
+	  --drc-report $(CHECK_ROUTED_DRC) --top-layer M7 --pending $(CHECK_ROUTED_PENDING) \
+	  --jobs $(THREADS) --out $(BUILD)/check_routed
+
 # =============================================================================
 # Tests
 # =============================================================================
@@ -309,6 +336,6 @@ early: $(PLACE_DEF)
 equiv: $(EQUIV_PASS)
 
 test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route \
-         vt_share equiv
+         final check_routed vt_share equiv
 
 FORCE:
