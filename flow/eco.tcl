@@ -131,6 +131,7 @@ puts [format "eco: %d setup and %d hold endpoints below margin, %d slew, load or
 if {[llength $setup_misses] == 0 && [llength $hold_misses] == 0 && $drv_misses == 0} {
   puts "eco: nothing to repair, routed database kept"
   file copy -force $reports/5_route_drc.rpt $reports/5_4_eco_drc.rpt
+  report_design_area
   write_db $results/5_route.odb
   exit
 }
@@ -243,5 +244,6 @@ check_placement -verbose
 
 read_extraction 5_4_eco_after
 report_state repaired
+report_design_area
 
 write_db $results/5_route.odb
