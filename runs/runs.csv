@@ -14,3 +14,6 @@ place_lanes10_history_groups,2026-12-22,707d6ff,global and detailed placement,-1
 cts_lanes10,2026-12-22,ae0e4df,clock tree and repair,12.0,0,31.5,,,36175.0,79883
 global_route_lanes10,2026-12-22,c6a7390,global route,2.7,0,30.5,0,,36175.0,79883
 detailed_route_lanes10,2026-12-22,(scratch),detailed route,11.9,0,29.9,0,0,36175.0,79883
+routed_lanes10,2026-12-23,9320475,detailed route and fillers,11.9,0,-130.1,0,0,36175.0,79883
+eco_final_lanes10,2026-12-23,a8b9b5f,ECO and final views,11.8,0,10.5,0,0,36319.0,81693
+signoff_partial_lanes10,2026-12-23,a8b9b5f,partial sign-off of the final layout,17.0,0,9.7,,0,36319.0,81693
