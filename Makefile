@@ -295,7 +295,8 @@ routed_picture: $(FINAL_DEF)
 # Routed layout against the CI rules: macros, placement, supplies, routing,
 # the router's violations, constraints and slack at SS and FF in both modes,
 # each corner in a session of its own on the extracted SPEF. Slack and router
-# violations that signoff/pending lists are excused.
+# violations that signoff/pending lists are excused. The sessions run side by
+# side on one thread each.
 CHECK_ROUTED_DEF     ?= $(FINAL_DEF)
 CHECK_ROUTED_MODES   ?= $(foreach mode,$(MODES),$(mode)=constraints/$(mode).sdc)
 CHECK_ROUTED_DRC     ?= $(BUILD)/final_drc.rpt
@@ -303,7 +304,7 @@ CHECK_ROUTED_PENDING ?= signoff/pending
 
 check_routed: $(FINAL_DEF)
 	python3 scripts/check_routed.py --design $(DESIGN) \
-	  --run '$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_routed.tcl' \
+	  --run '$(FLOW_RUN) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/scripts/check_routed.tcl' \
 	  --def $(abspath $(CHECK_ROUTED_DEF)) $(addprefix --mode ,$(CHECK_ROUTED_MODES)) \
 	  --corner SS=slow:$(abspath $(BUILD))/final_slow.spef \
 	  --corner FF=fast:$(abspath $(BUILD))/final_fast.spef \

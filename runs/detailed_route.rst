@@ -169,9 +169,11 @@ DEF with the wires of net ``_000919_`` removed              ``routing:unrouted``
                                                             and ``routing:connected``
 SDC with a false path to ``u_chain.no_such_register/D``     ``sdc:read/func/SS`` and ``/FF``
 Router report with one spacing violation                    ``routing:router_violations``
+Report of a route stopped after one iteration (2,814)       ``routing:router_violations``
 Core period cut to 700 ps                                   ``slack:setup/func/SS`` (-28.9 ps)
 ==========================================================  ==================================
 
+A report that holds text but no entry that the check can read also fails.
 With a pending row for the item (``skipper_dcp:routing:router_violations``,
 and ``skipper_dcp:slack:setup/func/ss``) the same two faults were reported as
 excused, and every other failing item still failed the check.

@@ -20,7 +20,7 @@ SESSION_TIMEOUT_S = 1800
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--run", required=True,
                         help="command that runs the session script, given VAR=value words")
@@ -173,11 +173,16 @@ def wires_by_layer(def_path):
     return lengths, vias
 
 
+# A report that holds text but no entry is taken as unread, not as clean.
 def router_violations(report_path):
     if not os.path.exists(report_path):
         return None
     with open(report_path) as report:
-        return sum(1 for line in report if line.lstrip().startswith("violation type"))
+        lines = [line for line in report if line.strip()]
+    count = sum(1 for line in lines if line.lstrip().startswith("violation type"))
+    if lines and count == 0:
+        return None
+    return count
 
 
 # =============================================================================
@@ -274,7 +279,7 @@ def main():
     # the router's own count of what it left
     count = router_violations(arguments.drc_report)
     if count is None:
-        failures.append(f"routing:router_violations: no report {arguments.drc_report}")
+        failures.append(f"routing:router_violations: no report, or none read, in {arguments.drc_report}")
     else:
         print(f"check_routed: router_violations       {count}")
         judge("routing", "router_violations", count != 0,
