@@ -173,10 +173,14 @@ Report of a route stopped after one iteration (2,814)       ``routing:router_vio
 Core period cut to 700 ps                                   ``slack:setup/func/SS`` (-28.9 ps)
 ==========================================================  ==================================
 
-A report that holds text but no entry that the check can read also fails.
-With a pending row for the item (``skipper_dcp:routing:router_violations``,
-and ``skipper_dcp:slack:setup/func/ss``) the same two faults were reported as
-excused, and every other failing item still failed the check.
+A report that holds text but no entry that the check can read is taken as
+unread, which fails the check. That case was tried on the parsing function
+alone.
+
+With a pending row for the item (``skipper_dcp:routing:router_violations``
+and ``skipper_dcp:slack:setup/func/ss``), the one-violation report and the
+700 ps period were reported as excused, and every other failing item still
+failed the check.
 
 5 Comparison with sign-off
 ==========================
