@@ -24,3 +24,6 @@ pair_views_ss_lanes10,2026-12-23,61f6d92,two abutted copies with the views,201.4
 pair_flat_ss_lanes10,2026-12-23,61f6d92,two abutted copies flat,11.1,0,29.9,,,,
 pair_views_ff_lanes10,2026-12-23,61f6d92,two abutted copies with the views,336.5,0,6.0,,,,
 pair_flat_ff_lanes10,2026-12-23,61f6d92,two abutted copies flat,201.8,0,6.0,,,,
+routed_lanes10,2026-12-23,9320475,detailed route and fillers,11.9,0,-130.1,0,0,36175.0,79883
+eco_final_lanes10,2026-12-23,a8b9b5f,ECO and final views,11.8,0,10.5,0,0,36319.0,81693
+signoff_partial_lanes10,2026-12-23,a8b9b5f,partial sign-off of the final layout,17.0,0,9.7,,0,36319.0,81693
