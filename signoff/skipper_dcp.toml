@@ -41,6 +41,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in after placement; the RTL only ties scan_out low outside test mode"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "registers are word aligned, and bits 6:5 of the USER_MAP bytes 2 and 3 are reserved; the lower bytes' bits 6:5 are read by the 16-bit registers"
+
 # =============================================================================
 # Crossings
 # =============================================================================
