@@ -12,3 +12,13 @@
 # gives exit status 1.
 four_state_run = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads 1 \
                  $(addprefix -G ,$(4))
+
+# =============================================================================
+# Gate-level runs
+# =============================================================================
+
+# $(call gate_run,FILE_LIST,TOP,TOP_PARAMETERS)
+# Timing checks are off, and the testbench annotates its own cell delays.
+# A failed assertion or $error gives exit status 1.
+gate_run = $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 +notimingchecks \
+           $(addprefix -G ,$(3))
