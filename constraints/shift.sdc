@@ -32,6 +32,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The scan enable reaches about 19,000 pins through its buffer tree. Every
+# net, that tree included, is held to this fanout.
+set_max_fanout 64 [current_design]
+
 # =============================================================================
 # Variation
 # =============================================================================
