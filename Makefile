@@ -223,4 +223,6 @@ equiv: $(EQUIV_PASS)
 
 test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route vt_share equiv
 
+include scan.mk
+
 FORCE:
