@@ -168,11 +168,12 @@ final:
 
 # floorplan targets on the floorplan and, once there, the placed layout
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk \
-                  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --chains unstitched
+                  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
+# the chains are stitched during placement
 check_floorplan: $(FLOORPLAN_DEF)
-	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --stage floorplan
-	$(if $(wildcard $(PLACE_DEF)),$(CHECK_FLOORPLAN) --def $(PLACE_DEF) --stage place)
+	$(CHECK_FLOORPLAN) --def $(FLOORPLAN_DEF) --stage floorplan --chains unstitched
+	$(if $(wildcard $(PLACE_DEF)),$(CHECK_FLOORPLAN) --def $(PLACE_DEF) --stage place --chains stitched)
 
 # setup and hold at the slow corner on the placed layout
 timing: $(PLACE_DEF)

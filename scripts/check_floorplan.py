@@ -344,67 +344,105 @@ def check_layers(layout, settings, report):
     report.figure("signal wire layers", ",".join(sorted(wires)) or "unrouted", not above, "M1..M7")
 
 
-def check_chains(layout, state, report):
+def read_lef_outputs(lef_dir):
+    """Output pins of every cell in the LEF files."""
+    outputs = {}
+    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                    outputs[master] = set()
+                elif master and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[master].add(pin)
+    if not outputs:
+        raise CheckError(f"no LEF files in {lef_dir}")
+    return outputs
+
+
+def cell_family(master):
+    match = re.match(r"([A-Z]+[0-9]*?)(?=x\d|xp|_)", master)
+    if not match:
+        return master
+    return "BUF" if match.group(1).startswith("HB") else match.group(1)
+
+
+def check_chains(layout, state, outputs, report):
     components = layout["components"]
     nets = layout["nets"]
-    scan_inputs = set()
-    for name, connections in nets.items():
-        for instance, pin in connections:
-            if pin == "SI" and instance in components:
-                scan_inputs.add(instance)
-    scan_flops = [name for name, value in components.items() if value[0].startswith("SDF")]
+    scan_flops = {name for name, value in components.items() if value[0].startswith("SDF")}
     if state == "unstitched":
+        stitched = {instance for connections in nets.values() for instance, pin in connections
+                    if pin == "SI" and instance in scan_flops}
         report.figure("scan chains", f"unstitched, {len(scan_flops)} scan flops",
-                      not scan_inputs and bool(scan_flops), "open until stitching")
+                      not stitched and bool(scan_flops), "open until stitching")
         report.note(f"chain count ({SCAN_CHAINS}) is judged once the chains are stitched")
         return
 
-    # Follow each chain from its scan_in port: a flop's output net leads to
-    # the SI pin of the next flop, through buffers, inverters, lockup latches
-    # or the test_mode gate on scan_out.
-    outputs = ("Y", "Q", "QN")
+    # Each chain is followed back from scan_out[i] to scan_in[i], through
+    # the test_mode gate, port buffers, repair buffers and lockup latches.
     net_of = {}
+    driver = {}
     for name, connections in nets.items():
         for instance, pin in connections:
             net_of[(instance, pin)] = name
+            if instance in components and pin in outputs.get(components[instance][0], ()):
+                driver[name] = instance
+    test_mode = set()
+    frontier = [net_of.get(("PIN", "test_mode"))]
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in test_mode:
+            continue
+        test_mode.add(net)
+        for instance, pin in nets[net]:
+            if instance in components and cell_family(components[instance][0]) in ("BUF", "INV"):
+                frontier.append(net_of.get((instance, "Y")))
+
     lengths = []
-    seen = set()
+    on_chains = set()
     for index in range(SCAN_CHAINS):
-        net = net_of.get(("PIN", f"scan_in[{index}]"))
-        end = f"scan_out[{index}]"
-        length = 0
-        steps = 0
-        ended = False
-        while net is not None and steps < 1000000:
-            steps += 1
-            connections = nets[net]
-            if ("PIN", end) in connections:
-                ended = True
+        start = net_of.get(("PIN", f"scan_in[{index}]"))
+        net = net_of.get(("PIN", f"scan_out[{index}]"))
+        flops = []
+        visited = set()
+        while net is not None and net != start:
+            instance = driver.get(net)
+            if instance is None or instance in visited:
+                net = None
                 break
-            following = None
-            for instance, pin in connections:
-                if instance == "PIN" or instance not in components:
-                    continue
-                master = components[instance][0]
-                if pin == "SI" and master.startswith("SDF"):
-                    following = (instance, True)
-                    break
-                if pin in ("A", "D", "B") and not master.startswith(("SDF", "DFF", "ICG")):
-                    following = following or (instance, False)
-            if following is None:
-                break
-            instance, is_flop = following
-            if instance in seen:
-                break
-            seen.add(instance)
-            length += 1 if is_flop else 0
-            net = next((net_of[(instance, pin)] for pin in outputs if (instance, pin) in net_of), None)
-        lengths.append(length if ended else None)
+            visited.add(instance)
+            kind = cell_family(components[instance][0])
+            if kind in ("BUF", "INV"):
+                net = net_of.get((instance, "A"))
+            elif kind == "AND2":
+                inputs = [net_of.get((instance, pin)) for pin in ("A", "B")]
+                chained = [net for net in inputs if net not in test_mode]
+                net = chained[0] if len(chained) == 1 else None
+            elif kind in ("SDFH", "SDFL"):
+                flops.append(instance)
+                net = net_of.get((instance, "SI"))
+            elif kind in ("DLL", "DHL"):
+                net = net_of.get((instance, "D"))
+            else:
+                net = None
+        if net is not None and start is not None:
+            lengths.append(len(flops))
+            on_chains.update(flops)
+        else:
+            lengths.append(None)
+
     complete = [length for length in lengths if length is not None]
-    on_chains = sum(complete)
-    report.figure("scan chains", f"{len(complete)} complete, {on_chains} of {len(scan_flops)} flops",
-                  len(complete) == SCAN_CHAINS and on_chains == len(scan_flops),
-                  f"{SCAN_CHAINS} chains, every scan flop")
+    report.figure("scan chains", f"{len(complete)} of {SCAN_CHAINS}, {len(on_chains)} flops",
+                  len(complete) == SCAN_CHAINS and on_chains == scan_flops and sum(complete) == len(scan_flops),
+                  f"{SCAN_CHAINS}, all {len(scan_flops)} scan flops once")
+    spread = max(complete) - min(complete) if complete else None
+    report.figure("scan chain balance", "none" if spread is None else f"{min(complete)} to {max(complete)} flops",
+                  spread is not None and spread <= 1, "lengths within one flop")
     report.note("chain lengths " + ", ".join("open" if length is None else str(length) for length in lengths))
 
 
@@ -436,7 +474,7 @@ def main():
         check_keepouts(layout, settings, sizes, srams, arguments.stage, report)
         check_pins(layout, report)
         check_layers(layout, settings, report)
-        check_chains(layout, arguments.chains, report)
+        check_chains(layout, arguments.chains, read_lef_outputs(arguments.lef_dir), report)
     except CheckError as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2
