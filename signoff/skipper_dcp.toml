@@ -39,7 +39,12 @@ model = ["tb/fakeram_256x128.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are put in after placement; the RTL only ties scan_out low outside test mode"
+reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_chain*_latch*"]
+reason = "lockup latches of the scan chains: one where the chain that carries the APB registers passes from clk to pclk, and one ahead of each chain that starts on a falling-edge flop, so the scan_in port keeps half a period"
 
 # =============================================================================
 # Crossings
