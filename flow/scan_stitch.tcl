@@ -286,9 +286,11 @@ foreach group $groups {
 # Chains by column
 # =============================================================================
 
-# Every pclk flop goes on one chain, behind its clk flops, so that a single
-# lockup latch covers the only change of clock. That chain takes the column
-# that holds the median pclk flop.
+# Every pclk flop goes on the last chain, behind its clk flops, so that a
+# single lockup latch covers the only change of clock and the shift
+# constraints can time that chain's scan_out against pclk. The chain takes
+# the column that holds the median pclk flop, and the other chains take the
+# other columns from west to east.
 set apb_units {}
 if {[dict exists $units "pclk rise"]} {
   set apb_units [dict get $units "pclk rise"]
@@ -312,7 +314,8 @@ foreach group {"clk fall" "clk rise"} {
   }
 }
 
-set apb_chain -1
+set apb_chain  [expr {$chain_count - 1}]
+set apb_column -1
 if {$apb_count > 0} {
   set apb_x [lindex [lsort -integer [lmap unit $apb_units {lindex $unit 0}]] [expr {[llength $apb_units] / 2}]]
   set ahead 0
@@ -322,16 +325,21 @@ if {$apb_count > 0} {
     }
   }
   set ahead [expr {$ahead + $apb_count / 2}]
-  set apb_chain [expr {min($chain_count - 1, $ahead * $chain_count / $flop_count)}]
+  set apb_column [expr {min($chain_count - 1, $ahead * $chain_count / $flop_count)}]
 }
 
+set column_chains {}
 set targets {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set target [lindex $lengths $chain]
-  if {$chain == $apb_chain} {
-    set target [expr {$target - $apb_count}]
+set chain 0
+for {set column 0} {$column < $chain_count} {incr column} {
+  if {$column == $apb_column} {
+    lappend column_chains $apb_chain
+    lappend targets [expr {[lindex $lengths $apb_chain] - $apb_count}]
+  } else {
+    lappend column_chains $chain
+    lappend targets [lindex $lengths $chain]
+    incr chain
   }
-  lappend targets $target
 }
 
 # Columns are cut west to east at the target counts. A pair that would
@@ -381,7 +389,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # falling-edge flops at the head
   set falling {}
   set rising  {}
-  foreach unit [lindex $columns $chain] {
+  foreach unit [lindex $columns [lsearch -exact $column_chains $chain]] {
     if {[lindex $unit 3] eq "fall"} {
       lappend falling [lrange $unit 0 2]
     } else {
@@ -390,7 +398,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set apb_here {}
   set rising_to $out_xy
-  if {$chain == $apb_chain} {
+  if {$chain == $apb_chain && $apb_count > 0} {
     set apb_here $apb_units
     set rising_to [list [expr {round([tcl::mathop::+ {*}[lmap unit $apb_units {lindex $unit 0}]] / double([llength $apb_units]))}] \
                         [expr {round([tcl::mathop::+ {*}[lmap unit $apb_units {lindex $unit 1}]] / double([llength $apb_units]))}]]
