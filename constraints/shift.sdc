@@ -66,8 +66,10 @@ set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 
 set core [at_mean_arrival clk]
 
+# chain 7 ends on the APB registers, so its scan_out goes with pclk
 set core_inputs  [get_ports {sounding_in_* prediction_in_* rst_n test_mode scan_en scan_in*}]
-set core_outputs [get_ports {sounding_out_* prediction_out_* scan_out*}]
+set core_outputs [get_ports {sounding_out_* prediction_out_* scan_out[0] scan_out[1] scan_out[2]
+                             scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$core -max $port_max $core_inputs
 set_input_delay  {*}$core -min 0         $core_inputs
@@ -81,9 +83,32 @@ set_output_delay {*}$core -min 0         $core_outputs
 set apb [at_mean_arrival pclk]
 
 set apb_inputs  [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[7]}]
 
 set_input_delay  {*}$apb -max $port_max $apb_inputs
 set_input_delay  {*}$apb -min 0         $apb_inputs
 set_output_delay {*}$apb -max $port_max $apb_outputs
 set_output_delay {*}$apb -min 0         $apb_outputs
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# The tester holds both resets released while it shifts. Their removal and
+# hold checks are left out, as in the functional mode, because the edges
+# have no clock.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# =============================================================================
+# Crossings between clk and pclk
+# =============================================================================
+
+# Every scan flop takes SI while the tester shifts, so the functional
+# crossings into D pins carry nothing. Their hold is left out, as in the
+# functional mode, because the two trees are not balanced against each
+# other. The chain crosses once, through a lockup latch into an SI pin, and
+# that path keeps its check.
+set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+set apb_data  [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "name == D"]
+set_false_path -hold -from [get_clocks pclk] -to $core_data
+set_false_path -hold -from [get_clocks clk]  -to $apb_data
