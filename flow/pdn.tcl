@@ -17,15 +17,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Straps. M5 also crosses the SRAMs, whose M4 stripes it picks up through
-# the macro grid below, so its pitch gives each bank at least two straps of
-# each net.
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 6.48  -offset 1.50
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 2.00
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 21.6  -offset 3.00
+# the macro grid below. With feed points 50 um apart on each rail, most of the
+# static drop lies below M8, so M5 to M7 run at half the pitch that routing
+# alone would allow.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 3.24  -offset 1.50
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4   -offset 2.00
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8  -offset 3.00
 
-# Mesh. M8 and M9 straps of this length need 1 um of spacing.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.00
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.00
+# Mesh, at the layers' 2 um width limit. Straps of this length need 1 um of
+# spacing.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 4.00
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 10.8 -offset 4.00
 
 # Vias from M6 up keep the cut spacing of the DRC deck, which the default
 # arrays break.

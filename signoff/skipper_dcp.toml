@@ -86,6 +86,18 @@ workload = "test=workload"
 from_ns  = "burst_start_ns"
 to_ns    = "burst_end_ns"
 
-# feed points at mid-height on M9 straps a quarter of the width in from each side
-sources.VDD = [["M9", 71.76, 95.0], ["M9", 222.96, 95.0]]
-sources.VSS = [["M9", 74.56, 95.0], ["M9", 225.76, 95.0]]
+# Feed points: one bump a rail every 50 um, in four rows 50 um apart with
+# the rails alternating every 25 um along a row, each on the nearest M9 strap
+# of its rail
+sources.VDD = [
+  ["M9",  30.96,  22.60], ["M9",  84.96,  22.60], ["M9", 128.16,  22.60], ["M9", 182.16,  22.60], ["M9", 236.16,  22.60], ["M9", 279.36,  22.60],
+  ["M9",  52.56,  72.60], ["M9", 106.56,  72.60], ["M9", 160.56,  72.60], ["M9", 203.76,  72.60], ["M9", 257.76,  72.60],
+  ["M9",  30.96, 122.60], ["M9",  84.96, 122.60], ["M9", 128.16, 122.60], ["M9", 182.16, 122.60], ["M9", 236.16, 122.60], ["M9", 279.36, 122.60],
+  ["M9",  52.56, 172.60], ["M9", 106.56, 172.60], ["M9", 160.56, 172.60], ["M9", 203.76, 172.60], ["M9", 257.76, 172.60],
+]
+sources.VSS = [
+  ["M9",  60.16,  22.60], ["M9", 103.36,  22.60], ["M9", 157.36,  22.60], ["M9", 211.36,  22.60], ["M9", 254.56,  22.60],
+  ["M9",  27.76,  72.60], ["M9",  81.76,  72.60], ["M9", 135.76,  72.60], ["M9", 178.96,  72.60], ["M9", 232.96,  72.60], ["M9", 276.16,  72.60],
+  ["M9",  60.16, 122.60], ["M9", 103.36, 122.60], ["M9", 157.36, 122.60], ["M9", 211.36, 122.60], ["M9", 254.56, 122.60],
+  ["M9",  27.76, 172.60], ["M9",  81.76, 172.60], ["M9", 135.76, 172.60], ["M9", 178.96, 172.60], ["M9", 232.96, 172.60], ["M9", 276.16, 172.60],
+]
