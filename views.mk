@@ -6,11 +6,12 @@
 
 VIEW_CORNERS := ss tt ff
 
-# routed macro and its extraction at each corner
+# Routed macro and its extraction at each corner. ASAP7 has one set of
+# extraction rules, so TT reads the slow corner's SPEF.
 ROUTED_DEF      ?= $(BUILD)/final.def
 ROUTED_NETLIST  ?= $(BUILD)/final.v
 ROUTED_SPEF_ss  ?= $(BUILD)/final_slow.spef
-ROUTED_SPEF_tt  ?= $(BUILD)/final_typ.spef
+ROUTED_SPEF_tt  ?= $(BUILD)/final_slow.spef
 ROUTED_SPEF_ff  ?= $(BUILD)/final_fast.spef
 
 # The flow's variables that list each corner's libraries. The SRAM has one
