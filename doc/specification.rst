@@ -464,13 +464,21 @@ The block has two modes. In ``func`` the clocks run at speed with
 from the tester, in phase, with ``scan_en`` and ``test_mode`` high.
 
 Scan uses eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``,
-stitched by location after placement. Negative-edge registers go at the head
-of a chain, and a lockup latch sits where a chain passes from one clock to the
-other. ``scan_out`` is held low unless ``test_mode`` is set.
+stitched by location after placement, each of 2,307 scan flops. Negative-edge
+registers go at the head of a chain. A chain that starts on a negative-edge
+register takes ``scan_in`` through a latch that is open while ``clk`` is low,
+so the port is captured at the rising edge, as on the other chains. The ``pclk`` registers close
+chain 7, behind the one lockup latch where a chain passes from one clock to
+the other, so ``scan_out[7]`` is timed against ``pclk``. A synchronizer's two
+stages stand next to each other in a chain. ``scan_out`` is held low unless
+``test_mode`` is set. The chains invert from cell to cell, since the scan
+flops have only an inverting output.
 
 Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable tied
 to ``scan_en``. Each unit has a coarse gate one level below the root of the
 tree, enabled while the unit has work and while the core is in reset.
+Synthesis infers no further gates, so register enables keep their
+multiplexers.
 
 10 Floorplan and clocking
 =========================
