@@ -50,9 +50,9 @@ export FLOORPLAN_RATIO       = 1.6
 export FLOORPLAN_MARGIN      = 2.16
 export FLOORPLAN_STRIP       = 15.12
 export FLOORPLAN_CHANNEL     = 14.04
-# Core width and height in um, fixed at RTL freeze. Until then the outline
-# follows the synthesized area.
-export FLOORPLAN_CORE_SIZE  ?=
+# Core width and height in um, fixed at RTL freeze from the outline that the
+# targets above gave the frozen netlist (die 312.336 x 195.210 um).
+export FLOORPLAN_CORE_SIZE  ?= 308.016 190.890
 
 # rows stop this far from a bank, so its pins keep their M4 access
 export MACRO_ROWS_HALO_X     = 2.16
