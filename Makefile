@@ -342,8 +342,47 @@ equiv: $(EQUIV_PASS)
 .PHONY: equiv_final
 equiv_final: $(EQUIV_FINAL_PASS)
 
+# SLVT share of the final netlist, after every repair
+.PHONY: vt_share_final
+vt_share_final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory vt_share VT_SHARE_NETLIST=$(BUILD)/final.v
+
 test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route \
-         final check_routed vt_share equiv equiv_final
+         final check_routed vt_share_final equiv equiv_final
+
+# =============================================================================
+# Hand-off and sign-off
+# =============================================================================
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+# GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the routed SDC
+.PHONY: handoff
+handoff: final views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/final.gds          $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(VIEW_LEF)                 $(HANDOFF_DIR)/$(DESIGN).lef
+	cp $(foreach corner,ss tt ff,$(BUILD)/$(DESIGN)_$(corner).lib $(BUILD)/$(DESIGN)_$(corner)_arrival.tcl) \
+	  $(HANDOFF_DIR)/
+	cp $(BUILD)/final.v            $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(BUILD)/final_physical.v   $(HANDOFF_DIR)/$(DESIGN)_physical.v
+	cp $(BUILD)/final_slow.spef    $(HANDOFF_DIR)/$(DESIGN)_slow.spef
+	cp $(BUILD)/final_fast.spef    $(HANDOFF_DIR)/$(DESIGN)_fast.spef
+	cp $(BUILD)/final.sdc          $(HANDOFF_DIR)/$(DESIGN).sdc
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF_DIR)
+
+# The whole sign-off of the level from its sources, then the project's own
+# checks. SIGNOFF_RECORD=--record writes runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+signoff: final check_routed handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_RECORD)
+	$(MAKE) --no-print-directory xcheck check_floorplan clock_tree vt_share_final equiv_final \
+	  port_timing pair_timing idle_power scan_shift
 
 include scan.mk
 
