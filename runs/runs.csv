@@ -29,3 +29,5 @@ eco_final_lanes10,2026-12-23,a8b9b5f,ECO and final views,11.8,0,10.5,0,0,36319.0
 signoff_partial_lanes10,2026-12-23,a8b9b5f,partial sign-off of the final layout,17.0,0,9.7,,0,36319.0,81693
 place_lanes10_scan,2026-12-23,ff12bf3,global and detailed placement,-24.5,-327.3,5.9,0.095,,35695.0,78301
 cts_lanes10_scan,2026-12-23,ff12bf3,clock tree and repair,12.6,0,25.3,,,36228.0,81305
+first_full_signoff_lanes10,2026-12-23,e13f132 (scratch layout),full sign-off: FAIL on structure crossings electrical slack ir constrained record,13.7,0,-96.2,0,0,,86522
+grid_half_pitch_lanes10,2026-12-23,c25c8b3 (scratch layout),power and ir checks: VDD 2.63% VSS 2.58% at 179.7 mW,,,,,,,
