@@ -17,3 +17,14 @@
 # views leave them untimed. The bound from pin to synchronizer is held by the
 # macro's own sign-off.
 set_false_path -from [get_ports {rst_n presetn}]
+
+# =============================================================================
+# Scan inputs
+# =============================================================================
+
+# Five chains take scan_in through a latch at their head. A flat timer lets
+# that latch borrow, which no Liberty setup arc can express, so a view and
+# flat timing differ by up to 290 ps there. scan_in carries nothing while
+# scan_en is low, so the views of the functional mode leave it untimed, and
+# shift timing at the top follows the shift constraints.
+set_false_path -from [get_ports scan_in*]
