@@ -31,3 +31,5 @@ place_lanes10_scan,2026-12-23,ff12bf3,global and detailed placement,-24.5,-327.3
 cts_lanes10_scan,2026-12-23,ff12bf3,clock tree and repair,12.6,0,25.3,,,36228.0,81305
 first_full_signoff_lanes10,2026-12-23,e13f132 (scratch layout),full sign-off: FAIL on structure crossings electrical slack ir constrained record,13.7,0,-96.2,0,0,,86522
 grid_half_pitch_lanes10,2026-12-23,c25c8b3 (scratch layout),power and ir checks: VDD 2.63% VSS 2.58% at 179.7 mW,,,,,,,
+views_final_lanes10,2026-12-23,808a7f4,Liberty views and port check on the final layout: largest difference 0.79 ps,0.0,0,4.8,,,,94409
+pair_final_lanes10,2026-12-23,808a7f4,two abutted copies with views and flat at SS and FF: abutment setup 303.4 ps and hold 75.0 ps,303.4,0,75.0,,,,
