@@ -350,6 +350,17 @@ vt_share_final: $(FINAL_DEF)
 test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route \
          final check_routed vt_share_final equiv equiv_final
 
+# insertion delay and skew on the final layout with its extracted wires
+.PHONY: clock_tree_routed
+clock_tree_routed: $(FINAL_DEF)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_routed \
+	  LAYOUT_IN=$(abspath $(FINAL_DEF)) TIMING_SPEF=$(abspath $(BUILD))/final_slow.spef \
+	  TIMING_SDC=$(abspath $(FLOW_SDC)) \
+	  MAX_INSERTION=$(CLOCK_TREE_MAX_INSERTION) MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
+	  > $(BUILD)/clock_tree_routed.rpt 2>&1; status=$$?; \
+	  grep '^clock_tree' $(BUILD)/clock_tree_routed.rpt; \
+	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree_routed.rpt
+
 # =============================================================================
 # Hand-off and sign-off
 # =============================================================================
@@ -381,8 +392,9 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff: final check_routed handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory xcheck check_floorplan clock_tree vt_share_final equiv_final \
-	  port_timing pair_timing idle_power scan_shift
+	$(MAKE) --no-print-directory xcheck check_floorplan clock_tree clock_tree_routed vt_share_final equiv_final \
+	  port_timing pair_timing idle_power
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BUILD)/final.v
 
 include scan.mk
 

@@ -30,9 +30,15 @@ if {[catch {
   read_def $::env(LAYOUT_IN)
   set ::clock_tree_built 1
   read_sdc $::env(TIMING_SDC)
-  source $::env(SET_RC_TCL)
-  set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
-  estimate_parasitics -placement
+  if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    read_spef $::env(TIMING_SPEF)
+    set wires "extracted wires"
+  } else {
+    source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer $::env(CTS_CLOCK_LAYER)
+    estimate_parasitics -placement
+    set wires "wires estimated from placement"
+  }
 } message]} {
   fail $message
 }
@@ -41,7 +47,7 @@ if {[catch {
 # Timing after the tree
 # =============================================================================
 
-puts "clock_tree: setup and hold at SS, propagated clocks, wires estimated from placement"
+puts "clock_tree: setup and hold at SS, propagated clocks, $wires"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
