@@ -33,3 +33,4 @@ first_full_signoff_lanes10,2026-12-23,e13f132 (scratch layout),full sign-off: FA
 grid_half_pitch_lanes10,2026-12-23,c25c8b3 (scratch layout),power and ir checks: VDD 2.63% VSS 2.58% at 179.7 mW,,,,,,,
 views_final_lanes10,2026-12-23,808a7f4,Liberty views and port check on the final layout: largest difference 0.79 ps,0.0,0,4.8,,,,94409
 pair_final_lanes10,2026-12-23,808a7f4,two abutted copies with views and flat at SS and FF: abutment setup 303.4 ps and hold 75.0 ps,303.4,0,75.0,,,,
+scan_shift_final_lanes10,2026-12-23,cdd70a2,shift test of the final netlist: 8 chains of 2307 flops pass at pclk +300 and -300 ps,,,,,,,94409
