@@ -92,9 +92,11 @@ second review of the plan and requirements.
      - medium
      - The limit holds at SS. Chain stages and SRAM clock pins hang on ungated
        branches and unit gates sit one level below the root.
-     - Clock-tree trial (run record): 329.6 ps latest and 39.2 ps skew at SS
-       over every sink. Open: synthesis's fine gates sit 2 to 7 levels below
-       the root, not unit gates one level below it.
+     - Clock-tree trial (run record), then the final layout's tree
+       (``make clock_tree_routed``): 261.0 ps latest and 20.6 ps skew at SS
+       with extracted wires over every sink, SRAM clock pins included.
+       Synthesis infers no gates, so the fifteen unit gates are the only
+       ones, each one level below the root.
    * - R10
      - Counting the 260 ps output delay from the clock pin's edge, an east
        register's data arrived 25 ps late at 380 ps of insertion.
@@ -102,7 +104,9 @@ second review of the plan and requirements.
      - Budgets count from the mean clock arrival, so only the 5% derate on the
        launch path remains. The hold between two abutted copies, each derated
        the other way, is real and the west input registers carry that margin.
-     - Open: needs the routed macro and its Liberty models.
+     - Two-copy check of the final layout at SS and FF (run record of the
+       views), with the Liberty views alone and flat from two routed copies:
+       abutment hold 180.6 ps at SS and 75.0 ps at FF with the views.
    * - C1
      - A peak at k = 0 with offset −2/8 bin has a 9-bit frequency of 510. The
        index 510 · 8.5 mod 512 = 239 differs by 256 from the correct 495, so
