@@ -1,6 +1,6 @@
-========================
+=========================
 Skipper-DCP design review
-========================
+=========================
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row below gives a failing case, its severity, the fix now in
