@@ -497,17 +497,17 @@ synthesis sets the figure, and RTL freeze fixes it.
 
 The regions follow the data flow from west to east, as listed below.
 
-=================  ==========  ====================================================
-Region             Width       Contents
-=================  ==========  ====================================================
-West strip         15 µm       chain input registers at the pins
-West SRAM block    about 95 µm banks 0 to 7
-Center band        about 80 µm chain center stage, ingest, crossbar, loader, lanes,
-                               peak search, predictor, control; APB, synchronizers
-                               and clock root at its south end
-East SRAM block    about 95 µm banks 8 to 15
-East strip         15 µm       chain output registers at the pins
-=================  ==========  ====================================================
+=================  ============  ====================================================
+Region             Width         Contents
+=================  ============  ====================================================
+West strip         15 µm         chain input registers at the pins
+West SRAM block    about 95 µm   banks 0 to 7
+Center band        about 80 µm   chain center stage, ingest, crossbar, loader, lanes,
+                                 peak search, predictor, control; APB, synchronizers
+                                 and clock root at its south end
+East SRAM block    about 95 µm   banks 8 to 15
+East strip         15 µm         chain output registers at the pins
+=================  ============  ====================================================
 
 The SRAMs stand upright (R0, MX, MY or R180). ASAP7 has a single gate
 direction, so a macro turned by 90 degrees could not be manufactured, even

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 First sign-off checks: bench, coverage, mutants, early
-=====================================================
+======================================================
 
 The first complete RTL with its testbench was run through sign-off's
 function checks, and the first placed layout at 10 lanes through its early
