@@ -221,7 +221,7 @@ n    C      S         n    C      S
 
 Accumulation is exact (scale 2^−26). The output is rounded half up to Q6.14:
 X_k = (A_k + 2^11) >> 12 for each of I and Q, a 20-bit signed value. Because
-|A_k| ≤ 16 · 32768 · 2896 < 2^31, X_k always fits.
+``|A_k|`` ≤ 16 · 32768 · 2896 < 2^31, X_k always fits.
 
 Lane l computes the outputs k = r·LANES + l in rounds r = 0, 1 and so on.
 Each cycle one windowed tap is broadcast to every lane.
