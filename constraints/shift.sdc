@@ -94,10 +94,10 @@ set_output_delay {*}$apb -min 0         $apb_outputs
 # Resets
 # =============================================================================
 
-# The tester holds both resets released while it shifts. Their removal and
-# hold checks are left out, as in the functional mode, because the edges
-# have no clock.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The tester drives both resets on its own clock edges here, and the port
+# budgets of this mode leave no room for the functional mode's one-period
+# bound, so the resets keep their removal and hold checks, which the routed
+# ECO meets.
 
 # =============================================================================
 # Crossings between clk and pclk
