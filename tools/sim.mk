@@ -12,3 +12,26 @@
 # gives exit status 1.
 four_state_run = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads 1 \
                  $(addprefix -G ,$(4))
+
+# =============================================================================
+# Netlist runs
+# =============================================================================
+
+# $(call netlist_run,FILE_LIST,TOP,PLUSARGS)
+# The kit's cell models run without their specify blocks.
+netlist_run = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 1 $(3)
+
+# =============================================================================
+# Activity runs
+# =============================================================================
+
+# $(call activity_build,FILE_LIST,TOP,FOLDER)
+# A two-state build whose $dumpfile writes SAIF toggle counts. The four-state
+# simulator writes VCD alone, about 5 GB over the burst, so the counts come
+# from this build. The netlist's nets begin with an underscore, which is
+# traced only on request.
+activity_build  = $(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore \
+                  --top-module $(2) -Wno-fatal -j 1 -f $(1) -Mdir $(3)
+
+# $(call activity_binary,TOP,FOLDER)
+activity_binary = $(2)/V$(1)
