@@ -20,6 +20,7 @@ SYNTH_STAMP := $(BUILD)/synth.stamp
 
 include tools/tools.mk
 include checks.mk
+include power.mk
 
 .PHONY: all synth floorplan place cts clock_tree route congestion_picture final check_floorplan timing picture FORCE
 all: place

@@ -1,0 +1,102 @@
+# =============================================================================
+# power.mk: idle standard-cell power against the burst
+# =============================================================================
+
+ifeq ($(strip $(activity_build)),)
+$(error power.mk needs tools/sim.mk, so include it after checks.mk)
+endif
+
+.PHONY: idle_power
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+# idle limit of the specification, section 11
+IDLE_POWER_MAX_PERCENT      := 15
+
+# the share of pins that sign-off asks of its own power run
+POWER_MIN_ANNOTATED_PERCENT := 95
+
+# the synthesized netlist until a layout netlist and its SPEF are given
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+POWER_SPEF    ?=
+POWER_THREADS ?= 2
+
+POWER_DIR          = $(BUILD)/power/$(basename $(notdir $(POWER_NETLIST)))
+POWER_BENCH       := skipper_dcp_tb
+POWER_SCOPE       := $(POWER_BENCH)/dut
+POWER_PERIOD_NS   := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+POWER_WORKLOAD    := +test=workload +period_ns=$(POWER_PERIOD_NS)
+POWER_IDLE_WINDOW  := idle_start_ns idle_end_ns
+POWER_BURST_WINDOW := burst_start_ns burst_end_ns
+# SRAMs, left out of both powers
+POWER_MACROS       = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+
+# TT Liberty of every flavour, and the SRAM's single typical view
+POWER_LIB_DIR   = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+POWER_FAMILIES := AO INVBUF OA SEQ SIMPLE
+POWER_FLAVOURS := LVT RVT SLVT
+POWER_CELL_LIBS = $(foreach family,$(POWER_FAMILIES),$(foreach flavour,$(POWER_FLAVOURS),\
+                    $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_$(family)_$(flavour)_TT_nldm_*.lib*)))
+POWER_LIBS      = $(POWER_CELL_LIBS) $(SYNTH_MACRO_LIB)
+
+POWER_CELLS     = $(POWER_DIR)/cells.v
+POWER_SIM_FILES = tb/skipper_dcp_tb.sv tb/fakeram_256x128.sv $(POWER_CELLS) $(POWER_NETLIST)
+POWER_BINARY    = $(call activity_binary,$(POWER_BENCH),$(POWER_DIR)/build)
+
+# =============================================================================
+# Workload on the netlist
+# =============================================================================
+
+# kept when unchanged, so that an edit of the script does not redo the runs
+$(POWER_CELLS): scripts/idle_power.py
+	@mkdir -p $(@D)
+	python3 scripts/idle_power.py cells --kit-dir $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The full run gives the window figures and must pass on the netlist.
+$(POWER_DIR)/workload.log: $(POWER_SIM_FILES)
+	printf '%s\n' $(abspath $(POWER_SIM_FILES)) > $(POWER_DIR)/netlist.f
+	$(call netlist_run,$(POWER_DIR)/netlist.f,$(POWER_BENCH),$(POWER_WORKLOAD)) > $@.new 2>&1 \
+	  || { tail -n 20 $@.new; exit 1; }
+	grep -q '^BENCH PASS' $@.new || { grep -m 5 '^ERROR\|^BENCH' $@.new; exit 1; }
+	mv $@.new $@
+
+$(POWER_BINARY): $(POWER_SIM_FILES) tests/power/activity_monitor.sv
+	printf '%s\n' $(abspath $(POWER_SIM_FILES) tests/power/activity_monitor.sv) > $(POWER_DIR)/activity.f
+	rm -rf $(POWER_DIR)/build
+	$(call activity_build,$(POWER_DIR)/activity.f,$(POWER_BENCH),$(POWER_DIR)/build) \
+	  > $(POWER_DIR)/activity_build.log 2>&1 || { tail -n 20 $(POWER_DIR)/activity_build.log; exit 1; }
+	test -x $@
+
+# =============================================================================
+# Power of each window
+# =============================================================================
+
+# $(call window_power,WINDOW)
+define window_power
+	POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(abspath $(POWER_NETLIST)) POWER_TOP=$(DESIGN) \
+	POWER_SDC=$(abspath $(FLOW_SDC)) POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
+	POWER_SAIF=$(POWER_DIR)/$(1).saif POWER_SCOPE=$(POWER_SCOPE) POWER_MACROS="$(POWER_MACROS)" \
+	POWER_OUT=$(POWER_DIR)/$(1) \
+	$(LAYOUT_EXE) -no_init -no_splash -threads $(POWER_THREADS) -exit scripts/idle_power.tcl \
+	  > $(POWER_DIR)/$(1)_power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/$(1)_power.log; echo "idle_power: FAIL"; exit 1; }
+endef
+
+# Each window's activity is the difference of two runs that stop at its ends.
+# Runs that an earlier call made with the same build are taken again.
+idle_power: $(POWER_BINARY) $(POWER_DIR)/workload.log
+	@test $(words $(POWER_CELL_LIBS)) -eq 15 \
+	  || { echo "idle_power: $(words $(POWER_CELL_LIBS)) of 15 TT cell libraries found"; exit 1; }
+	python3 scripts/idle_power.py activity --log $(POWER_DIR)/workload.log --binary $(POWER_BINARY) \
+	  --plusargs "$(POWER_WORKLOAD)" --idle $(POWER_IDLE_WINDOW) --burst $(POWER_BURST_WINDOW) \
+	  --scope $(POWER_SCOPE) --out-dir $(POWER_DIR) --jobs $(POWER_THREADS)
+	$(call window_power,idle)
+	$(call window_power,burst)
+	python3 scripts/idle_power.py judge --windows $(POWER_DIR)/windows.txt \
+	  --idle $(POWER_DIR)/idle --burst $(POWER_DIR)/burst --netlist $(POWER_NETLIST) \
+	  $(addprefix --macro ,$(POWER_MACROS)) --max-percent $(IDLE_POWER_MAX_PERCENT) \
+	  --min-annotated-percent $(POWER_MIN_ANNOTATED_PERCENT) > $(POWER_DIR)/idle_power.rpt; \
+	  status=$$?; cat $(POWER_DIR)/idle_power.rpt; exit $$status
