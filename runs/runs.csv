@@ -14,3 +14,4 @@ place_lanes10_history_groups,2026-12-22,707d6ff,global and detailed placement,-1
 cts_lanes10,2026-12-22,ae0e4df,clock tree and repair,12.0,0,31.5,,,36175.0,79883
 global_route_lanes10,2026-12-22,c6a7390,global route,2.7,0,30.5,0,,36175.0,79883
 detailed_route_lanes10,2026-12-22,(scratch),detailed route,11.9,0,29.9,0,0,36175.0,79883
+idle_power_lanes10,2026-12-23,b4817f0,synthesis (netlist workload and power at TT),,,,,,33107.0,72093
