@@ -21,6 +21,7 @@ SYNTH_STAMP := $(BUILD)/synth.stamp
 include tools/tools.mk
 include checks.mk
 include views.mk
+include power.mk
 
 .PHONY: all synth floorplan place cts clock_tree route congestion_picture eco final check_floorplan \
         timing picture routed_picture check_routed FORCE
