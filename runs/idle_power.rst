@@ -149,3 +149,7 @@ part of the target.
 * The activity comes from a zero-delay run, so glitch power is left out.
 * The check takes about 70 minutes, nearly all of it the run to the burst
   end, and is not part of ``make test``.
+* The netlist is the one that synthesis gave the RTL of commit 04fd07b, with
+  clock gates still inferred below the unit gates. The netlist of the frozen
+  RTL, which has the unit gates alone (85,240 cells), was not measured, and
+  neither was the final netlist.
