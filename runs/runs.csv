@@ -35,3 +35,4 @@ views_final_lanes10,2026-12-23,808a7f4,Liberty views and port check on the final
 pair_final_lanes10,2026-12-23,808a7f4,two abutted copies with views and flat at SS and FF: abutment setup 303.4 ps and hold 75.0 ps,303.4,0,75.0,,,,
 scan_shift_final_lanes10,2026-12-23,cdd70a2,shift test of the final netlist: 8 chains of 2307 flops pass at pclk +300 and -300 ps,,,,,,,94409
 idle_power_lanes10,2026-12-23,b4817f0,synthesis (netlist workload and power at TT),,,,,,33107.0,72093
+signoff_final_lanes10,2026-12-23,e9f63ea,full sign-off of the final layout: SIGNOFF PASS (28 checks),19.0,0,3.0,0,0,14416.6,85224
