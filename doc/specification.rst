@@ -489,8 +489,10 @@ multiplexers.
 The outline is 1.6 times as wide as it is tall and is sized for 62%
 utilization (cells, taps and macros over the core). The sixteen SRAMs take
 16 × 16.72 µm × 84 µm = 22,472 µm². With the plan's estimate of 12,000 µm² of
-cells after scan and repair, the core is 298 µm × 186 µm. The first
-synthesis sets the figure, and RTL freeze fixes it.
+cells after scan and repair, the core is 298 µm × 186 µm. The RTL is frozen
+at commit 9483a27, whose netlist fixed the die at 312.336 µm × 195.210 µm
+(60,971 µm²) and the core at 308.016 µm × 190.890 µm. A later change of the
+RTL needs a reason from a report, a review or a failing test.
 
 10.2 Regions
 ------------
