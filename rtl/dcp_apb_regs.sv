@@ -19,6 +19,7 @@ module dcp_apb_regs
 
   // Core side
   input  logic         clk,
+  input  logic         cfg_clk,
   input  logic         rst_n,
   input  logic         rst_n_raw,
   input  logic         core_idle,
@@ -36,7 +37,10 @@ module dcp_apb_regs
   output logic         start_block,
   output logic         apply,
   output logic [3:0]   entry_changed,
-  output logic         clear_overrun
+  output logic         clear_overrun,
+
+  // Clock request of the staging and active copies, which take cfg_clk
+  output logic         cfg_active
 );
 
   localparam int TAPS = SLOTS;
@@ -420,7 +424,7 @@ module dcp_apb_regs
   logic [15:0] stage_window_reg [TAPS];
   logic        stage_clear_reg;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (stage_load) begin
       stage_gain_reg     <= prog_gain_reg;
       stage_horizons_reg <= prog_horizons_reg;
@@ -449,7 +453,7 @@ module dcp_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
       active_gain_reg     <= GAIN_RESET;
       active_horizons_reg <= HORIZONS_RESET;
@@ -463,7 +467,7 @@ module dcp_apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cfg_clk) begin
     for (int t = 0; t < TAPS; t++) begin
       if (!rst_n) begin
         active_window_reg[t] <= WINDOW_RESET;
@@ -501,6 +505,13 @@ module dcp_apb_regs
   assign apply         = apply_reg;
   assign entry_changed = entry_changed_reg;
   assign clear_overrun = clear_overrun_reg;
+
+  // --------------------------------------------------------------------------
+  // Clock request of the copies
+  // --------------------------------------------------------------------------
+  // The staging copy loads only on stage_load and the active copy only on
+  // stage_apply or in reset, so cfg_clk needs an edge only then.
+  assign cfg_active = stage_load | stage_apply;
 
   // --------------------------------------------------------------------------
   // Status source

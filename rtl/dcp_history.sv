@@ -6,6 +6,7 @@ module dcp_history
   import dcp_pkg::*;
 (
   input  logic         clk,
+  input  logic         gclk,
   input  logic         rst_n,
 
   input  logic         wr_valid,
@@ -20,12 +21,18 @@ module dcp_history
   output logic         rd_grant,
 
   output logic         rd_valid,
-  output logic [31:0]  rd_data
+  output logic [31:0]  rd_data,
+
+  output logic         active
 );
 
   // Banks 4g to 4g+3 form group g, which is one row of one SRAM block.
   localparam int GROUPS     = 4;
   localparam int GROUP_SIZE = SLOTS / GROUPS;
+
+  // The macros and their enable and write strobes take the free clock, clk;
+  // every other register takes gclk, the unit's gated clock, which runs while
+  // active is high.
 
   // --------------------------------------------------------------------------
   // Bank arbitration
@@ -44,7 +51,7 @@ module dcp_history
   logic [7:0]       center_rd_addr;
   logic [1:0]       center_rd_sel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       center_wr_en <= '0;
       center_rd_en <= '0;
@@ -56,7 +63,7 @@ module dcp_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (wr_valid) begin
       center_wr_addr <= wr_addr;
       center_wr_data <= wr_data;
@@ -89,7 +96,7 @@ module dcp_history
     assign wr_en = center_wr_en[GROUP_SIZE*g +: GROUP_SIZE];
     assign rd_en = center_rd_en[GROUP_SIZE*g +: GROUP_SIZE];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (!rst_n) begin
         group_wr_en[g] <= '0;
         group_rd_en[g] <= '0;
@@ -99,7 +106,7 @@ module dcp_history
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (|wr_en) begin
         group_wr_addr[g] <= center_wr_addr;
         group_wr_data[g] <= center_wr_data;
@@ -124,6 +131,7 @@ module dcp_history
 
     dcp_sram_bank u_bank (
       .clk      (clk),
+      .gclk     (gclk),
       .rst_n    (rst_n),
       .wr_en    (group_wr_en[G][J]),
       .wr_addr  (group_wr_addr[G]),
@@ -157,7 +165,7 @@ module dcp_history
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (!rst_n) begin
         group_valid[g] <= 1'b0;
       end else begin
@@ -165,7 +173,7 @@ module dcp_history
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       if (|valid) begin
         group_data[g] <= selected;
       end
@@ -187,7 +195,7 @@ module dcp_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
     end else begin
@@ -195,10 +203,39 @@ module dcp_history
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (any_group) begin
       rd_data <= gathered;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock request
+  // --------------------------------------------------------------------------
+  // The edge that takes a request loads the center register, and the six
+  // edges after it the group, channel, macro, bank capture, group select and
+  // center select registers, so rd_valid rises six edges after the request's
+  // edge and is cleared on the seventh. A write ends earlier, at the macro.
+  // The unit must therefore be clocked on the request's edge and the seven
+  // after it. After the last request the count runs down from ACTIVE_CYCLES,
+  // which gives those seven edges and one to spare. Every data register
+  // loads only under a request or a valid flag of the stage before it, so
+  // with the flags clear and no request no register of the unit would
+  // change, and the gate may close.
+  localparam int ACTIVE_CYCLES = 8;
+
+  logic [3:0] active_count;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      active_count <= '0;
+    end else if (wr_valid | rd_req) begin
+      active_count <= 4'(ACTIVE_CYCLES);
+    end else if (active_count != 4'd0) begin
+      active_count <= active_count - 4'd1;
+    end
+  end
+
+  assign active = wr_valid | rd_req | (active_count != 4'd0);
 
 endmodule

@@ -4,6 +4,7 @@
 
 module dcp_sram_bank (
   input  logic         clk,
+  input  logic         gclk,
   input  logic         rst_n,
 
   input  logic         wr_en,
@@ -18,6 +19,10 @@ module dcp_sram_bank (
   output logic [31:0]  rd_data
 );
 
+  // The macro and its enable and write strobes take the free clock, clk. All
+  // other registers take the history unit's gated clock, gclk, which runs
+  // whenever an access is in flight.
+
   // --------------------------------------------------------------------------
   // Channel rising-edge register
   // --------------------------------------------------------------------------
@@ -28,7 +33,7 @@ module dcp_sram_bank (
   logic [127:0] channel_wd;
   logic [1:0]   channel_sel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       channel_ce <= 1'b0;
       channel_we <= 1'b0;
@@ -40,7 +45,7 @@ module dcp_sram_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (wr_en) begin
       channel_addr <= wr_addr;
       channel_wd   <= wr_data;
@@ -59,6 +64,12 @@ module dcp_sram_bank (
   // Launching every macro input half a cycle early meets the macro's hold
   // with no delay cells. Only the short hop from the channel register has
   // the half cycle.
+  //
+  // The enable and write strobes run on the free clock, so they see the
+  // macro's own edge. Address and data follow the channel register, which
+  // changes only on an edge of gclk; the falling edge that ends that gclk
+  // pulse carries the new value here, so they hold the channel register's
+  // value as they would on the free clock.
   logic         launch_ce;
   logic         launch_we;
   logic [7:0]   launch_addr;
@@ -67,6 +78,9 @@ module dcp_sram_bank (
   always_ff @(negedge clk) begin
     launch_ce   <= channel_ce;
     launch_we   <= channel_we;
+  end
+
+  always_ff @(negedge gclk) begin
     launch_addr <= channel_addr;
     launch_wd   <= channel_wd;
   end
@@ -91,7 +105,7 @@ module dcp_sram_bank (
   logic       macro_rd;
   logic [1:0] macro_sel;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       macro_rd <= 1'b0;
       rd_valid <= 1'b0;
@@ -101,13 +115,13 @@ module dcp_sram_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (channel_rd) begin
       macro_sel <= channel_sel;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (macro_rd) begin
       rd_data <= ram_rd[32*macro_sel +: 32];
     end

@@ -77,6 +77,8 @@ module skipper_dcp
   logic loader_active;
   logic peak_active;
   logic predictor_active;
+  logic history_active;
+  logic cfg_active;
   logic [LANES-1:0] lane_active;
 
   logic ingest_clk;
@@ -84,6 +86,8 @@ module skipper_dcp
   logic loader_clk;
   logic peak_clk;
   logic predictor_clk;
+  logic history_clk;
+  logic cfg_clk;
 
   dcp_clock_gate u_cg_ingest (
     .clk     (clk),
@@ -120,6 +124,22 @@ module skipper_dcp
     .gclk    (predictor_clk)
   );
 
+  // The history unit's macros and their enable and write strobes stay on clk
+  dcp_clock_gate u_cg_history (
+    .clk     (clk),
+    .enable  (history_active | ~core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  // Staging and active configuration copies, loaded only by a commit
+  dcp_clock_gate u_cg_config (
+    .clk     (clk),
+    .enable  (cfg_active | ~core_rst_n),
+    .scan_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Configuration and commit
   // --------------------------------------------------------------------------
@@ -148,6 +168,7 @@ module skipper_dcp
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
+    .cfg_clk       (cfg_clk),
     .rst_n         (core_rst_n),
     .rst_n_raw     (rst_n),
     .core_idle     (core_idle),
@@ -161,7 +182,8 @@ module skipper_dcp
     .start_block   (start_block),
     .apply         (apply),
     .entry_changed (entry_changed),
-    .clear_overrun (clear_overrun)
+    .clear_overrun (clear_overrun),
+    .cfg_active    (cfg_active)
   );
 
   // --------------------------------------------------------------------------
@@ -248,6 +270,7 @@ module skipper_dcp
 
   dcp_history u_history (
     .clk      (clk),
+    .gclk     (history_clk),
     .rst_n    (core_rst_n),
     .wr_valid (wr_valid),
     .wr_bank  (wr_bank),
@@ -259,7 +282,8 @@ module skipper_dcp
     .rd_sel   (rd_sel),
     .rd_grant (rd_grant),
     .rd_valid (rd_valid),
-    .rd_data  (rd_data)
+    .rd_data  (rd_data),
+    .active   (history_active)
   );
 
   // --------------------------------------------------------------------------
