@@ -478,7 +478,19 @@ Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable tied
 to ``scan_en``. Each unit has a coarse gate one level below the root of the
 tree, enabled while the unit has work and while the core is in reset.
 Synthesis infers no further gates, so register enables keep their
-multiplexers.
+multiplexers. There are seventeen gates:
+
+* one each for ingest, transform control, the tap loader, the peak search,
+  the predictor and each of the ten lanes;
+* one for the history unit. Its sixteen SRAMs and each bank's falling-edge
+  enable and write strobes stay on the free clock. All its other registers,
+  the falling-edge address and data launch registers among them, take the
+  gated clock. The gate is enabled while a write or read request is
+  presented and for eight cycles after the last one. A read's last valid
+  flag clears on the seventh edge after the request is taken, so one cycle
+  is spare;
+* one for the staging and active configuration copies, enabled in the cycle
+  that stages a commit and in the cycle that applies it.
 
 10 Floorplan and clocking
 =========================

@@ -47,9 +47,9 @@ proc is_register {inst} {
 # =============================================================================
 
 # Each SRAM joins the ungated leaf net that clocks its own bank's registers
-# and whose driver stands nearest its clock pin. The launch registers beside
-# the macro's pins are among them, so the macro and its launch registers see
-# the same edge.
+# and whose driver stands nearest its clock pin. The bank's enable and write
+# launch registers beside the macro's pins are the ungated ones, so the macro
+# and its strobes see the same edge.
 set registers_of {}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} {
