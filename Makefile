@@ -148,7 +148,8 @@ $(BUILD)/grt.stamp: $(CTS_DEF) FORCE
 	$(call write_stamp,$(CTS_DEF) $(GRT_INPUTS),THREADS=$(THREADS) $(GRT_SETTINGS))
 
 $(GRT_DEF): $(BUILD)/grt.stamp
-	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/route.guide \
+	  $(FLOW_REPORTS)/congestion*.rpt
 	$(FLOW_MAKE) $(FLOW_TOOLS) $(FLOW_KEEP) $(GRT_SETTINGS) grt
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_grt_def \
 	  LAYOUT_IN=$(FLOW_RESULTS)/5_1_grt.odb LAYOUT_OUT=$(abspath $@)

@@ -55,6 +55,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4  [get_ports {sounding_out_* prediction_out_*}]
 set_load 10 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 
+# The layout's repair builds the scan_en tree under these constraints, so
+# the fanout limit of the shift mode is set here as well.
+set_max_fanout 64 [current_design]
+
 # =============================================================================
 # Core clock interfaces
 # =============================================================================

@@ -67,22 +67,28 @@ proc region_of {x y} {
 # Overflow by region and layer
 # =============================================================================
 
-# The report holds one entry for each gcell over its adjusted capacity.
+# The report holds one entry for each gcell over its adjusted capacity. The
+# router writes it only when overflow is left after its last iteration, and
+# the stage removes any older copy first, so a missing report means none.
 set counts {}
-set file [open $::global_route_congestion_report]
-set direction ""
-foreach line [split [read $file] \n] {
-  if {[regexp {violation type: (\S+)} $line -> direction]} {
-    continue
+if {[file exists $::global_route_congestion_report]} {
+  set file [open $::global_route_congestion_report]
+  set direction ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {violation type: (\S+)} $line -> direction]} {
+      continue
+    }
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} \
+           $line -> x0 y0 x1 y1 layer]} {
+      set region [region_of [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      dict incr counts "$region $direction"
+      puts [format "route: overflow gcell (%.1f, %.1f) %s %s" $x0 $y0 $direction $region]
+    }
   }
-  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} \
-         $line -> x0 y0 x1 y1 layer]} {
-    set region [region_of [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-    dict incr counts "$region $direction"
-    puts [format "route: overflow gcell (%.1f, %.1f) %s %s" $x0 $y0 $direction $region]
-  }
+  close $file
+} else {
+  puts "route: no congestion report, so no overflow is left"
 }
-close $file
 foreach region {sram_channels row_channel center_band edge_strips over_sram} {
   foreach direction {Horizontal Vertical} {
     set count 0

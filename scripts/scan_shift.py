@@ -33,7 +33,13 @@ def family(master):
     match = re.match(r"([A-Z]+[0-9]*?)(?=x\d|xp|$)", FLAVOUR.sub("", master))
     if not match:
         return master
-    return "BUF" if match.group(1).startswith("HB") else match.group(1)
+    name = match.group(1)
+    if name.startswith("HB"):
+        return "BUF"
+    # repair may size a data inverter up to the kit's clock inverter
+    if name == "CKINVDC":
+        return "INV"
+    return name
 
 
 def model_name(master):
