@@ -13,7 +13,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.dcp_model import (BINS, PAIRS, TAPS, Config, DcpCore, dft, find_peaks,  # noqa: E402
+from model.dcp_model import (BINS, PAIRS, SLOTS, TAPS, Config, DcpCore, dft, find_peaks,  # noqa: E402
                              sounding_beats, windowed_tap)
 
 CASES = ROOT / "tests" / "cases"
@@ -80,6 +80,12 @@ LATENCY_SLACK  = 2000
 APB_MIN        = 27
 APB_MAX        = 60
 GUARD          = 500
+
+# APB reset in clk cycles from the setup edge of a waiting COMMIT, close to
+# the end of the transform that started just before it (10 lanes)
+DISCARD_OFFSET = TRANSFORM_MIN + 76
+DISCARD_LAGS   = 16
+NEIGHBOR_USERS = (12, 13)
 
 
 class Ambiguous(Exception):
@@ -705,6 +711,45 @@ def run_workload(bursts):
     script.write_file()
 
 
+def discard_sweep(script, user, signal, window):
+    """APB resets near the end of a transform while a commit of the active copy
+    itself waits, so that some steps stage the copy and discard it. Entries 0
+    and 3 write each bank between the user's write and read."""
+    neighbors = {NEIGHBOR_USERS[0]: realistic_signal(300), NEIGHBOR_USERS[1]: realistic_signal(301)}
+    kept = Config(window, unity_gain(window), [3, 6, 9, 12],
+                  user_map((0, NEIGHBOR_USERS[0]), (2, user), (3, NEIGHBOR_USERS[1])))
+    assert all(weight != 0x7FFF for weight in window)
+    script.configure(kept)
+
+    # neighbors to the user's slot
+    while script.core.slot_pointer(0) != script.core.slot_pointer(2):
+        for other in neighbors:
+            script.sound(other, neighbors[other].sounding(0), pairs=[0, 2])
+
+    # each step moves the transform's end against pclk, so the reset falls
+    # before, inside and after the staging window in turn
+    for lag in range(DISCARD_LAGS):
+        if lag:
+            script.program(kept)
+        script.idle(lag)
+        slots = {(script.core.slot_pointer(e) + script.core.entries[e].open) % SLOTS for e in (0, 2, 3)}
+        assert len(slots) == 1, slots
+
+        # neighbors stop at pair 126 and break off at their next pair 0
+        streams = [sounding_beats(user, signal.sounding(32 + lag))]
+        streams += [sounding_beats(other, neighbors[other].sounding(lag)) for other in neighbors]
+        for pair in range(PAIRS):
+            for index, stream in enumerate(streams):
+                if index == 0 or pair < PAIRS - 1:
+                    script.beat(*stream[pair])
+
+        script.commit_reset(core=False, offset=DISCARD_OFFSET)
+        script.apb_pending = False
+        script.programmed = Config.reset()
+        script.poll(ADDR_STATUS, CORE_UP, CORE_UP | COMMIT_PENDING, 800)
+        script.wait_user(user)
+
+
 def run_arithmetic():
     script = Script("arith", 21)
     script.reset(power_on=True, probes=False)
@@ -746,6 +791,8 @@ def run_arithmetic():
     script.sound(user, signal.sounding(17), pairs=list(range(0, 41)) + [42])
     script.sound(user, signal.sounding(18))
     script.wait_user(user)
+
+    discard_sweep(script, user, signal, hann)
 
     # remap after a full history: the new user's first transform has one slot
     script.configure(Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((2, 9))))
