@@ -20,9 +20,9 @@ The core clock ``clk`` runs at 1.35 GHz (740.7 ps). The APB clock ``pclk``
 runs at 100 MHz and is asynchronous to ``clk``. The design is one level,
 ``skipper_dcp``, implemented flat, with sixteen ``fakeram_256x128`` SRAMs.
 
-The parameter ``LANES`` sets the number of complex MAC lanes. It is 8 in the
-delivered macro. The value 10 is allowed and is kept for the trial synthesis
-only (section 5.3).
+The parameter ``LANES`` sets the number of complex MAC lanes. It is 10 in the
+delivered macro, the count that the trial synthesis chose (section 5.3). The
+value 8 is allowed as well.
 
 2 Ports
 =======
@@ -330,8 +330,11 @@ pipeline's latency, against a limit of 135,000 cycles (100 µs).
 --------------
 
 Below 8 lanes the four-user burst misses its limit (163,840 cycles at 7
-lanes), and 9 lanes take as long as 8. The trial synthesis counts for 8 and 10
-lanes are kept in the run records.
+lanes), and 9 lanes take as long as 8. The plan sizes the macro at about
+80,000 cells, and 10 lanes come nearer to it than 8 (70,180 against 62,910
+cells in the trial synthesis), so the macro has 10 lanes, at the 112-cycle bin
+rate. The trial synthesis counts for 8 and 10 lanes are kept in the run
+records.
 
 6 Registers
 ===========
