@@ -93,9 +93,9 @@ second review of the plan and requirements.
      - The limit holds at SS. Chain stages and SRAM clock pins hang on ungated
        branches and unit gates sit one level below the root.
      - Clock-tree trial (run record), then the final layout's tree
-       (``make clock_tree_routed``): 261.0 ps latest and 20.6 ps skew at SS
+       (``make clock_tree_routed``): 284.6 ps latest and 31.5 ps skew at SS
        with extracted wires over every sink, SRAM clock pins included.
-       Synthesis infers no gates, so the fifteen unit gates are the only
+       Synthesis infers no gates, so the seventeen unit gates are the only
        ones, each one level below the root.
    * - R10
      - Counting the 260 ps output delay from the clock pin's edge, an east

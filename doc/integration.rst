@@ -86,7 +86,7 @@ the top level times its own reset tree to these pins.
 5 Test
 ======
 
-Scan is eight chains from ``scan_in[i]`` to ``scan_out[i]``, 2,307 scan flops
+Scan is eight chains from ``scan_in[i]`` to ``scan_out[i]``, 2,307 or 2,308 scan flops
 each, shifted with ``test_mode`` and ``scan_en`` high and both clocks
 running in phase at up to 100 MHz. The chains invert from cell to cell. The
 ``pclk`` registers sit at the end of chain 7. ``scan_out`` is low while

@@ -467,7 +467,7 @@ The block has two modes. In ``func`` the clocks run at speed with
 from the tester, in phase, with ``scan_en`` and ``test_mode`` high.
 
 Scan uses eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``,
-stitched by location after placement, each of 2,307 scan flops. Negative-edge
+stitched by location after placement, each of 2,307 or 2,308 scan flops. Negative-edge
 registers go at the head of a chain. A chain that starts on a negative-edge
 register takes ``scan_in`` through a latch that is open while ``clk`` is low,
 so the port is captured at the rising edge, as on the other chains. The ``pclk`` registers close
@@ -504,10 +504,12 @@ multiplexers. There are seventeen gates:
 The outline is 1.6 times as wide as it is tall and is sized for 62%
 utilization (cells, taps and macros over the core). The sixteen SRAMs take
 16 × 16.72 µm × 84 µm = 22,472 µm². With the plan's estimate of 12,000 µm² of
-cells after scan and repair, the core is 298 µm × 186 µm. The RTL is frozen
+cells after scan and repair, the core is 298 µm × 186 µm. The RTL was frozen
 at commit 9483a27, whose netlist fixed the die at 312.336 µm × 195.210 µm
-(60,971 µm²) and the core at 308.016 µm × 190.890 µm. A later change of the
-RTL needs a reason from a report, a review or a failing test.
+(60,971 µm²) and the core at 308.016 µm × 190.890 µm. The idle-power check
+then failed, and its report led to the history and configuration gates of
+commit bd9b251, within the same outline. The RTL is frozen at that commit,
+and a later change needs a reason from a report, a review or a failing test.
 
 10.2 Regions
 ------------
