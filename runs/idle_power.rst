@@ -153,3 +153,11 @@ part of the target.
   clock gates still inferred below the unit gates. The netlist of the frozen
   RTL, which has the unit gates alone (85,240 cells), was not measured, and
   neither was the final netlist.
+
+6 Later runs
+============
+
+The RTL change that section 3 estimates was made at commit bd9b251, with a
+gate for the configuration copies as well. The check then passed at 4.75% on
+the synthesized netlist and at 11.18% on the final netlist with its
+parasitics (History and configuration gates, section 3).

@@ -36,3 +36,11 @@ pair_final_lanes10,2026-12-23,808a7f4,two abutted copies with views and flat at 
 scan_shift_final_lanes10,2026-12-23,cdd70a2,shift test of the final netlist: 8 chains of 2307 flops pass at pclk +300 and -300 ps,,,,,,,94409
 idle_power_lanes10,2026-12-23,b4817f0,synthesis (netlist workload and power at TT),,,,,,33107.0,72093
 signoff_final_lanes10,2026-12-23,e9f63ea,full sign-off of the final layout: SIGNOFF PASS (28 checks),19.0,0,3.0,0,0,14416.6,85224
+history_gate_bench_lanes10,2026-12-23,bd9b251,bench on RTL copies of the gate's count: 6 cycles FAIL and 7 and 8 PASS (history and workload runs),,,,,,,
+final_gated_first_lanes10,2026-12-23,982432f,flow to the final views: 0 router violations but scan shift FAIL (scan_en net of 66 loads),-0.0,0,4.1,0,0,,94550
+grt_fanout_lanes10,2026-12-23,629fbfb less the route fix,global route stopped: no congestion report with no overflow left,,,,0,,,
+final_fanout_lanes10,2026-12-23,629fbfb,flow to the final views with the fanout limit: check_routed and scan shift PASS,-0.0,0,8.6,0,0,,94380
+views_pair_gated_lanes10,2026-12-23,629fbfb,views and two copies: port difference 0.57 ps; abutment setup 276.4 ps at SS and hold 82.0 ps at FF,276.4,0,82.0,,,,94380
+idle_power_gated_synth_lanes10,2026-12-23,04ec047,idle power on the synthesized netlist: 4.75% PASS,,,,,,34347.6,85995
+idle_power_gated_final_lanes10,2026-12-23,629fbfb,idle power on the final netlist with SPEF: 11.18% PASS,,,,,,,94380
+signoff_final_gated_lanes10,2026-12-23,04ec047,full sign-off of the final layout: SIGNOFF PASS (28 checks),18.0,0,7.8,0,0,14469.4,85995
