@@ -141,7 +141,8 @@ layout of e9f63ea. The drop is 2.49% on VDD and 2.36% on VSS, at 167.1 mW.
 Mutants were 29 of 30 caught overall and 18 of 20 in control logic.
 
 The project's other checks ran on the build of commit 629fbfb, whose layout
-is the same, as listed below.
+is the same, as listed below. All of them except idle power were run again on
+the build of commit 04ec047, with the same figures.
 
 ==============================  ==============================================
 Check                           Result
