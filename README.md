@@ -152,9 +152,8 @@ The test command, which CI runs, is
 
     make test
 
-On a clean clone it takes about 30 minutes at 8 threads: the first run at
-commit `e47d5b8` reached early sign-off in 17.6 minutes, and the rest ran in
-22.3 minutes at `e9f63ea`, bench and mutants included again.
+On a clean clone with an empty `HOME` it took 19.1 minutes at 8 threads at
+commit `e3a46e7`, of it 8 minutes in sign-off's mutant check.
 
 It runs the model tests, sign-off's lock, design, bench, mutant and coverage
 checks, the four-state check, the flow at full size from synthesis through
