@@ -97,3 +97,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_burst_cycles"
 max    = 135000
+
+# outline fixed at RTL freeze: 62% starting utilization, 1.6:1, die
+# 312.336 x 195.210 um
+[[goal]]
+figure = "die_area_um2"
+min    = 60970
+max    = 60972
