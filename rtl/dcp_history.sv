@@ -238,4 +238,23 @@ module dcp_history
 
   assign active = wr_valid | rd_req | (active_count != 4'd0);
 
+  // --------------------------------------------------------------------------
+  // Gate closing check
+  // --------------------------------------------------------------------------
+  // active is sampled here as the gate's latch takes it for this edge. With
+  // active low the edge passes no gclk pulse, so any stage flag still set
+  // would be frozen and would act later as a stale access.
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group_idle
+    group_idle : assert property (@(posedge clk) disable iff (!rst_n)
+      !active |-> !(|group_wr_en[g] || |group_rd_en[g] || group_valid[g]));
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_bank_idle
+    bank_idle : assert property (@(posedge clk) disable iff (!rst_n)
+      !active |-> !(gen_bank[k].u_bank.channel_ce || gen_bank[k].u_bank.macro_rd || bank_valid[k]));
+  end
+
+  center_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    !active |-> !(|center_wr_en || |center_rd_en || rd_valid));
+
 endmodule
