@@ -33,9 +33,11 @@ module skipper_dcp_tb;
   localparam logic [7:0] OP_WATCHDOG    = 8'h16;
   localparam logic [7:0] OP_NOTE        = 8'h17;
   localparam logic [7:0] OP_WAIT_BEAT   = 8'h18;
+  localparam logic [7:0] OP_COMMIT_END  = 8'h19;
 
   localparam int SCRIPT_DEPTH = 131072;
   localparam int RING         = 256;
+  localparam int COMMIT_WAIT  = 4 * 256 * 128 + 4096;
 
   localparam logic [11:0] ADDR_ID      = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -156,6 +158,7 @@ module skipper_dcp_tb;
   int group_seen [int];
   int segment = 0;
   int tag_seen [int];
+  int tag_edge [int];
 
   int own_beats = 0;
   int transforms_seen [32];
@@ -200,6 +203,12 @@ module skipper_dcp_tb;
   int  latency_min = 1000;
   int  latency_max = -1;
   int  latency_probes = 0;
+
+  // commit steps timed from the end of the last transform
+  int  commit_steps = 0;
+  int  commit_staged = 0;
+  int  commit_discarded = 0;
+  int  commit_applied = 0;
 
   // APB
   event apb_setup_event;
@@ -287,6 +296,7 @@ module skipper_dcp_tb;
     last_own_ns = $realtime + half_ns;
     own_ring[edge_ % RING] = 1'b1;
     add_count(tag_seen, segment * 65536 + int'(tag), 1);
+    tag_edge[segment * 65536 + int'(tag)] = edge_;
 
     if (tag[1:0] != 2'b00) begin
       fail($sformatf("own beat with tag bits 1:0 set: %s", beat_text(tag, data)));
@@ -887,6 +897,104 @@ module skipper_dcp_tb;
     join
   endtask
 
+  // The core stages a waiting copy on the first edge at which it is idle and
+  // sees the request. The last own beat leaves the queue for the center stage
+  // two edges before the edge that samples it at the east pins, so that edge
+  // is the one before. The request is sampled again three edges later. A
+  // request cleared on a pclk edge is seen low by the core from the second
+  // clk edge that follows.
+  function automatic string commit_outcome(int last_edge, int cleared_edge);
+    int stage_edge;
+    int seen_low_edge;
+    stage_edge = last_edge - 1;
+    seen_low_edge = cleared_edge + 1;
+    if (stage_edge > seen_low_edge) begin
+      return "no copy staged";
+    end
+    commit_staged++;
+    if (stage_edge + 3 <= seen_low_edge) begin
+      commit_applied++;
+      return "copy staged and applied";
+    end
+    commit_discarded++;
+    return "copy staged and discarded";
+  endfunction
+
+  // COMMIT write, then an APB reset placed against the predicted end of the
+  // last transform, which the bench extrapolates from the last two bins that
+  // it sees at the pins. The reset clears the request on the next pclk edge.
+  task automatic do_commit_end(logic [127:0] line);
+    int offset;
+    logic [15:0] trigger;
+    int count;
+    int key;
+    int waited;
+    int period;
+    int predicted;
+    int cleared_edge;
+    int last_edge;
+    logic [31:0] rdata;
+    bit error_;
+    bit done;
+    int waits;
+
+    offset  = int'($signed(line[119:96]));
+    trigger = line[95:80];
+    count   = int'(line[47:32]);
+    key     = segment * 65536 + int'(trigger);
+    cleared_edge = -1;
+    fork
+      begin
+        apb_transfer(1'b1, ADDR_CONTROL, line[31:0], 1'b0, rdata, error_, done, waits);
+        if (!done || error_) begin
+          fail("COMMIT write refused");
+        end
+      end
+      begin
+        waited = 0;
+        while (count_of(tag_seen, key) < count || count_of(tag_seen, key - 8) < count) begin
+          @(negedge clk);
+          waited++;
+          if (waited > COMMIT_WAIT) begin
+            fail($sformatf("timeout: own beat %04h not seen %0d times", trigger, count));
+            finish_run();
+          end
+        end
+        period = tag_edge[key] - tag_edge[key - 8];
+        predicted = tag_edge[key] + period;
+        while (cycle < predicted + offset) begin
+          @(posedge clk);
+        end
+        #(assertion_offset(40.0, 1'b0));
+        presetn = 1'b0;
+        fork
+          begin
+            @(posedge pclk);
+            cleared_edge = cycle + 1;
+          end
+          #(40.0);
+        join
+        presetn = 1'b1;
+      end
+    join
+
+    // the outcome is decided once the last beat has left
+    waited = 0;
+    while (count_of(tag_seen, key + 8) < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > COMMIT_WAIT) begin
+        fail($sformatf("timeout: own beat %04h not seen %0d times", trigger + 16'd8, count));
+        finish_run();
+      end
+    end
+    last_edge = tag_edge[key + 8];
+    commit_steps++;
+    note($sformatf("commit step %0d: bin period %0d, last beat at edge %0d (%0d predicted), request cleared before edge %0d: %s",
+                   commit_steps, period, last_edge, predicted, cleared_edge,
+                   commit_outcome(last_edge, cleared_edge)));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Script operations
   // ---------------------------------------------------------------------------
@@ -1085,6 +1193,16 @@ module skipper_dcp_tb;
       $display("SUMMARY user %0d transform %0d: %0d of 512 predictions differ from the model", key / 65536,
                key % 65536, bad_beats[key]);
     end
+    if (commit_steps > 0) begin
+      $display("SUMMARY commit steps: %0d, copies staged: %0d, discarded: %0d, applied: %0d", commit_steps,
+               commit_staged, commit_discarded, commit_applied);
+      if (commit_staged == 0) begin
+        fail($sformatf("none of the %0d commit steps staged a copy", commit_steps));
+      end
+      if (commit_discarded == 0) begin
+        fail($sformatf("none of the %0d commit steps discarded a staged copy", commit_steps));
+      end
+    end
     $display("SUMMARY test %s: %0d own predictions, %0d upstream and %0d sounding beats forwarded, %0d errors",
              test_name, own_beats, upstream_beats, sounding_beats, errors);
     $display("FIGURE cycles %0d", cycle);
@@ -1162,6 +1280,7 @@ module skipper_dcp_tb;
         OP_WATCHDOG:     watchdog_cycles = int'(line[119:96]) * 1024;
         OP_NOTE:         note(note_text(line[63:0]));
         OP_WAIT_BEAT:    do_wait_beat(line[95:80], int'(line[31:0]), int'(line[119:96]));
+        OP_COMMIT_END:   do_commit_end(line);
         default: begin
           fail($sformatf("script line %0d: unknown operation %02h", pc, line[127:120]));
           break;

@@ -45,6 +45,7 @@ OP_FLUSH        = 0x15
 OP_WATCHDOG     = 0x16
 OP_NOTE         = 0x17
 OP_WAIT_BEAT    = 0x18
+OP_COMMIT_END   = 0x19
 
 RESET_CORE      = 0x01
 RESET_APB       = 0x02
@@ -81,9 +82,10 @@ APB_MIN        = 27
 APB_MAX        = 60
 GUARD          = 500
 
-# APB reset in clk cycles from the setup edge of a waiting COMMIT, close to
-# the end of the transform that started just before it (10 lanes)
-DISCARD_OFFSET = TRANSFORM_MIN + 76
+# APB reset in clk cycles from the predicted edge of the last own beat of a
+# busy stretch, so that the next pclk edge falls before, inside or after the
+# staging window of a waiting COMMIT
+DISCARD_OFFSET = -10
 DISCARD_LAGS   = 16
 NEIGHBOR_USERS = (12, 13)
 
@@ -595,6 +597,21 @@ class Script:
         self.emit(OP_COMMIT_RESET, a=offset, c=flags, d=0x1)
         self.advance(offset + 60, offset + 120)
 
+    def commit_end(self, offset):
+        """COMMIT write with an APB reset at an offset of clk cycles from the end
+        of the last running or pending transform, which the bench predicts from
+        its last bins; the caller sorts out the outcome."""
+        last = None
+        while self.running is not None:
+            last = self.finish_running()
+        if last is None:
+            raise ValueError(f"{self.name}: no transform to time the reset from")
+        tag = (last.user << 11) | ((BINS - 2) << 3) | (1 << 2)
+        count = self.tag_emitted[(self.segment, tag)]
+        self.emit(OP_COMMIT_END, a=offset & 0xFFFFFF, b=tag, c=RESET_APB, d=(count << 32) | 0x1)
+        self.synchronize(last)
+        self.advance(60, 200)
+
     def commit_beat(self, offset, tag, data):
         self.emit(OP_COMMIT_BEAT, a=offset, b=tag, c=0x1, d=data)
         self.advance(offset + 2, offset + 60)
@@ -712,9 +729,10 @@ def run_workload(bursts):
 
 
 def discard_sweep(script, user, signal, window):
-    """APB resets near the end of a transform while a commit of the active copy
-    itself waits, so that some steps stage the copy and discard it. Entries 0
-    and 3 write each bank between the user's write and read."""
+    """APB resets near the end of a busy stretch while a commit of the active
+    copy itself waits, so that some steps stage the copy and discard it. The
+    bench counts both and fails if either never happens. Entries 0 and 3 write
+    each bank between the user's write and read."""
     neighbors = {NEIGHBOR_USERS[0]: realistic_signal(300), NEIGHBOR_USERS[1]: realistic_signal(301)}
     kept = Config(window, unity_gain(window), [3, 6, 9, 12],
                   user_map((0, NEIGHBOR_USERS[0]), (2, user), (3, NEIGHBOR_USERS[1])))
@@ -726,8 +744,8 @@ def discard_sweep(script, user, signal, window):
         for other in neighbors:
             script.sound(other, neighbors[other].sounding(0), pairs=[0, 2])
 
-    # each step moves the transform's end against pclk, so the reset falls
-    # before, inside and after the staging window in turn
+    # each step moves the end of the busy stretch against pclk, so the reset
+    # falls before, inside and after the staging window in turn
     for lag in range(DISCARD_LAGS):
         if lag:
             script.program(kept)
@@ -735,19 +753,22 @@ def discard_sweep(script, user, signal, window):
         slots = {(script.core.slot_pointer(e) + script.core.entries[e].open) % SLOTS for e in (0, 2, 3)}
         assert len(slots) == 1, slots
 
-        # neighbors stop at pair 126 and break off at their next pair 0
-        streams = [sounding_beats(user, signal.sounding(32 + lag))]
-        streams += [sounding_beats(other, neighbors[other].sounding(lag)) for other in neighbors]
+        # One neighbor a step completes its sounding, so that word 63 of the
+        # bank is written too, and runs its transform after the user's. The
+        # other stops at pair 126 and breaks off at its next pair 0.
+        writer = NEIGHBOR_USERS[lag % 2]
+        streams = [(user, sounding_beats(user, signal.sounding(32 + lag)))]
+        streams += [(other, sounding_beats(other, neighbors[other].sounding(lag))) for other in neighbors]
         for pair in range(PAIRS):
-            for index, stream in enumerate(streams):
-                if index == 0 or pair < PAIRS - 1:
+            for owner, stream in streams:
+                if owner in (user, writer) or pair < PAIRS - 1:
                     script.beat(*stream[pair])
 
-        script.commit_reset(core=False, offset=DISCARD_OFFSET)
+        script.commit_end(offset=DISCARD_OFFSET)
         script.apb_pending = False
         script.programmed = Config.reset()
         script.poll(ADDR_STATUS, CORE_UP, CORE_UP | COMMIT_PENDING, 800)
-        script.wait_user(user)
+        script.wait_drain()
 
 
 def run_arithmetic():
