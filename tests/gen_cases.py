@@ -89,6 +89,9 @@ DISCARD_OFFSET = -10
 DISCARD_LAGS   = 16
 NEIGHBOR_USERS = (12, 13)
 
+# Doppler paths of the steady run's users, in bins of the 64-point transform
+STEADY_DOPPLER = [(3.25,), (-5.5, 11.0), (17.625,), (-2.0, -23.375)]
+
 
 class Ambiguous(Exception):
     pass
@@ -155,6 +158,22 @@ def realistic_signal(seed):
         first = tone_bin(amplitude, rng.uniform(-6, 6), rng.uniform(0, 2 * math.pi))
         second = tone_bin(amplitude * rng.uniform(0.1, 0.6), rng.uniform(-20, 20), rng.uniform(0, 2 * math.pi))
         bins.append(sum_bin(first, second, noise_bin(seed * 256 + b, 300)))
+    return Signal(bins)
+
+
+def doppler_signal(seed, frequencies):
+    """A user at one speed: every bin carries the same Doppler paths, each with
+    its own amplitude and phase, plus noise."""
+    rng = random.Random(seed)
+    bins = []
+    for b in range(BINS):
+        amplitude = rng.uniform(2000, 9000)
+        parts = []
+        for index, frequency in enumerate(frequencies):
+            scale = 1.0 if index == 0 else rng.uniform(0.5, 0.8)
+            parts.append(tone_bin(amplitude * scale, frequency, rng.uniform(0, 2 * math.pi)))
+        parts.append(noise_bin(seed * 256 + b, 200))
+        bins.append(sum_bin(*parts))
     return Signal(bins)
 
 
@@ -728,6 +747,53 @@ def run_workload(bursts):
     script.write_file()
 
 
+def run_steady():
+    script = Script("steady", 13)
+    script.reset(power_on=True, probes=False)
+    users = [3, 12, 20, 27]
+    signals = [doppler_signal(500 + e, frequencies) for e, frequencies in enumerate(STEADY_DOPPLER)]
+    window = hann_window()
+    script.configure(Config(window, unity_gain(window), [1, 2, 3, 4], user_map(*enumerate(users))))
+    script.latency()
+
+    # Fill rounds: each user's next sounding goes in once its last prediction
+    # has left the east pins, so none is dropped and the transforms run back
+    # to back.
+    script.upstream(24)
+    script.note("fill")
+    for e, user in enumerate(users):
+        script.sound(user, signals[e].sounding(0))
+    for time in range(1, SLOTS - 1):
+        for e, user in enumerate(users):
+            script.wait_user(user)
+            script.sound(user, signals[e].sounding(time))
+    script.wait_drain()
+    script.note("filled")
+    for e in range(len(users)):
+        assert script.core.entries[e].valid == (1 << (SLOTS - 1)) - 1, script.core.entries[e].valid
+        assert script.core.slot_pointer(e) == SLOTS - 1
+
+    # idle window and the burst of the workload run, on a full history
+    script.upstream(0)
+    script.idle(300)
+    script.mark(1)
+    script.idle(2700)
+    script.mark(2)
+    script.upstream(24)
+    for e, user in enumerate(users):
+        script.sound(user, signals[e].sounding(SLOTS - 1), mark=e == 0)
+    script.latency()
+    script.wait_drain()
+    script.mark(4)
+    for e in range(len(users)):
+        assert script.core.entries[e].valid == (1 << SLOTS) - 1
+
+    script.upstream(0)
+    script.idle(20)
+    script.latency()
+    script.write_file()
+
+
 def discard_sweep(script, user, signal, window):
     """APB resets near the end of a busy stretch while a commit of the active
     copy itself waits, so that some steps stage the copy and discard it. The
@@ -1182,6 +1248,7 @@ def run_remap(offsets):
 
 RUNS = {
     "workload":      lambda: run_workload(bursts=1),
+    "steady":        run_steady,
     "arith":         run_arithmetic,
     "history":       run_history,
     "chain":         run_chain,
