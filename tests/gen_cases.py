@@ -45,6 +45,7 @@ OP_FLUSH        = 0x15
 OP_WATCHDOG     = 0x16
 OP_NOTE         = 0x17
 OP_WAIT_BEAT    = 0x18
+OP_COMMIT_END   = 0x19
 
 RESET_CORE      = 0x01
 RESET_APB       = 0x02
@@ -81,11 +82,15 @@ APB_MIN        = 27
 APB_MAX        = 60
 GUARD          = 500
 
-# APB reset in clk cycles from the setup edge of a waiting COMMIT, close to
-# the end of the transform that started just before it (10 lanes)
-DISCARD_OFFSET = TRANSFORM_MIN + 76
+# APB reset in clk cycles from the predicted edge of the last own beat of a
+# busy stretch, so that the next pclk edge falls before, inside or after the
+# staging window of a waiting COMMIT
+DISCARD_OFFSET = -10
 DISCARD_LAGS   = 16
 NEIGHBOR_USERS = (12, 13)
+
+# Doppler paths of the steady run's users, in bins of the 64-point transform
+STEADY_DOPPLER = [(3.25,), (-5.5, 11.0), (17.625,), (-2.0, -23.375)]
 
 
 class Ambiguous(Exception):
@@ -153,6 +158,22 @@ def realistic_signal(seed):
         first = tone_bin(amplitude, rng.uniform(-6, 6), rng.uniform(0, 2 * math.pi))
         second = tone_bin(amplitude * rng.uniform(0.1, 0.6), rng.uniform(-20, 20), rng.uniform(0, 2 * math.pi))
         bins.append(sum_bin(first, second, noise_bin(seed * 256 + b, 300)))
+    return Signal(bins)
+
+
+def doppler_signal(seed, frequencies):
+    """A user at one speed: every bin carries the same Doppler paths, each with
+    its own amplitude and phase, plus noise."""
+    rng = random.Random(seed)
+    bins = []
+    for b in range(BINS):
+        amplitude = rng.uniform(2000, 9000)
+        parts = []
+        for index, frequency in enumerate(frequencies):
+            scale = 1.0 if index == 0 else rng.uniform(0.5, 0.8)
+            parts.append(tone_bin(amplitude * scale, frequency, rng.uniform(0, 2 * math.pi)))
+        parts.append(noise_bin(seed * 256 + b, 200))
+        bins.append(sum_bin(*parts))
     return Signal(bins)
 
 
@@ -595,6 +616,21 @@ class Script:
         self.emit(OP_COMMIT_RESET, a=offset, c=flags, d=0x1)
         self.advance(offset + 60, offset + 120)
 
+    def commit_end(self, offset):
+        """COMMIT write with an APB reset at an offset of clk cycles from the end
+        of the last running or pending transform, which the bench predicts from
+        its last bins; the caller sorts out the outcome."""
+        last = None
+        while self.running is not None:
+            last = self.finish_running()
+        if last is None:
+            raise ValueError(f"{self.name}: no transform to time the reset from")
+        tag = (last.user << 11) | ((BINS - 2) << 3) | (1 << 2)
+        count = self.tag_emitted[(self.segment, tag)]
+        self.emit(OP_COMMIT_END, a=offset & 0xFFFFFF, b=tag, c=RESET_APB, d=(count << 32) | 0x1)
+        self.synchronize(last)
+        self.advance(60, 200)
+
     def commit_beat(self, offset, tag, data):
         self.emit(OP_COMMIT_BEAT, a=offset, b=tag, c=0x1, d=data)
         self.advance(offset + 2, offset + 60)
@@ -711,10 +747,58 @@ def run_workload(bursts):
     script.write_file()
 
 
+def run_steady():
+    script = Script("steady", 13)
+    script.reset(power_on=True, probes=False)
+    users = [3, 12, 20, 27]
+    signals = [doppler_signal(500 + e, frequencies) for e, frequencies in enumerate(STEADY_DOPPLER)]
+    window = hann_window()
+    script.configure(Config(window, unity_gain(window), [1, 2, 3, 4], user_map(*enumerate(users))))
+    script.latency()
+
+    # Fill rounds: each user's next sounding goes in once its last prediction
+    # has left the east pins, so none is dropped and the transforms run back
+    # to back.
+    script.upstream(24)
+    script.note("fill")
+    for e, user in enumerate(users):
+        script.sound(user, signals[e].sounding(0))
+    for time in range(1, SLOTS - 1):
+        for e, user in enumerate(users):
+            script.wait_user(user)
+            script.sound(user, signals[e].sounding(time))
+    script.wait_drain()
+    script.note("filled")
+    for e in range(len(users)):
+        assert script.core.entries[e].valid == (1 << (SLOTS - 1)) - 1, script.core.entries[e].valid
+        assert script.core.slot_pointer(e) == SLOTS - 1
+
+    # idle window and the burst of the workload run, on a full history
+    script.upstream(0)
+    script.idle(300)
+    script.mark(1)
+    script.idle(2700)
+    script.mark(2)
+    script.upstream(24)
+    for e, user in enumerate(users):
+        script.sound(user, signals[e].sounding(SLOTS - 1), mark=e == 0)
+    script.latency()
+    script.wait_drain()
+    script.mark(4)
+    for e in range(len(users)):
+        assert script.core.entries[e].valid == (1 << SLOTS) - 1
+
+    script.upstream(0)
+    script.idle(20)
+    script.latency()
+    script.write_file()
+
+
 def discard_sweep(script, user, signal, window):
-    """APB resets near the end of a transform while a commit of the active copy
-    itself waits, so that some steps stage the copy and discard it. Entries 0
-    and 3 write each bank between the user's write and read."""
+    """APB resets near the end of a busy stretch while a commit of the active
+    copy itself waits, so that some steps stage the copy and discard it. The
+    bench counts both and fails if either never happens. Entries 0 and 3 write
+    each bank between the user's write and read."""
     neighbors = {NEIGHBOR_USERS[0]: realistic_signal(300), NEIGHBOR_USERS[1]: realistic_signal(301)}
     kept = Config(window, unity_gain(window), [3, 6, 9, 12],
                   user_map((0, NEIGHBOR_USERS[0]), (2, user), (3, NEIGHBOR_USERS[1])))
@@ -726,8 +810,8 @@ def discard_sweep(script, user, signal, window):
         for other in neighbors:
             script.sound(other, neighbors[other].sounding(0), pairs=[0, 2])
 
-    # each step moves the transform's end against pclk, so the reset falls
-    # before, inside and after the staging window in turn
+    # each step moves the end of the busy stretch against pclk, so the reset
+    # falls before, inside and after the staging window in turn
     for lag in range(DISCARD_LAGS):
         if lag:
             script.program(kept)
@@ -735,19 +819,22 @@ def discard_sweep(script, user, signal, window):
         slots = {(script.core.slot_pointer(e) + script.core.entries[e].open) % SLOTS for e in (0, 2, 3)}
         assert len(slots) == 1, slots
 
-        # neighbors stop at pair 126 and break off at their next pair 0
-        streams = [sounding_beats(user, signal.sounding(32 + lag))]
-        streams += [sounding_beats(other, neighbors[other].sounding(lag)) for other in neighbors]
+        # One neighbor a step completes its sounding, so that word 63 of the
+        # bank is written too, and runs its transform after the user's. The
+        # other stops at pair 126 and breaks off at its next pair 0.
+        writer = NEIGHBOR_USERS[lag % 2]
+        streams = [(user, sounding_beats(user, signal.sounding(32 + lag)))]
+        streams += [(other, sounding_beats(other, neighbors[other].sounding(lag))) for other in neighbors]
         for pair in range(PAIRS):
-            for index, stream in enumerate(streams):
-                if index == 0 or pair < PAIRS - 1:
+            for owner, stream in streams:
+                if owner in (user, writer) or pair < PAIRS - 1:
                     script.beat(*stream[pair])
 
-        script.commit_reset(core=False, offset=DISCARD_OFFSET)
+        script.commit_end(offset=DISCARD_OFFSET)
         script.apb_pending = False
         script.programmed = Config.reset()
         script.poll(ADDR_STATUS, CORE_UP, CORE_UP | COMMIT_PENDING, 800)
-        script.wait_user(user)
+        script.wait_drain()
 
 
 def run_arithmetic():
@@ -1161,6 +1248,7 @@ def run_remap(offsets):
 
 RUNS = {
     "workload":      lambda: run_workload(bursts=1),
+    "steady":        run_steady,
     "arith":         run_arithmetic,
     "history":       run_history,
     "chain":         run_chain,
