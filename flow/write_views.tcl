@@ -1,5 +1,5 @@
 # =============================================================================
-# write_views.tcl: Liberty view of one corner, or the LEF abstract
+# write_views.tcl: Liberty view of one mode and corner, or the abstract
 # =============================================================================
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {

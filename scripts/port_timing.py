@@ -86,7 +86,7 @@ def compare(corners, tolerance, report):
     misses = []
     summary = []
     untimed = []
-    lines = [f"{'corner':6} {'kind':10} {'port':26} {'edge':4} {'clock':5} "
+    lines = [f"{'view':8} {'kind':10} {'port':26} {'edge':4} {'clock':5} "
              f"{'flat':>9} {'view':>9} {'delta':>7}"]
     for corner, flat_path, view_path in corners:
         flat, flat_bare = read_table(flat_path)
@@ -98,10 +98,10 @@ def compare(corners, tolerance, report):
                  f"({sorted(flat_ports ^ view_ports)[:5]})")
         for kind in ("clock", "untimed"):
             ports = flat_bare[kind] | view_bare[kind]
-            lines.append(f"{corner:6} {kind:10} {len(ports)} ports: {' '.join(sorted(ports))}")
+            lines.append(f"{corner:8} {kind:10} {len(ports)} ports: {' '.join(sorted(ports))}")
             untimed.append((corner, kind, len(ports)))
             if flat_bare[kind] != view_bare[kind]:
-                misses.append(f"{corner:6} {kind:10} flat only {sorted(flat_bare[kind] - view_bare[kind])}, "
+                misses.append(f"{corner:8} {kind:10} flat only {sorted(flat_bare[kind] - view_bare[kind])}, "
                               f"view only {sorted(view_bare[kind] - flat_bare[kind])}")
         worst = {kind: (0.0, "") for kind in KINDS}
         counts = {kind: 0 for kind in KINDS}
@@ -120,7 +120,7 @@ def compare(corners, tolerance, report):
                     worst[kind] = (delta, f"{port} {edge}")
             flat_text = "-" if flat_value is None else f"{flat_value:9.2f}"
             view_text = "-" if view_value is None else f"{view_value:9.2f}"
-            line = (f"{corner:6} {kind:10} {port:26} {edge:4} {clock:5} "
+            line = (f"{corner:8} {kind:10} {port:26} {edge:4} {clock:5} "
                     f"{flat_text:>9} {view_text:>9} {text:>7}")
             lines.append(line)
             if delta is None or abs(delta) > tolerance:
@@ -155,11 +155,11 @@ def main():
         return
 
     summary, misses, untimed = compare(args.corner, args.tolerance_ps, args.report)
-    print(f"{'corner':6} {'kind':10} {'figures':>7} {'worst delta (ps)':>16}  port")
+    print(f"{'view':8} {'kind':10} {'figures':>7} {'worst delta (ps)':>16}  port")
     for corner, kind, count, delta, where in summary:
-        print(f"{corner:6} {kind:10} {count:7d} {delta:16.2f}  {where}")
+        print(f"{corner:8} {kind:10} {count:7d} {delta:16.2f}  {where}")
     for corner, kind, count in untimed:
-        print(f"{corner:6} {kind:10} {count:7d} ports without figures, listed in {args.report}")
+        print(f"{corner:8} {kind:10} {count:7d} ports without figures, listed in {args.report}")
     for line in misses[:40]:
         print(f"port_timing: miss {line}")
     if len(misses) > 40:

@@ -78,9 +78,30 @@ proc worst_end {ends} {
   return $worst
 }
 
+# A latch that borrows reads zero slack, so its input figure is taken at
+# the closing edge: the required time less the borrow, plus the most that
+# the latch may borrow. A Liberty setup arc holds that limit.
+proc closing_required {end port edge} {
+  set pin [get_property $end endpoint]
+  with_output_to_variable text {
+    report_checks -${edge}_from $port -to $pin -path_delay max -format full -digits 4
+  }
+  if {![regexp {max time borrow\s+(-?[0-9.]+)} $text -> most]} {
+    fail "no borrowing limit for [get_full_name $port] at [get_full_name $pin]"
+  }
+  if {![regexp {actual time borrow\s+(-?[0-9.]+)} $text -> actual]} {
+    if {[get_property $end slack] <= 0} {
+      fail "no borrowed time for [get_full_name $port] at [get_full_name $pin]"
+    }
+    set actual 0.0
+  }
+  return [expr {[get_property $end required] - $actual + $most}]
+}
+
 set table [open $::env(PORT_TABLE) w]
 puts $table "kind,port,edge,clock,value_ps"
 set rows 0
+set latch_rows 0
 
 # every port, clocks and untimed ones included
 foreach port [get_ports *] {
@@ -112,7 +133,12 @@ foreach port [get_ports *] {
         set arrival [get_property $end arrival]
         if {$direction eq "input"} {
           set start_time [get_property [lindex [get_property $end points] 0] arrival]
-          set margin [expr {[get_property $end required] - ($arrival - $start_time)}]
+          set required [get_property $end required]
+          if {$side eq "max" && [$end is_latch_check]} {
+            set required [closing_required $end $port $edge]
+            incr latch_rows
+          }
+          set margin [expr {$required - ($arrival - $start_time)}]
           if {$side eq "max"} {
             set kind setup
             set value [expr {$period - $margin}]
@@ -135,4 +161,4 @@ foreach port [get_ports *] {
   }
 }
 close $table
-puts "port_timing: $source, $rows figures in $::env(PORT_TABLE)"
+puts "port_timing: $source, $rows figures in $::env(PORT_TABLE), $latch_rows of them at a latch's closing edge"
