@@ -367,32 +367,43 @@ clock_tree_routed: $(FINAL_DEF)
 # Hand-off and sign-off
 # =============================================================================
 
-HANDOFF_DIR := $(BUILD)/handoff
+# GDS, abstract, the Liberty views of both modes with their budget
+# arrivals, netlists, SPEF at each corner, the SDC of each mode and the
+# sign-off record, for the checked-out commit. The package is refused unless
+# the full sign-off passed on exactly these files. HANDOFF_UNSIGNED=1 writes
+# one marked not signed off, in a folder of its own, for a dry run.
+HANDOFF_UNSIGNED       ?=
+HANDOFF_DIR            := $(BUILD)/handoff$(if $(HANDOFF_UNSIGNED),_unsigned)
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/full/report.json
+HANDOFF_SIGNOFF_RECORD ?= runs/signoff.csv
+HANDOFF_FILES = \
+  $(BUILD)/final.gds=$(DESIGN).gds \
+  $(VIEW_LEF)=$(DESIGN).lef \
+  $(foreach file,$(VIEW_LIBS) $(VIEW_ARRIVALS),$(file)=$(notdir $(file))) \
+  $(BUILD)/final.v=$(DESIGN).v \
+  $(BUILD)/final_physical.v=$(DESIGN)_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$(ROUTED_SPEF_$(corner))=$(DESIGN)_$(corner).spef) \
+  constraints/func.sdc=func.sdc \
+  constraints/shift.sdc=shift.sdc \
+  $(BUILD)/final.sdc=$(DESIGN).sdc \
+  $(VIEW_SDC_func)=views_func.sdc \
+  $(VIEW_SDC_shift)=views_shift.sdc \
+  $(VIEWS_DIR)/check_lef.rpt=check_lef.rpt \
+  $(PORT_TIMING_DIR)/port_timing.rpt=port_timing.rpt
 
-# GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the routed SDC
 .PHONY: handoff
-handoff: final views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/final.gds          $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(VIEW_LEF)                 $(HANDOFF_DIR)/$(DESIGN).lef
-	cp $(foreach corner,ss tt ff,$(BUILD)/$(DESIGN)_$(corner).lib $(BUILD)/$(DESIGN)_$(corner)_arrival.tcl) \
-	  $(HANDOFF_DIR)/
-	cp $(BUILD)/final.v            $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(BUILD)/final_physical.v   $(HANDOFF_DIR)/$(DESIGN)_physical.v
-	cp $(BUILD)/final_slow.spef    $(HANDOFF_DIR)/$(DESIGN)_slow.spef
-	cp $(BUILD)/final_fast.spef    $(HANDOFF_DIR)/$(DESIGN)_fast.spef
-	cp $(BUILD)/final.sdc          $(HANDOFF_DIR)/$(DESIGN).sdc
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
-	ls -l $(HANDOFF_DIR)
+handoff: final views check_lef port_timing
+	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(addprefix --file ,$(HANDOFF_FILES)) \
+	  --signoff-report $(HANDOFF_SIGNOFF_REPORT) --signoff-record $(HANDOFF_SIGNOFF_RECORD) \
+	  $(if $(HANDOFF_UNSIGNED),--unsigned)
 
 # The whole sign-off of the level from its sources, then the project's own
 # checks. SIGNOFF_RECORD=--record writes runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
+# The hand-off rests on this run, so it follows it and is not part of it.
 .PHONY: signoff
-signoff: final check_routed handoff
+signoff: final check_routed views check_lef
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_RECORD)
 	$(MAKE) --no-print-directory xcheck check_floorplan clock_tree clock_tree_routed vt_share_final equiv_final \
 	  port_timing pair_timing idle_power
