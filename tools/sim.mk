@@ -35,13 +35,13 @@ netlist_run = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 1 $(3)
 # Activity runs
 # =============================================================================
 
-# $(call activity_build,FILE_LIST,TOP,FOLDER)
-# A two-state build whose $dumpfile writes SAIF toggle counts. The four-state
-# simulator writes VCD alone, about 5 GB over the burst, so the counts come
-# from this build. The netlist's nets begin with an underscore, which is
-# traced only on request.
-activity_build  = $(SIMULATOR) verilate --binary --timing --trace-saif --trace-underscore \
-                  --top-module $(2) -Wno-fatal -j 1 -f $(1) -Mdir $(3)
-
-# $(call activity_binary,TOP,FOLDER)
-activity_binary = $(2)/V$(1)
+# $(call activity_run,FILE_LIST,TOP,SCOPE,PLUSARGS)
+# The simulator's own counter writes SAIF toggle counts and high times of the
+# nets under SCOPE from tick {from_ps} (1 ps) to the end of the run, into
+# {activity}. The caller fills in the braces and stops the run at {stop_ns}.
+# Registers, memories and the cells' sequential tables start at 0, as in a
+# two-state run, so that registers that no reset clears and that the window
+# never loads count as steady values and not as unknown time.
+activity_run = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 1 --x-initial 0 -initreg 0 \
+               --activity-scope $(3) --activity-from {from_ps} --activity {activity} \
+               $(4) +activity_stop_ns={stop_ns}
