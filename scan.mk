@@ -4,7 +4,7 @@
 # Included at the end of the Makefile, after the layout variables.
 
 # stitching runs inside placement
-PLACE_INPUTS += flow/scan_stitch.tcl
+PLACE_INPUTS += flow/scan_stitch.tcl flow/scan_enable.tcl
 
 SCAN_DIR     := $(BUILD)/scan
 SCAN_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -21,7 +21,7 @@ SCAN_GENERATE = python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) \
                 --macro-model tb/fakeram_256x128.sv --sdc constraints/shift.sdc \
                 --seed $(SCAN_SEED)
 
-.PHONY: scan_netlist scan_shift scan_shift_faults
+.PHONY: scan_netlist scan_shift scan_shift_faults scan_enable
 
 # =============================================================================
 # Netlist
@@ -91,3 +91,23 @@ scan_shift_faults: $(SCAN_NETLIST)
 	done; \
 	echo "scan_shift_faults: $$missed of $(words $(SCAN_FAULTS)) faults missed"; \
 	test $$missed -eq 0
+
+# =============================================================================
+# Scan enable tree
+# =============================================================================
+
+# Depth counts the cells from the port to an enable pin. The falling-edge
+# pins pass one latch more than the others.
+SCAN_ENABLE_DEF        ?= $(FINAL_DEF)
+SCAN_ENABLE_SPEF       ?= $(BUILD)/final_slow.spef
+SCAN_ENABLE_MAX_DEPTH  ?= 5
+SCAN_ENABLE_MAX_FANOUT ?= 32
+
+scan_enable: $(SCAN_ENABLE_DEF)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable \
+	  LAYOUT_IN=$(abspath $(SCAN_ENABLE_DEF)) TIMING_SPEF=$(abspath $(SCAN_ENABLE_SPEF)) \
+	  TIMING_SDC=$(CURDIR)/constraints/shift.sdc \
+	  MAX_DEPTH=$(SCAN_ENABLE_MAX_DEPTH) MAX_FANOUT=$(SCAN_ENABLE_MAX_FANOUT) \
+	  > $(BUILD)/scan_enable.rpt 2>&1; status=$$?; \
+	  grep '^scan_enable' $(BUILD)/scan_enable.rpt; \
+	  test $$status -eq 0 && grep -q '^scan_enable: PASS' $(BUILD)/scan_enable.rpt

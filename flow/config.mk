@@ -67,6 +67,7 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_ENABLE_TCL        = $(FLOW_DIR)/scan_enable.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

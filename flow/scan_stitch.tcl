@@ -550,3 +550,9 @@ puts [format "scan_stitch: lengths %d to %d flops, %d latches, %.1f um of chain 
         [tcl::mathfunc::min {*}$chain_lengths] [tcl::mathfunc::max {*}$chain_lengths] \
         $latch_count $total_length]
 puts "scan_stitch: order written to $record_file"
+
+# =============================================================================
+# Scan enable tree
+# =============================================================================
+
+source $::env(SCAN_ENABLE_TCL)

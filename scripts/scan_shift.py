@@ -268,8 +268,8 @@ class Design:
         return port, parity
 
     def forward_tree(self, port):
-        """Nets reached from a port through buffers and inverters, with the
-        parity of inversions and depth of each."""
+        """Nets reached from a port through buffers, inverters and latches,
+        with the parity of inversions and depth of each."""
         tree = {port: (0, 0)}
         frontier = [port]
         while frontier:
@@ -280,9 +280,13 @@ class Design:
                     kind = family(self.master(instance))
                     if kind in ("BUF", "INV") and pin == "A":
                         output = self.pin_net(instance, "Y")
-                        if output is not None and output not in tree:
-                            tree[output] = (parity ^ (kind == "INV"), depth + 1)
-                            following.append(output)
+                    elif kind == "DLL" and pin == "D":
+                        output = self.pin_net(instance, "Q")
+                    else:
+                        continue
+                    if output is not None and output not in tree:
+                        tree[output] = (parity ^ (kind == "INV"), depth + 1)
+                        following.append(output)
             frontier = following
         return tree
 
