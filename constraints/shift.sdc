@@ -27,9 +27,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Test logic
 # =============================================================================
 
-# Hold every flop in its scan path, every clock gate open and the reset
-# synchronizers bypassed, as the tester does while it shifts.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode bypasses the reset synchronizers and opens scan_out, as the
+# tester holds it throughout. scan_en is left free, so these constraints
+# time the shift into SI, the capture into D at the tester's period, and
+# the scan_en tree from its port to every SE pin.
 set_case_analysis 1 [get_ports test_mode]
 
 # The scan enable reaches about 19,000 pins through its buffer tree. Every
@@ -103,12 +104,8 @@ set_output_delay {*}$apb -min 0         $apb_outputs
 # Crossings between clk and pclk
 # =============================================================================
 
-# Every scan flop takes SI while the tester shifts, so the functional
-# crossings into D pins carry nothing. Their hold is left out, as in the
-# functional mode, because the two trees are not balanced against each
-# other. The chain crosses once, through a lockup latch into an SI pin, and
-# that path keeps its check.
-set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
-set apb_data  [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "name == D"]
-set_false_path -hold -from [get_clocks pclk] -to $core_data
-set_false_path -hold -from [get_clocks clk]  -to $apb_data
+# The tester gives both clocks on the same edges, in shift and in capture,
+# so paths between them are timed as synchronous, hold included. Capture
+# into D across the clocks is a true race, since the pclk tree reaches its
+# registers about 200 ps before the clk tree. The chain crosses once,
+# through a lockup latch into an SI pin.
