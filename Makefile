@@ -363,6 +363,20 @@ clock_tree_routed: $(FINAL_DEF)
 	  grep '^clock_tree' $(BUILD)/clock_tree_routed.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree_routed.rpt
 
+# Clock wire by layer, level and rule on the final layout. Every net above
+# the leaves must stay on M5 and up, but for pin access stubs.
+CLOCK_WIRE_DEF       ?= $(FINAL_DEF)
+CLOCK_WIRE_ALLOWANCE ?= 1.5
+
+.PHONY: clock_wire
+clock_wire: $(CLOCK_WIRE_DEF)
+	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_wire.tcl RUN_LOG_NAME_STEM=clock_wire \
+	  LAYOUT_IN=$(abspath $(CLOCK_WIRE_DEF)) CLOCK_PORTS="clk pclk" CLOCK_TRUNK_LAYER=M5 \
+	  CLOCK_STUB_ALLOWANCE=$(CLOCK_WIRE_ALLOWANCE) \
+	  > $(BUILD)/clock_wire.rpt 2>&1; status=$$?; \
+	  grep '^clock_wire' $(BUILD)/clock_wire.rpt; \
+	  test $$status -eq 0 && grep -q '^clock_wire: PASS' $(BUILD)/clock_wire.rpt
+
 # =============================================================================
 # Hand-off and sign-off
 # =============================================================================

@@ -2,7 +2,7 @@
 # power.mk: idle standard-cell power against the burst
 # =============================================================================
 
-ifeq ($(strip $(activity_build)),)
+ifeq ($(strip $(activity_run)),)
 $(error power.mk needs tools/sim.mk, so include it after checks.mk)
 endif
 
@@ -19,15 +19,20 @@ IDLE_POWER_MAX_PERCENT      := 15
 POWER_MIN_ANNOTATED_PERCENT := 95
 
 # the synthesized netlist until a layout netlist and its SPEF are given
-POWER_NETLIST ?= $(SYNTH_NETLIST)
-POWER_SPEF    ?=
-POWER_THREADS ?= 2
+POWER_NETLIST  ?= $(SYNTH_NETLIST)
+POWER_SPEF     ?=
+POWER_THREADS  ?= 2
+# the bench run whose idle and burst windows are judged (+test=steady fills
+# the history first)
+POWER_WORKLOAD ?= +test=steady
 
-POWER_DIR          = $(BUILD)/power/$(basename $(notdir $(POWER_NETLIST)))
+# one folder a netlist and test, so that the runs of another are kept
+POWER_TEST         = $(or $(patsubst +test=%,%,$(filter +test=%,$(POWER_WORKLOAD))),default)
+POWER_DIR          = $(BUILD)/power/$(basename $(notdir $(POWER_NETLIST)))/$(POWER_TEST)
 POWER_BENCH       := skipper_dcp_tb
 POWER_SCOPE       := $(POWER_BENCH)/dut
 POWER_PERIOD_NS   := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
-POWER_WORKLOAD    := +test=workload +period_ns=$(POWER_PERIOD_NS)
+POWER_PLUSARGS     = $(POWER_WORKLOAD) +period_ns=$(POWER_PERIOD_NS)
 POWER_IDLE_WINDOW  := idle_start_ns idle_end_ns
 POWER_BURST_WINDOW := burst_start_ns burst_end_ns
 # SRAMs, left out of both powers
@@ -43,7 +48,6 @@ POWER_LIBS      = $(POWER_CELL_LIBS) $(SYNTH_MACRO_LIB)
 
 POWER_CELLS     = $(POWER_DIR)/cells.v
 POWER_SIM_FILES = tb/skipper_dcp_tb.sv tb/fakeram_256x128.sv $(POWER_CELLS) $(POWER_NETLIST)
-POWER_BINARY    = $(call activity_binary,$(POWER_BENCH),$(POWER_DIR)/build)
 
 # =============================================================================
 # Workload on the netlist
@@ -55,20 +59,24 @@ $(POWER_CELLS): scripts/idle_power.py
 	python3 scripts/idle_power.py cells --kit-dir $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The full run gives the window figures and must pass on the netlist.
-$(POWER_DIR)/workload.log: $(POWER_SIM_FILES)
+# The full run from unknown registers gives the window figures and must pass
+# on the netlist.
+$(POWER_DIR)/workload.log: $(POWER_SIM_FILES) $(POWER_DIR)/workload.args
 	printf '%s\n' $(abspath $(POWER_SIM_FILES)) > $(POWER_DIR)/netlist.f
-	$(call netlist_run,$(POWER_DIR)/netlist.f,$(POWER_BENCH),$(POWER_WORKLOAD)) > $@.new 2>&1 \
+	$(call netlist_run,$(POWER_DIR)/netlist.f,$(POWER_BENCH),$(POWER_PLUSARGS)) > $@.new 2>&1 \
 	  || { tail -n 20 $@.new; exit 1; }
 	grep -q '^BENCH PASS' $@.new || { grep -m 5 '^ERROR\|^BENCH' $@.new; exit 1; }
 	mv $@.new $@
 
-$(POWER_BINARY): $(POWER_SIM_FILES) tests/power/activity_monitor.sv
-	printf '%s\n' $(abspath $(POWER_SIM_FILES) tests/power/activity_monitor.sv) > $(POWER_DIR)/activity.f
-	rm -rf $(POWER_DIR)/build
-	$(call activity_build,$(POWER_DIR)/activity.f,$(POWER_BENCH),$(POWER_DIR)/build) \
-	  > $(POWER_DIR)/activity_build.log 2>&1 || { tail -n 20 $(POWER_DIR)/activity_build.log; exit 1; }
-	test -x $@
+# kept when unchanged, so that the run is redone only for other plusargs
+$(POWER_DIR)/workload.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(POWER_PLUSARGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Each window's run counts from the window start and stops at its end.
+POWER_ACTIVITY_FILES = $(POWER_SIM_FILES) tests/power/activity_monitor.sv
+POWER_ACTIVITY_RUN   = $(call activity_run,$(POWER_DIR)/activity.f,$(POWER_BENCH),$(subst /,.,$(POWER_SCOPE)),$(POWER_PLUSARGS))
 
 # =============================================================================
 # Power of each window
@@ -85,18 +93,20 @@ define window_power
 	  || { tail -n 20 $(POWER_DIR)/$(1)_power.log; echo "idle_power: FAIL"; exit 1; }
 endef
 
-# Each window's activity is the difference of two runs that stop at its ends.
-# Runs that an earlier call made with the same build are taken again.
-idle_power: $(POWER_BINARY) $(POWER_DIR)/workload.log
+# Runs that an earlier call made with the same command and files are taken
+# again.
+idle_power: $(POWER_DIR)/workload.log
 	@test $(words $(POWER_CELL_LIBS)) -eq 15 \
 	  || { echo "idle_power: $(words $(POWER_CELL_LIBS)) of 15 TT cell libraries found"; exit 1; }
-	python3 scripts/idle_power.py activity --log $(POWER_DIR)/workload.log --binary $(POWER_BINARY) \
-	  --plusargs "$(POWER_WORKLOAD)" --idle $(POWER_IDLE_WINDOW) --burst $(POWER_BURST_WINDOW) \
+	printf '%s\n' $(abspath $(POWER_ACTIVITY_FILES)) > $(POWER_DIR)/activity.f
+	python3 scripts/idle_power.py activity --log $(POWER_DIR)/workload.log \
+	  --command '$(POWER_ACTIVITY_RUN)' --files $(POWER_ACTIVITY_FILES) \
+	  --idle $(POWER_IDLE_WINDOW) --burst $(POWER_BURST_WINDOW) --netlist $(POWER_NETLIST) \
 	  --scope $(POWER_SCOPE) --out-dir $(POWER_DIR) --jobs $(POWER_THREADS)
 	$(call window_power,idle)
 	$(call window_power,burst)
 	python3 scripts/idle_power.py judge --windows $(POWER_DIR)/windows.txt \
 	  --idle $(POWER_DIR)/idle --burst $(POWER_DIR)/burst --netlist $(POWER_NETLIST) \
-	  $(addprefix --macro ,$(POWER_MACROS)) --max-percent $(IDLE_POWER_MAX_PERCENT) \
+	  --cells $(POWER_CELLS) $(addprefix --macro ,$(POWER_MACROS)) --max-percent $(IDLE_POWER_MAX_PERCENT) \
 	  --min-annotated-percent $(POWER_MIN_ANNOTATED_PERCENT) > $(POWER_DIR)/idle_power.rpt; \
 	  status=$$?; cat $(POWER_DIR)/idle_power.rpt; exit $$status

@@ -129,3 +129,82 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_design_area
+
+# =============================================================================
+# Clock nets above the leaves
+# =============================================================================
+
+# The tree was balanced on clock wire estimated on M5, so every clock net
+# that drives only buffers, inverters and clock gates (root, trunk, gate
+# inputs and outputs, buffer to buffer) is kept on M5 to M7 at double
+# spacing, away from the dense signal layers. The leaf nets still route on
+# M2 and up. The floorplan stored the platform's clock range (M4), so the
+# range is set again here, where the database carries it to the router.
+proc tree_cell_output {iterm} {
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set pin    [[$iterm getMTerm] getName]
+  if {[string match ICG* $master]} {
+    return [expr {$pin eq "CLK" ? [$inst findITerm GCLK] : ""}]
+  }
+  if {$pin ne "A" || ![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    return ""
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      return $output
+    }
+  }
+  return ""
+}
+
+set trunk_nets {}
+set leaf_count 0
+set queue {}
+foreach port {clk pclk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+set seen {}
+while {[llength $queue] > 0} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [tree_cell_output $iterm]
+    if {$output eq ""} {
+      set leaf 1
+    } elseif {[$output getNet] ne "NULL"} {
+      lappend queue [$output getNet]
+    }
+  }
+  if {$leaf} {
+    incr leaf_count
+  } else {
+    lappend trunk_nets $net
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  error "cts: no clock net above the leaves"
+}
+
+# The flow unsets the routing layer variables in this stage, so the signal
+# range comes from the database.
+set tech        [[ord::get_db] getTech]
+set signal_low  [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set trunk_low   $::env(CTS_CLOCK_LAYER)
+set trunk_high  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal $signal_low-$trunk_high -clock $trunk_low-$trunk_high
+
+create_ndr -name clock_trunk -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts [format "cts: %d clock nets above the leaves on %s to %s with rule clock_trunk, %d leaf nets" \
+        [llength $trunk_nets] $trunk_low $trunk_high $leaf_count]

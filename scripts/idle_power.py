@@ -7,6 +7,7 @@ import concurrent.futures
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -78,7 +79,8 @@ def read_window(figures, names, label):
 NET_LINE = re.compile(r"^\s*\((\S+)((?: \((?:T0|T1|TZ|TX|TB|TC|IG) \d+\))+)\)\s*$")
 STATE = re.compile(r"\((T0|T1|TZ|TX|TB|TC|IG) (\d+)\)")
 OPEN_LINE = re.compile(r"^\s*\((SAIFILE|NET|INSTANCE)(?: (\S+))?\s*$")
-HEADER_LINE = re.compile(r"^\s*\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER|TIMESCALE|DURATION) (.*)\)\s*$")
+HEADER_LINE = re.compile(r"^\s*\((SAIFVERSION|DIRECTION|DESIGN|PROGRAM_NAME|DIVIDER|TIMESCALE|DURATION) ?(.*)\)\s*$")
+ESCAPE = re.compile(r"\\(.)")
 
 
 def read_saif(path, scope):
@@ -96,7 +98,7 @@ def read_saif(path, scope):
                 if not groups or groups[-1] != "NET":
                     raise CheckError(f"{path}:{number}: net outside a NET group")
                 if instances[:len(scope_path)] == scope_path:
-                    name = match.group(1)
+                    name = ESCAPE.sub(r"\1", match.group(1))
                     states = {key: int(value) for key, value in STATE.findall(match.group(2))}
                     if states.get("TZ", 0) or states.get("TX", 0):
                         raise CheckError(f"{path}:{number}: {name} spends time unknown or floating")
@@ -108,7 +110,7 @@ def read_saif(path, scope):
             if match:
                 groups.append(match.group(1))
                 if match.group(1) == "INSTANCE":
-                    instances.append(match.group(2))
+                    instances.append(ESCAPE.sub(r"\1", match.group(2)))
                 continue
             match = HEADER_LINE.match(line)
             if match:
@@ -134,50 +136,110 @@ def read_saif(path, scope):
     return int(header["DURATION"]), nets
 
 
-def write_window(start_path, end_path, start_ns, end_ns, scope, out_path):
-    """Write the activity between two runs that stopped at the window's ends,
-    so that both runs' counts from time zero cancel."""
-    start_ps, before = read_saif(start_path, scope)
-    end_ps, after = read_saif(end_path, scope)
-    if start_ps != start_ns * 1000 or end_ps != end_ns * 1000:
-        raise CheckError(f"runs stopped at {start_ps} and {end_ps} ps, not at {start_ns} and {end_ns} ns")
-    if before.keys() != after.keys():
-        raise CheckError(f"{start_path} and {end_path} hold different nets")
-    length = end_ps - start_ps
-    scopes = {}
-    for (path, name), (high, toggles) in after.items():
-        high_before, toggles_before = before[(path, name)]
-        high -= high_before
-        toggles -= toggles_before
-        if high < 0 or toggles < 0 or high > length:
-            raise CheckError(f"{'/'.join(path + (name,))}: counts drop between the two runs")
-        scopes.setdefault(path, []).append((name, high, toggles))
-    # The timer's SAIF reader splits names at '/', whatever the escape.
-    for path in scopes:
-        for part in path:
-            if "/" in part:
-                raise CheckError(f"instance {part} holds '/', which the SAIF reader cannot take")
+def write_pins(nets, duration, connections, scope, out_path):
+    """Write the activity of every cell pin and port from the activity of its
+    net, since the run counts nets alone and the timer reads pins."""
+    top = {name: states for (path, name), states in nets.items() if not path}
+    missing = sorted({net for _, _, pins in connections for _, net in pins if net not in top})
+    if missing:
+        raise CheckError(f"{len(missing)} nets of the netlist have no activity, {missing[0]} first")
+    for instance, _, _ in connections:
+        if "/" in instance:
+            raise CheckError(f"instance {instance} holds '/', which the SAIF reader cannot take")
     with open(out_path, "w") as handle:
         handle.write("(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n"
-                     f"(TIMESCALE 1 ps)\n(DURATION {length})\n")
+                     f"(TIMESCALE 1 ps)\n(DURATION {duration})\n")
         depth = 0
         for part in scope.split("/"):
             depth += 1
             handle.write(" " * depth + f"(INSTANCE {part}\n")
-        for path in sorted(scopes):
-            for part in path:
-                handle.write(" " * (depth + 1) + f"(INSTANCE {part}\n")
-            indent = " " * (depth + len(path) + 1)
+
+        def net_lines(items, indent):
             handle.write(indent + "(NET\n")
-            for name, high, toggles in scopes[path]:
-                handle.write(f"{indent} ({name} (T0 {length - high}) (T1 {high}) (TC {toggles}))\n")
+            for name, net in items:
+                high, toggles = top[net]
+                escaped = name.replace("[", "\\[").replace("]", "\\]")
+                handle.write(f"{indent} ({escaped} (T0 {duration - high}) (T1 {high}) (TC {toggles}))\n")
             handle.write(indent + ")\n")
-            for _ in path:
-                handle.write(" " * (depth + 1) + ")\n")
+
+        net_lines(sorted((name, name) for name in top), " " * (depth + 1))
+        for instance, _, pins in connections:
+            if not pins:
+                continue
+            handle.write(" " * (depth + 1) + f"(INSTANCE {instance}\n")
+            net_lines(pins, " " * (depth + 2))
+            handle.write(" " * (depth + 1) + ")\n")
         for level in range(depth, 0, -1):
             handle.write(" " * level + ")\n")
         handle.write(")\n")
-    return length, len(after)
+    return sum(len(pins) for _, _, pins in connections)
+
+
+# =============================================================================
+# Netlist
+# =============================================================================
+
+DECLARATION = re.compile(r"^\s*(?:input|output|inout|wire)\s+\[(\d+):(\d+)\]\s+([^;]+);", re.M)
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(((?:\\\S+\s|[^;\\])*)\);", re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
+BIT = re.compile(r"(\\\S+|[A-Za-z_][\w$]*)(?:\s*\[(\d+)\])?|(\S)")
+KEYWORDS = ("module", "input", "output", "inout", "wire", "assign", "endmodule")
+
+
+def read_netlist(netlist_path):
+    """Every cell instance of a flat netlist, with its cell name and the net
+    on each bit of each pin."""
+    with open(netlist_path) as handle:
+        text = handle.read()
+    vectors = {}
+    for msb, lsb, names in DECLARATION.findall(text):
+        for name in names.split(","):
+            vectors[name.strip().lstrip("\\")] = (int(msb), int(lsb))
+    instances = []
+    for master, name, body in STATEMENT.findall(text):
+        if master in KEYWORDS:
+            continue
+        pins = []
+        for pin, expression in CONNECTION.findall(body):
+            bits = []
+            for identifier, index, other in BIT.findall(expression.replace("{", " ").replace("}", " ")):
+                if other:
+                    if other != ",":
+                        raise CheckError(f"{netlist_path}: pin {pin} of {name}: '{expression.strip()[:40]}' "
+                                         "not understood")
+                    continue
+                identifier = identifier.lstrip("\\")
+                if index:
+                    bits.append(f"{identifier}[{index}]")
+                elif identifier in vectors:
+                    msb, lsb = vectors[identifier]
+                    step = -1 if msb >= lsb else 1
+                    bits.extend(f"{identifier}[{bit}]" for bit in range(msb, lsb + step, step))
+                else:
+                    bits.append(identifier)
+            if len(bits) == 1:
+                pins.append((pin, bits[0]))
+            else:
+                pins.extend((f"{pin}[{len(bits) - 1 - bit}]", net) for bit, net in enumerate(bits))
+        instances.append((name.lstrip("\\"), master, pins))
+    if not instances:
+        raise CheckError(f"no cells in {netlist_path}")
+    return instances
+
+
+def read_outputs(model_paths):
+    """Output pins of each cell model."""
+    outputs = {}
+    for path in model_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for module, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
+            names = set()
+            for declaration in re.findall(r"\boutput\b([^;)]*)", body):
+                declaration = re.sub(r"\b(?:logic|wire|reg)\b|\[[^]]*\]", " ", declaration)
+                names.update(name.strip() for name in declaration.split(",") if name.strip())
+            outputs[module] = names
+    return outputs
 
 
 # =============================================================================
@@ -200,28 +262,33 @@ def check_bench_log(log_path, figures=None):
     return problems
 
 
-def stop_run(binary, plusargs, stop_ns, folder, figures):
-    """Run the activity build up to one stop time, or take an earlier run of
-    the same build that reached it."""
-    saif = os.path.join(folder, f"stop_{stop_ns}.saif")
-    log = os.path.join(folder, f"stop_{stop_ns}.log")
-    stop_line = f"ACTIVITY stop_ns {stop_ns}.000"
-    reused = (os.path.exists(saif) and os.path.exists(log)
-              and os.path.getmtime(saif) > os.path.getmtime(binary)
-              and os.path.getmtime(log) >= os.path.getmtime(saif)
-              and stop_line in open(log).read())
+def window_run(template, files, label, start_ns, end_ns, folder, figures):
+    """Run the workload with its activity counted from the window start and a
+    stop at the window end, or take an earlier run of the same command whose
+    files have not changed since."""
+    activity = os.path.join(folder, f"{label}_run.saif")
+    log = os.path.join(folder, f"{label}_run.log")
+    command = template.format(from_ps=start_ns * 1000, stop_ns=end_ns, activity=activity)
+    stop_line = f"ACTIVITY stop_ns {end_ns}.000"
+    newest = max(os.path.getmtime(path) for path in files)
+    reused = False
+    if os.path.exists(activity) and os.path.exists(log) and os.path.getmtime(activity) > newest:
+        with open(log) as handle:
+            text = handle.read()
+        reused = text.startswith(f"COMMAND {command}\n") and stop_line in text
     if not reused:
-        command = [binary] + plusargs + [f"+activity_file={saif}", f"+activity_stop_ns={stop_ns}"]
         with open(log, "w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+            handle.write(f"COMMAND {command}\n")
+            handle.flush()
+            status = subprocess.run(shlex.split(command), stdout=handle, stderr=subprocess.STDOUT).returncode
         if status != 0:
-            raise CheckError(f"run to {stop_ns} ns ended with status {status}, log {log}")
+            raise CheckError(f"{label} run ended with status {status}, log {log}")
         if stop_line not in open(log).read():
-            raise CheckError(f"run to {stop_ns} ns ended before its stop time, log {log}")
+            raise CheckError(f"{label} run ended before {end_ns} ns, log {log}")
     problems = check_bench_log(log, figures)
     if problems:
-        raise CheckError(f"run to {stop_ns} ns, log {log}: {problems[0]}")
-    return saif, reused
+        raise CheckError(f"{label} run, log {log}: {problems[0]}")
+    return activity, reused
 
 
 def make_activity(args):
@@ -235,25 +302,27 @@ def make_activity(args):
     figures = read_figures(args.log)
     windows = {"idle": read_window(figures, args.idle, "idle"),
                "burst": read_window(figures, args.burst, "burst")}
-    if not os.access(args.binary, os.X_OK):
-        raise CheckError(f"no activity build {args.binary}")
+    for placeholder in ("{from_ps}", "{stop_ns}", "{activity}"):
+        if placeholder not in args.command:
+            raise CheckError(f"run command lacks {placeholder}")
+    connections = read_netlist(args.netlist)
 
     os.makedirs(args.out_dir, exist_ok=True)
-    stops = sorted({time for window in windows.values() for time in window}, reverse=True)
-    plusargs = args.plusargs.split()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        runs = {time: pool.submit(stop_run, args.binary, plusargs, time, args.out_dir, figures)
-                for time in stops}
-        saifs = {}
-        for time in stops:
-            saifs[time], reused = runs[time].result()
-            print(f"activity: run to {time} ns {'taken from the last run' if reused else 'done'}")
+        runs = {label: pool.submit(window_run, args.command, args.files, label, start, end,
+                                   args.out_dir, figures)
+                for label, (start, end) in windows.items()}
+        results = {label: run.result() for label, run in runs.items()}
 
     for label, (start, end) in windows.items():
+        activity, reused = results[label]
+        duration, nets = read_saif(activity, args.scope)
+        if duration != (end - start) * 1000:
+            raise CheckError(f"{activity} counts {duration} ps, where the window is {(end - start) * 1000} ps")
         out_path = os.path.join(args.out_dir, f"{label}.saif")
-        length, count = write_window(saifs[start], saifs[end], start, end, args.scope, out_path)
-        print(f"activity: {label} window {start} to {end} ns ({length / 1000:.0f} ns), "
-              f"{count} nets and pins, {out_path}")
+        count = write_pins(nets, duration, connections, args.scope, out_path)
+        print(f"activity: {label} window {start} to {end} ns ({duration / 1000:.0f} ns), "
+              f"{'taken from the last run' if reused else 'run'}, {len(nets)} nets, {count} pins, {out_path}")
     with open(os.path.join(args.out_dir, "windows.txt"), "w") as handle:
         for label, (start, end) in windows.items():
             handle.write(f"{label} {start} {end}\n")
@@ -283,15 +352,93 @@ def read_masters(netlist_path):
     return masters
 
 
-def cell_group(name, master):
-    if master.startswith("ICG"):
-        return "clock gates"
-    if master.startswith("DFF") and "." in name:
-        return re.sub(r"\[\d+\]", "", name.split(".")[0]) + " registers"
-    return "other cells"
+def named_unit(name):
+    """The unit that a cell's own name gives: its first instance of the RTL.
+    Clock gates go with the registers that they clock, since the configuration
+    gate clocks registers of the APB unit."""
+    if name.startswith("scan_chain"):
+        return "scan"
+    for part in name.split(".")[:-1]:
+        part = re.sub(r"\[\d+\]$", "", part)
+        if part.startswith("u_cg_"):
+            return None
+        if part.startswith("u_"):
+            return part
+    return None
 
 
-def read_report(prefix, masters, macro_names):
+def split_units(connections, outputs, output_ports):
+    """Share of each cell in each unit. A cell that its name places in no unit
+    (logic, buffers and the clock tree) is shared out over the units of the
+    cells and ports that it drives, in proportion to the pins reached."""
+    sinks = {}
+    for instance, master, pins in connections:
+        driven = outputs.get(master, set())
+        for pin, net in pins:
+            if re.sub(r"\[\d+\]$", "", pin) not in driven:
+                sinks.setdefault(net, []).append(instance)
+    drives = {instance: [net for pin, net in pins if re.sub(r"\[\d+\]$", "", pin) in outputs.get(master, set())]
+              for instance, master, pins in connections}
+    shares = {}
+    for instance, _, _ in connections:
+        unit = named_unit(instance)
+        if unit:
+            shares[instance] = {unit: 1.0}
+
+    def reached(instance):
+        total = {}
+        count = 0
+        for net in drives[instance]:
+            for sink in sinks.get(net, []):
+                if sink not in shares:
+                    return None, sink
+                for unit, share in shares[sink].items():
+                    total[unit] = total.get(unit, 0.0) + share
+                count += 1
+            if net in output_ports:
+                total["ports"] = total.get("ports", 0.0) + 1.0
+                count += 1
+        if not count:
+            return {"undriven loads": 1.0}, None
+        return {unit: share / count for unit, share in total.items()}, None
+
+    for instance, _, _ in connections:
+        stack = [instance]
+        visiting = set()
+        while stack:
+            top = stack[-1]
+            if top in shares:
+                stack.pop()
+                continue
+            share, pending = reached(top)
+            if share is not None:
+                shares[top] = share
+                stack.pop()
+                visiting.discard(top)
+            elif pending in visiting:
+                raise CheckError(f"combinational loop through {pending}")
+            else:
+                visiting.add(top)
+                stack.append(pending)
+    return shares
+
+
+def read_output_ports(netlist_path):
+    with open(netlist_path) as handle:
+        text = handle.read()
+    ports = set()
+    for vector, names in re.findall(r"^\s*output\s+(\[\d+:\d+\])?\s*([^;]+);", text, flags=re.M):
+        for name in names.split(","):
+            name = name.strip().lstrip("\\")
+            if vector:
+                msb, lsb = (int(value) for value in vector[1:-1].split(":"))
+                ports.update(f"{name}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1))
+            else:
+                ports.add(name)
+    return ports
+
+
+def read_report(prefix, masters, macro_names, shares):
     try:
         with open(prefix + ".design.json") as handle:
             design = json.load(handle)
@@ -327,8 +474,8 @@ def read_report(prefix, masters, macro_names):
         counted += 1
         for kind in KINDS:
             power[kind] += values[kind]
-        group = cell_group(name, master)
-        groups[group] = groups.get(group, 0.0) + sum(values.values())
+        for unit, share in shares[name].items():
+            groups[unit] = groups.get(unit, 0.0) + share * sum(values.values())
         flavour = FLAVOUR.search(master)
         key = FLAVOUR_NAMES[flavour.group(1)] if flavour else "other"
         leakage[key] = leakage.get(key, 0.0) + values["leakage"]
@@ -344,6 +491,9 @@ def read_report(prefix, masters, macro_names):
     if abs(sum(power.values()) - expected) > 1e-3 * max(expected, 1e-12):
         raise CheckError(f"{prefix}: standard cells give {sum(power.values()):.6g} W, "
                          f"the totals less the SRAMs {expected:.6g} W")
+    if abs(sum(groups.values()) - sum(power.values())) > 1e-3 * max(sum(power.values()), 1e-12):
+        raise CheckError(f"{prefix}: the units give {sum(groups.values()):.6g} W, "
+                         f"the standard cells {sum(power.values()):.6g} W")
     return {"power": power, "total": sum(power.values()), "macro": macro, "pins": pins,
             "cells": counted, "parasitics": parasitics, "groups": groups, "leakage": leakage}
 
@@ -355,7 +505,14 @@ def judge(args):
             label, start, end = line.split()
             windows[label] = (int(start), int(end))
     masters = read_masters(args.netlist)
-    reports = {label: read_report(prefix, masters, set(args.macro))
+    connections = read_netlist(args.netlist)
+    shares = split_units(connections, read_outputs([args.cells]), read_output_ports(args.netlist))
+    named = {}
+    for instance, master, _ in connections:
+        unit = named_unit(instance)
+        if unit and master not in args.macro:
+            named[unit] = named.get(unit, 0) + 1
+    reports = {label: read_report(prefix, masters, set(args.macro), shares)
                for label, prefix in (("idle", args.idle), ("burst", args.burst))}
     idle, burst = reports["idle"], reports["burst"]
 
@@ -385,13 +542,14 @@ def judge(args):
     # -------------------------------------------------------------------------
     # Where the idle power goes
     # -------------------------------------------------------------------------
-    print(f"idle_power: {'cell group':28s} {'idle':>9s} {'burst':>9s}  (mW)")
-    for group in sorted(idle["groups"], key=lambda key: -idle["groups"][key]):
-        print(f"idle_power: {group:28s} {idle['groups'][group] * 1e3:9.3f} "
-              f"{burst['groups'].get(group, 0.0) * 1e3:9.3f}")
+    print("idle_power: by unit, unnamed cells shared out over the units that they drive")
+    print(f"idle_power: {'unit':28s} {'named':>6s} {'idle':>9s} {'burst':>9s}  (mW)")
+    for unit in sorted(set(idle["groups"]) | set(burst["groups"]), key=lambda key: -idle["groups"].get(key, 0.0)):
+        print(f"idle_power: {unit:28s} {named.get(unit, 0):6d} {idle['groups'].get(unit, 0.0) * 1e3:9.3f} "
+              f"{burst['groups'].get(unit, 0.0) * 1e3:9.3f}")
     for flavour in ("LVT", "RVT", "SLVT", "other"):
         if flavour in idle["leakage"]:
-            print(f"idle_power: {flavour + ' leakage':28s} {idle['leakage'][flavour] * 1e3:9.3f} "
+            print(f"idle_power: {flavour + ' leakage':28s} {'':6s} {idle['leakage'][flavour] * 1e3:9.3f} "
                   f"{burst['leakage'].get(flavour, 0.0) * 1e3:9.3f}")
 
     # -------------------------------------------------------------------------
@@ -425,8 +583,10 @@ def main():
 
     step = steps.add_parser("activity", help="idle and burst activity files")
     step.add_argument("--log", required=True, help="full workload run on the netlist")
-    step.add_argument("--binary", required=True, help="activity build of the same netlist")
-    step.add_argument("--plusargs", required=True)
+    step.add_argument("--command", required=True,
+                      help="run command with {from_ps}, {stop_ns} and {activity} to fill in")
+    step.add_argument("--files", nargs="+", required=True, help="inputs of the runs")
+    step.add_argument("--netlist", required=True)
     step.add_argument("--idle", nargs=2, required=True, metavar=("FROM", "TO"))
     step.add_argument("--burst", nargs=2, required=True, metavar=("FROM", "TO"))
     step.add_argument("--scope", required=True)
@@ -438,6 +598,7 @@ def main():
     step.add_argument("--idle", required=True, help="report prefix of the idle window")
     step.add_argument("--burst", required=True, help="report prefix of the burst window")
     step.add_argument("--netlist", required=True)
+    step.add_argument("--cells", required=True, help="cell models, for the pins' directions")
     step.add_argument("--macro", action="append", default=[], help="SRAM cell, left out of both powers")
     step.add_argument("--max-percent", type=float, required=True)
     step.add_argument("--min-annotated-percent", type=float, required=True)
