@@ -411,17 +411,32 @@ handoff: final views check_lef port_timing
 	  --signoff-report $(HANDOFF_SIGNOFF_REPORT) --signoff-record $(HANDOFF_SIGNOFF_RECORD) \
 	  $(if $(HANDOFF_UNSIGNED),--unsigned)
 
-# The whole sign-off of the level from its sources, then the project's own
-# checks. SIGNOFF_RECORD=--record writes runs/signoff.csv.
-SIGNOFF_RECORD ?=
+# Main figures of a new layout, written to runs/signoff.csv by a run of their
+# own, because a release compares them with the record and cannot write it.
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,sdc,exceptions
 
-# The hand-off rests on this run, so it follows it and is not part of it.
-.PHONY: signoff
+.PHONY: signoff_record
+signoff_record: final
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/record
+
+# The whole sign-off of the level from its sources, at the release bars, with
+# the project's own checks beside it, then the hand-off package, which rests
+# on that run. SIGNOFF_MODE= runs without the release bars.
+SIGNOFF_MODE ?= --release
+
+.PHONY: signoff signoff_run signoff_checks
 signoff: final check_routed views check_lef
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_RECORD)
-	$(MAKE) --no-print-directory xcheck check_floorplan clock_tree clock_tree_routed vt_share_final equiv_final \
-	  port_timing pair_timing idle_power
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) --no-print-directory -j 2 signoff_run signoff_checks
+	$(MAKE) --no-print-directory handoff
+
+signoff_run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+signoff_checks:
+	$(MAKE) --no-print-directory -j 1 xcheck check_floorplan clock_tree clock_tree_routed clock_wire \
+	  scan_enable vt_share_final equiv_final port_timing pair_timing idle_power
+	$(MAKE) --no-print-directory -j 1 scan_shift SCAN_NETLIST=$(BUILD)/final.v
 
 include scan.mk
 

@@ -43,8 +43,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 
 [[allow]]
 what   = "latch"
-names  = ["scan_chain*_latch*"]
-reason = "lockup latches of the scan chains: one where the chain that carries the APB registers passes from clk to pclk, and one ahead of each chain that starts on a falling-edge flop, so the scan_in port keeps half a period"
+names  = ["scan_chain*_latch*", "scan_enable_fall_*_latch"]
+reason = "lockup latches of the scan chains: one where the chain that carries the APB registers passes from clk to pclk, and one ahead of each chain that starts on a falling-edge flop, so the scan_in port keeps half a period; and one on each side of the scan_en tree ahead of the falling-edge flops, so that scan_en from the port keeps half a period to them too"
 
 [[allow]]
 what   = "unread_input"
