@@ -84,7 +84,7 @@ reason = "status is held while its request is high, and the APB side takes it on
 [power]
 # the steady run: the workload's idle window and burst on a full history,
 # filled through the ports first
-workload = "test=steady"
+workload = "+test=steady"
 from_ns  = "burst_start_ns"
 to_ns    = "burst_end_ns"
 
