@@ -93,6 +93,8 @@ EQUIV_FINAL_INPUTS   = $(EQUIV_FINAL_DIR)/job.yaml
 EQUIV_FINAL_PASS     = $(EQUIV_FINAL_DIR)/equiv.pass
 EQUIV_SCAN_OUTPUTS  := scan_out
 EQUIV_SCAN_HELD     := 'constants: {scan_en: 0}'
+# latches of the scan_en tree, which pass the held enable
+EQUIV_SCAN_LATCHES  := scan_enable_fall_*_latch
 
 # The netlist can be named on the command line, so the stamp holds its path
 # as well as its content.
@@ -104,7 +106,7 @@ $(EQUIV_FINAL_INPUTS): $(EQUIV_FINAL_STAMP)
 	$(call equiv_reference,$(EQUIV_FINAL_DIR),$(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)))
 	python3 tools/equiv_netlist.py $(EQUIV_FINAL_NETLIST) -o $(EQUIV_FINAL_DIR)/in/net.v \
 	  --top $(DESIGN) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
-	  $(addprefix --lib ,$(EQUIV_LIBS))
+	  $(addprefix --transparent-latch ,'$(EQUIV_SCAN_LATCHES)') $(addprefix --lib ,$(EQUIV_LIBS))
 	$(call equiv_job,$(EQUIV_FINAL_DIR),$(EQUIV_SCAN_HELD))
 
 $(EQUIV_FINAL_PASS): $(EQUIV_FINAL_INPUTS)

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import fnmatch
 import gzip
 import re
 import sys
@@ -82,6 +83,7 @@ def main():
     parser.add_argument('--top', required=True)
     parser.add_argument('--lib', action='append', default=[])
     parser.add_argument('--remove-port', action='append', default=[])
+    parser.add_argument('--transparent-latch', action='append', default=[])
     args = parser.parse_args()
 
     known = liberty_cells(args.lib)
@@ -113,6 +115,7 @@ def main():
     removed = collections.Counter()
     unknown = collections.Counter()
     ports_found = set()
+    latches_found = set()
     module = None
 
     for piece, code in zip(pieces, codes):
@@ -155,8 +158,20 @@ def main():
             output.append(piece)
             continue
 
-        # physical-only cells
+        # The scan_en tree's latches take the held enable on every low clock
+        # phase, so from the first one on each equals its D. The job starts
+        # from any state, so each is given as a buffer from D to Q.
         instance = INSTANCE.match(code)
+        if instance and any(fnmatch.fnmatchcase(instance.group(2), pattern)
+                            for pattern in args.transparent_latch):
+            pins = dict(re.findall(r'\.\s*(\w+)\s*\(\s*(' + IDENTIFIER + r')\s*\)', instance.group(3)))
+            if set(pins) != {'CLK', 'D', 'Q'} or not instance.group(1).startswith('DLL'):
+                sys.exit(f'equiv_netlist: {instance.group(2)} is not a latch with CLK, D and Q')
+            output.append(f'\n BUFx4_ASAP7_75t_R {instance.group(2)} (.A({pins["D"]}), .Y({pins["Q"]}));')
+            latches_found.add(instance.group(2))
+            continue
+
+        # physical-only cells
         if instance and instance.group(1) not in KEYWORDS:
             master = instance.group(1)
             if master not in known:
@@ -179,6 +194,10 @@ def main():
         if port not in ports_found:
             print(f'equiv_netlist: ERROR no port {port} on {args.top}', file=sys.stderr)
             status = 1
+    for pattern in args.transparent_latch:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in latches_found):
+            print(f'equiv_netlist: ERROR no latch matches {pattern}', file=sys.stderr)
+            status = 1
     if status:
         sys.exit(status)
 
@@ -188,6 +207,8 @@ def main():
         print(f'equiv_netlist: removed {count:6d} {master} (no pins connected)')
     for port in args.remove_port:
         print(f'equiv_netlist: port {port} made internal')
+    for name in sorted(latches_found):
+        print(f'equiv_netlist: latch {name} taken as transparent')
 
 
 if __name__ == '__main__':
