@@ -415,7 +415,7 @@ handoff: final views check_lef port_timing
 
 # Main figures of a new layout, written to runs/signoff.csv by a run of their
 # own, because a release compares them with the record and cannot write it.
-SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,sdc,exceptions
+SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,sdc,exceptions,constrained
 
 .PHONY: signoff_record
 signoff_record: final
@@ -436,8 +436,10 @@ signoff_run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff_checks:
+	$(MAKE) --no-print-directory -j 1 idle_power POWER_NETLIST=$(BUILD)/final.v \
+	  POWER_SPEF=$(BUILD)/final_slow.spef
 	$(MAKE) --no-print-directory -j 1 xcheck check_floorplan clock_tree clock_tree_routed clock_wire \
-	  scan_enable vt_share_final equiv_final port_timing pair_timing idle_power
+	  scan_enable vt_share_final equiv_final port_timing pair_timing
 	$(MAKE) --no-print-directory -j 1 scan_shift SCAN_NETLIST=$(BUILD)/final.v
 
 include scan.mk

@@ -62,6 +62,13 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain; rst_n also clears the CORE_UP synchronizer on the APB side"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb.u_core_up_sync.stage1_reg", "u_apb.u_core_up_sync.stage2_reg"]
+modes  = ["shift"]
+reason = "rst_n clears both stages of the CORE_UP synchronizer asynchronously in every mode; in the shift mode test_mode bypasses the reset synchronizers, and the tester moves rst_n only between shifts, with both clocks in phase"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["*commit_req_reg*", "*commit_ack_reg*", "*status_req_reg*", "*status_ack_reg*", "*core_alive_reg*"]
 to     = ["*_sync*stage1_reg*"]
