@@ -477,6 +477,16 @@ stages stand next to each other in a chain. ``scan_out`` is held low unless
 ``test_mode`` is set. The chains invert from cell to cell, since the scan
 flops have only an inverting output.
 
+``scan_en`` drives a planned buffer tree of four levels: a root beside the
+pin, a buffer for each region (west, center and east), branches of at most
+16 leaves, and leaves of at most 32 pins. The pins of the falling-edge flops
+take ``scan_en`` through a latch on each side that is open while ``clk`` is
+low, so they see a change of the enable half a period after the rising-edge
+flops do, and the port keeps half a period to them as it does to the
+others. In the shift mode only ``test_mode`` is held, so ``scan_en`` is timed
+from its pin and the functional paths are timed as capture at the tester's
+period, with hold between ``clk`` and ``pclk`` included.
+
 Clock gates are ASAP7 ICG cells behind a wrapper, with the test enable tied
 to ``scan_en``. Each unit has a coarse gate one level below the root of the
 tree, enabled while the unit has work and while the core is in reset.
@@ -510,6 +520,9 @@ at commit 9483a27, whose netlist fixed the die at 312.336 µm × 195.210 µm
 then failed, and its report led to the history and configuration gates of
 commit bd9b251, within the same outline. The RTL is frozen at that commit,
 and a later change needs a reason from a report, a review or a failing test.
+Commit 9500e6e added assertions to the history unit that the unit gate
+closes only with every stage flag clear. Assertions are not synthesized, and
+the synthesized netlist is unchanged byte for byte.
 
 10.2 Regions
 ------------
@@ -562,7 +575,9 @@ The core tree has its root at the ``clk`` pin, a trunk up the center band and
 branches through the channels and strips. Unit gates sit one level below the
 root. The chain stages and SRAM clock pins hang from ungated branches.
 Insertion delay is at most 380 ps and skew at most 60 ps over every ``clk``
-sink, SRAM clock pins included, at the slow corner. LVT is the base, RVT is used
+sink, SRAM clock pins included, at the slow corner. The tree is balanced on
+wire estimated on M5, so every clock net above the leaves is routed on M5 to
+M7 with twice the default spacing, and only the leaf nets use M2 to M4. LVT is the base, RVT is used
 where slack allows and SLVT is at most 32% of cells.
 
 Signals use M1 to M7. The grid uses M1 and M2 rails, M5, M6 and M7 straps and an

@@ -32,15 +32,15 @@ The count was checked against the bench by copies of the RTL with other
 values, and the configuration gate by a copy that leaves out the apply
 cycle. The runs are listed below.
 
-================================  =====================  =====================
-RTL copy                          ``+test=history``      ``+test=workload``
-================================  =====================  =====================
-``ACTIVE_CYCLES = 8`` (committed) PASS                   PASS, 114,916 cycles
-``ACTIVE_CYCLES = 7``             PASS                   PASS
-``ACTIVE_CYCLES = 6``             FAIL, 3,870 errors     FAIL, 1,728 errors
-``ACTIVE_CYCLES = 1``             FAIL, 3,313 errors     FAIL, 4,822 errors
-``cfg_active`` without apply      (not run)              FAIL, 6 errors
-================================  =====================  =====================
+=================================  =====================  =====================
+RTL copy                           ``+test=history``      ``+test=workload``
+=================================  =====================  =====================
+``ACTIVE_CYCLES = 8`` (committed)  PASS                   PASS, 114,916 cycles
+``ACTIVE_CYCLES = 7``              PASS                   PASS
+``ACTIVE_CYCLES = 6``              FAIL, 3,870 errors     FAIL, 1,728 errors
+``ACTIVE_CYCLES = 1``              FAIL, 3,313 errors     FAIL, 4,822 errors
+``cfg_active`` without apply       (not run)              FAIL, 6 errors
+=================================  =====================  =====================
 
 The copy without the apply cycle also failed ``+test=remap`` (16 errors) and
 ``+test=commit_reset`` (143 errors). The eight bench runs pass on the
@@ -144,22 +144,22 @@ The project's other checks ran on the build of commit 629fbfb, whose layout
 is the same, as listed below. All of them except idle power were run again on
 the build of commit 04ec047, with the same figures.
 
-==============================  ==============================================
-Check                           Result
-==============================  ==============================================
-``make check_routed``           PASS, 0 router violations, hold +8.6 ps at FF
-``make scan_shift``             PASS at both ``pclk`` offsets, chains of 2,307
-                                and 2,308 flops, largest ``scan_en`` fanout 64
-``make equiv``, ``equiv_final`` EQUIVALENT, both netlists
-``make port_timing``            PASS, largest difference 0.57 ps (SS)
-``make pair_timing``            PASS, abutment setup 276.4 ps (views) and
-                                281.4 ps (flat) at SS, hold 82.0 and 81.8 ps
-                                at FF
-``make vt_share_final``         PASS, SLVT 7.44%
-``make clock_tree_routed``      PASS, 284.6 ps latest, 31.5 ps skew
-``make xcheck``                 PASS on three seeds (build of 982432f, same
-                                RTL and four-state bench)
-==============================  ==============================================
+=================================  ==============================================
+Check                              Result
+=================================  ==============================================
+``make check_routed``              PASS, 0 router violations, hold +8.6 ps at FF
+``make scan_shift``                PASS at both ``pclk`` offsets, chains of 2,307
+                                   and 2,308 flops, largest ``scan_en`` fanout 64
+``make equiv``, ``equiv_final``    EQUIVALENT, both netlists
+``make port_timing``               PASS, largest difference 0.57 ps (SS)
+``make pair_timing``               PASS, abutment setup 276.4 ps (views) and
+                                   281.4 ps (flat) at SS, hold 82.0 and 81.8 ps
+                                   at FF
+``make vt_share_final``            PASS, SLVT 7.44%
+``make clock_tree_routed``         PASS, 284.6 ps latest, 31.5 ps skew
+``make xcheck``                    PASS on three seeds (build of 982432f, same
+                                   RTL and four-state bench)
+=================================  ==============================================
 
 5 Not covered
 =============

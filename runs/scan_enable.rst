@@ -55,3 +55,40 @@ equivalence of the final netlist and sign-off's structure check were not
 run. Structure will list the two new latches, which the sign-off
 configuration does not yet allow. The report was not yet seen to fail on
 a bad input.
+
+4 Integrated layout
+===================
+
+The tree was then built together with the clock trunk's rule
+(runs/clock_trunk.rst) from the floorplan to the final views at commit
+``f370fc1``, 8 threads, and the checks above were run on that layout. The
+figures are compared below with the layout of ``04ec047``, whose repair had
+built the enable tree and whose shift mode held ``scan_en``.
+
+==========================================  ==========================  ==========================
+Figure                                      04ec047                     f370fc1
+==========================================  ==========================  ==========================
+Enable tree, levels / largest fanout        23 / 64                     4 / 32
+Tree delay at SS                            not timed                   483.4 ps
+Setup from ``scan_en`` at SS                not timed                   +4,250.8 ps
+Hold from ``scan_en`` at SS                 not timed                   +260.0 ps
+Sign-off hold, SS / TT / FF                 +24.6 / +15.3 / +7.8 ps     +15.9 / +11.9 / +9.0 ps
+==========================================  ==========================  ==========================
+
+``make scan_enable`` passed, and with ``SCAN_ENABLE_MAX_FANOUT=16`` it
+failed on the 32-pin leaves, as intended. ``make scan_shift`` on the final
+netlist passed at both ``pclk`` offsets, and ``make check_routed`` passed
+with hold at +15.8 ps at SS and +9.2 ps at FF.
+
+The final netlist's equivalence job found no register relation in 980 s
+with the two enable latches in the netlist, because the checker starts from
+any state. With ``scan_en`` held at 0 each latch passes the enable on every
+low phase, so the job's copy of the netlist now takes them as buffers, and
+the job was EQUIVALENT in 34 s.
+
+With ``scan_en`` free, sign-off searches the shift mode for crossings, and
+its first release run failed on ``rst_n``'s asynchronous clear of the
+CORE_UP synchronizer in that mode. The clear is the same as in the
+functional mode, so it was listed for the shift mode with its own reason.
+The shift-mode Liberty views hold ``scan_en`` at 1, because the view writer
+gave its setup arc 484 ps looser than flat timing at SS.

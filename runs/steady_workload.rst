@@ -23,14 +23,14 @@ makes the sixteenth valid slot, then follow exactly as in the workload run.
 Each user has its own Doppler paths, given in the table below, with an
 amplitude and phase drawn for each bin and noise of 200 LSB rms.
 
-=====  ======  ==========================  ==================================
-Entry  User    Doppler (bins of 64)        Peaks found at the burst
-=====  ======  ==========================  ==================================
-0      3       +3.25                        one in every bin
-1      12      -5.5 and +11.0 (0.5 to 0.8)  two in every bin
-2      20      +17.625                      one in every bin
-3      27      -2.0 and -23.375 (0.5 to 0.8)  two in every bin
-=====  ======  ==========================  ==================================
+=====  ======  ==============================  ==========================
+Entry  User    Doppler (bins of 64)            Peaks found at the burst
+=====  ======  ==============================  ==========================
+0      3       +3.25                           one in every bin
+1      12      -5.5 and +11.0 (0.5 to 0.8)     two in every bin
+2      20      +17.625                         one in every bin
+3      27      -2.0 and -23.375 (0.5 to 0.8)   two in every bin
+=====  ======  ==============================  ==========================
 
 The figures below come from the bench of commit 8d2eaeb, built as sign-off
 builds it and run from the project root with ``+test=steady +period_ns=0.7407``.
