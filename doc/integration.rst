@@ -5,10 +5,15 @@ Skipper-DCP integration notes
 1 Macro
 =======
 
-Skipper-DCP is delivered as a hard macro for ASAP7. Copies are placed in a
-row, each abutting the next, so that the chain outputs on the east edge of
-one copy land on the chain inputs on the west edge of the next. The views
-that make builds for integration (``make handoff``) are listed below.
+Skipper-DCP is delivered as a hard macro for ASAP7. Eight copies are placed
+in a row, each abutting the next, so that the chain outputs on the east edge
+of one copy land on the chain inputs on the west edge of the next. Each copy
+serves four of the cell's 32 users, and the eighth copy's chain outputs carry
+the predictions of all 32.
+
+``make handoff`` gathers the views below for one commit, after the whole
+sign-off of that commit has passed, and writes a manifest with the SHA-256
+of every file, the commit and the sign-off run that the package rests on.
 
 ========================  ====================================================
 View                      Contents
@@ -16,38 +21,151 @@ View                      Contents
 ``skipper_dcp.gds``       layout with the standard cells merged; the kit's
                           SRAMs have no layout
 ``skipper_dcp.lef``       abstract: outline, pins and obstructions
-``skipper_dcp_ss.lib``    timing view at SS, 0.63 V, 100 C
-``skipper_dcp_tt.lib``    timing view at TT
-``skipper_dcp_ff.lib``    timing view at FF
+``skipper_dcp_ss.lib``    functional timing view at SS, 0.63 V, 100 C
+``skipper_dcp_tt.lib``    functional timing view at TT
+``skipper_dcp_ff.lib``    functional timing view at FF
+``skipper_dcp_shift_*``   scan shift timing views (section 6)
 ``*_arrival.tcl``         early and late clock arrival at the registers that
-                          the port budgets count from, one file a corner
+                          the port budgets count from, one file a view
 ``skipper_dcp.v``         routed netlist; ``_physical.v`` adds fill and taps
 ``skipper_dcp_*.spef``    extracted parasitics, slow and fast (ASAP7 has one
                           rule set)
-``skipper_dcp.sdc``       functional constraints as the flow last read them
 ``func.sdc``              constraints of the functional mode
 ``shift.sdc``             constraints of the scan shift mode
+sign-off record           summary of the sign-off report and its figures
 ========================  ====================================================
 
 Each timing view was written in a session with its own corner alone, from
-the functional constraints without driving cells, because a driving cell on
-the clock port would be counted into every arc.
+its mode's constraints without driving cells, because a driving cell on the
+clock port would be counted into every arc. Port timing in every view lies
+within 5 ps of flat STA of the routed macro (largest difference 0.57 ps in either mode, ``make port_timing`` on the layout of commit f370fc1).
 
-2 Outline and placement
-=======================
+2 Placement
+===========
 
-The die is 312.336 µm wide and 195.210 µm high (60,971 µm²), with the core
-2.16 µm inside it on every side. Copies are placed unrotated and unmirrored,
-on the same row grid, with the west edge of each copy on the east edge of the
-one before. Chain pins sit on M4 at identical offsets on both edges, so the
-abutted pins touch and need no top-level wiring. Clock, reset, APB and test
-pins are on the south edge on M5.
+The die is 312.336 µm wide and 195.210 µm high (60,971 µm²), which is 5,784
+placement sites of 0.054 µm by 723 rows of 0.270 µm, with the core 2.16 µm
+inside it on every side. The placement rules are listed below.
 
-The macro obstructs M1 to M9 over its whole outline. Signals of the top level
-must route around it. Routing inside the macro uses M2 to M7, and M8 and M9
-carry only the supply mesh.
+=========================  ==================================================
+Item                       Rule
+=========================  ==================================================
+Orientation                R0 for every copy, never rotated or mirrored
+Pitch                      312.336 µm, copy n at x = x0 + n × 312.336 µm
+Origin                     on the top level's site and row grid, all copies
+                           on the same y
+Spacing                    none: the west edge of copy n+1 is the east edge
+                           of copy n
+Halo                       none along the row; top-level cells may abut the
+                           north and south edges
+=========================  ==================================================
 
-3 Supply
+The chain pins sit on M4 at identical offsets on both edges, so the abutted
+pins touch and need no top-level wiring. Clock, reset, APB and test pins are
+on the south edge on M5. The abstract obstructs M1 to M9 over the whole
+outline apart from the pins, so top-level signals route around the row.
+Routing inside the macro uses M2 to M7, and M8 and M9 carry only the supply
+mesh. The abstract is checked by ``make check_lef`` for the supply pins and
+their use, the chain pins' offsets and order on both edges, the south-edge
+pins, the size and the obstructions.
+
+3 Chains
+========
+
+Each copy forwards the sounding chain and merges its predictions onto the
+prediction chain (specification, section 3). A beat that enters on the west
+edge leaves on the east edge exactly three ``clk`` cycles later, in every
+copy, so a beat crosses the row of eight in 24 cycles. Registers sit at the
+pins on both edges, and each chain port has a budget of 260 ps for the
+neighbour. The west copy's chain inputs are driven by the top level with
+``valid`` low when there is no traffic, and the east copy's outputs are read
+by the consumer of the predictions.
+
+Two abutted copies were timed at SS and FF with the views alone and flat from
+two routed netlists, with the clock at both pins at the same time
+(``make pair_timing`` on the layout of commit f370fc1). The results are
+below, in ps. Inside a copy the flat run read +11.6 ps of setup at SS and
++9.2 ps of hold at FF.
+
+=====================  ==============  ==============
+Path                   Views           Flat
+=====================  ==============  ==============
+Abutment, setup at SS  278.5           283.8
+Abutment, hold at FF   83.2            82.9
+=====================  ==============  ==============
+
+4 Clocks
+========
+
+``clk`` (1.35 GHz) and ``pclk`` (100 MHz) each drive their own tree from the
+pin. The chain ports of two abutted copies are timed against the clock of
+each copy at its own pin, so the top level's ``clk`` spine must deliver the
+edge to every copy's ``clk`` pin at the same time, within the skew that the
+top level allows for the 260 ps budgets. The macro's own tree is listed below
+at SS, from the routed layout with extracted wires.
+
+=======================  ============  ========
+Figure                   Measured      Limit
+=======================  ============  ========
+Insertion delay, latest  275.8 ps       380 ps
+Skew                     32.0 ps        60 ps
+Sinks                    18,128        
+=======================  ============  ========
+
+The arrival files give the mean arrival at the port registers for each
+corner, so that a top level can balance its spine against it. The tree
+above the leaf level runs on M5 to M7 with a double-spacing rule.
+
+5 APB and resets
+================
+
+The APB slave runs on ``pclk`` at 100 MHz with 5 ns budgets on its ports.
+The two resets are independent, and each is asserted asynchronously and
+released through a two-stage synchronizer of its own domain. Their minimum
+lengths and what each one alone does at the ports are listed below.
+
+============  ==============  =================================================
+Reset         Minimum length  Effect at the ports
+============  ==============  =================================================
+``rst_n``     40 ns           chain outputs drive ``valid`` low and the chain
+                              inputs are ignored; the first beat taken is the
+                              one on the third ``clk`` edge after release.
+                              The APB side refuses commits and configuration
+                              writes (``apb_pslverr``) until CORE_UP is 1
+``presetn``   40 ns           programmed registers at their reset values, a
+                              staged commit discarded, the core keeps running;
+                              a transfer waits with ``apb_pready`` low until
+                              the APB side has left reset
+============  ==============  =================================================
+
+In the timing views the resets are held to the functional mode's bound of one
+core period from the pin to the first synchronizer stage, which ignores clock
+latency, so the views leave them untimed. The top level times its own reset
+tree to these pins. In the shift views ``test_mode`` bypasses the synchronizers, so both resets are timed there with setup and hold arcs to their clocks.
+
+6 Test
+======
+
+Scan is eight chains from ``scan_in[i]`` to ``scan_out[i]``, 2,307 or 2,308
+scan flops each, shifted with ``test_mode`` and ``scan_en`` high and both
+clocks running in phase at up to 100 MHz. The chains invert from cell to
+cell. The ``pclk`` registers sit at the end of chain 7. ``scan_out`` is low
+while ``test_mode`` is low. The scan pins are on the south edge, so the top
+level chains the copies over its own wiring, ``scan_out[i]`` of copy n to
+``scan_in[i]`` of copy n+1, or gives each copy its own tester channels.
+
+``scan_en`` drives a planned buffer tree and is timed from its pin in the
+shift mode, against the tester's 10 ns period. The shift-mode views cover
+``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` at SS, TT and FF, apart from ``scan_en``.
+The shift views hold ``scan_en`` and ``test_mode`` at 1 and leave them
+untimed, because the view writer gave the enable's setup arc 484 ps looser
+than flat timing. From a 5 ns input delay at SS the macro's own shift-mode
+timing gives ``scan_en`` +4,250.8 ps of setup and +260.0 ps of hold, with
+483.4 ps from the pin to the latest enable pin. The views of both modes also
+leave untimed the APB address bits 1:0 and data bits 21, 22, 29 and 30,
+which reach no register.
+
+7 Supply
 ========
 
 The macro's supply pins are the M9 straps of its mesh, 2 µm wide and running
@@ -65,30 +183,33 @@ every 50 µm: four rows 50 µm apart (y of 22.6, 72.6, 122.6 and 172.6 µm),
 with the rails alternating every 25 µm along a row from x = 31.2 µm, each
 point on the nearest strap of its rail. The sign-off configuration lists the
 44 points. A top level that feeds the straps less densely must repeat the
-analysis. Each SRAM was taken as 4 mW.
+analysis, and the specification's 3% is for the macro alone, so a top level
+shares its own drop out of the chip's budget.
 
-4 Clocks and resets
-===================
+The power of one copy at TT is listed below. The burst is the sustained
+four-user burst with every user's history full, and idle is the same copy
+with no soundings.
 
-``clk`` (1.35 GHz) and ``pclk`` (100 MHz) each drive their own tree from the
-pin, and every copy must receive its ``clk`` edge at the same time as its
-neighbours, because the chain ports of two abutted copies are timed against
-the clock of each copy at its own pin. The insertion delay of each tree is in
-the timing views and in the arrival files. The pair of copies was timed at SS
-and FF with the views alone and flat from two routed netlists, with the clock
-at both pins at the same time.
+=================================  ============  ============  =============
+Power at TT                        One copy      Eight copies  Run
+=================================  ============  ============  =============
+@@POWER_ROWS@@
+=================================  ============  ============  =============
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-two-stage synchronizer of their own domain. The views leave them untimed,
-since their bound of one core period from the pin ignores clock latency, so
-the top level times its own reset tree to these pins.
+8 What was not checked
+======================
 
-5 Test
-======
+The items below were not checked, or rest on estimates.
 
-Scan is eight chains from ``scan_in[i]`` to ``scan_out[i]``, 2,307 or 2,308 scan flops
-each, shifted with ``test_mode`` and ``scan_en`` high and both clocks
-running in phase at up to 100 MHz. The chains invert from cell to cell. The
-``pclk`` registers sit at the end of chain 7. ``scan_out`` is low while
-``test_mode`` is low, so the scan ports of every copy can be tied or chained
-at the top.
+* The SRAM has a typical view only. Its timing at SS and FF is the typical
+  view with a 10% derate, and its power is the 4 mW a macro that the
+  specification assigns while accessed. Figures that rest on it are
+  estimates.
+* DRC ran on the sign-off deck's windows, and classes of marker that stock
+  blocks of the kit also raise are not judged.
+* LVS compared the layout's connectivity against the netlist without device
+  extraction, since the kit's SRAMs have no layout.
+* Capture cycles and test patterns: the specification has no capture mode,
+  and no fault coverage was measured.
+* A top level's own drop, crosstalk between copies and the top level's
+  clock spine were not analysed.

@@ -44,3 +44,15 @@ views_pair_gated_lanes10,2026-12-23,629fbfb,views and two copies: port differenc
 idle_power_gated_synth_lanes10,2026-12-23,04ec047,idle power on the synthesized netlist: 4.75% PASS,,,,,,34347.6,85995
 idle_power_gated_final_lanes10,2026-12-23,629fbfb,idle power on the final netlist with SPEF: 11.18% PASS,,,,,,,94380
 signoff_final_gated_lanes10,2026-12-23,04ec047,full sign-off of the final layout: SIGNOFF PASS (28 checks),18.0,0,7.8,0,0,14469.4,85995
+bench_discard_count_lanes10,2026-12-23,012e080,bench design/bench/mutants/coverage: PASS (lines 99.675%; branches 99.490%; mutants 29/30 and 18/20),,,,,,,
+bench_steady_rtl_lanes10,2026-12-23,8d2eaeb,steady run at RTL: PASS (fill 1720551 cycles; burst 114916 cycles),,,,,,,
+scan_enable_tree_lanes10,2026-12-23,a875fb1,final with planned scan_en tree (4 levels; 483 ps); shift hold -102.6 ps before ECO,0.0,0,1.8,0,0,,
+clock_trunk_lanes10,2026-12-23,d69e5a8,final with trunk on M5-M7 (routed tree 284.2 ps; 31.4 ps),0.0,0,8.4,0,0,,
+final_integrated_lanes10,2026-12-23,f370fc1,final with both changes; check_routed PASS; registers +11.5 ps at SS,11.5,0,9.0,0,0,14629.0,95953
+clock_wire_lanes10,2026-12-23,f370fc1,clock wire: FAIL on one trunk net (6.92 um below M5 against 4.5 um); listed open,,,,,,,
+equiv_final_latches_lanes10,2026-12-23,f370fc1,equiv_final: no relation in 980 s; EQUIVALENT in 34 s with the enable latches as buffers,,,,,,,
+port_timing_both_modes_lanes10,2026-12-23,07e34d0,port timing of both modes: PASS (0.57 ps) after scan_en held in shift views (484 ps apart before),,,,,,,
+pair_timing_lanes10,2026-12-23,f370fc1,pair: PASS (abutment setup 278.5/283.8 ps SS; hold 83.2/82.9 ps FF),,,,,,,
+views_shift_lanes10,2026-12-23,401a3ec,shift-mode views at SS TT FF on the layout of 04ec047; port timing of both modes within 0.57 ps: PASS,,,,,,,
+check_lef_lanes10,2026-12-23,401a3ec,abstract check: PASS (429 pins; M1 to M9 obstructed over the outline),,,,,,,
+signoff_release_try_lanes10,2026-12-23,6cf743f,release run in a clean clone stopped after crossings FAIL (shift: rst_n to the CORE_UP synchronizer unlisted),,,,,,,
