@@ -5,6 +5,11 @@
 include = "signoff/skipper_dcp.limits.toml"
 design  = "design.json"
 
+# The steady run fills the history through the ports for 1.3 ms of simulated
+# time before its burst, and its activity run on the final netlist had not
+# finished at the default time-out of 40 minutes.
+patience = 3
+
 [files]
 synth = "build/skipper_dcp-lanes10/synth/skipper_dcp.v"
 def   = "build/skipper_dcp-lanes10/final.def"
