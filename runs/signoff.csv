@@ -6,16 +6,16 @@ skipper_dcp,bench_chain_latency_cycles,3
 skipper_dcp,bench_cycles,119027
 skipper_dcp,bench_idle_end_ns,3010
 skipper_dcp,bench_idle_start_ns,1012
-skipper_dcp,cell_area_um2,14469.4
+skipper_dcp,cell_area_um2,14629
 skipper_dcp,core_area_um2,58797.2
 skipper_dcp,die_area_um2,60971.1
-skipper_dcp,excepted_endpoints,991
-skipper_dcp,exceptions,12
-skipper_dcp,hold_slack_ns,0.007775
+skipper_dcp,excepted_endpoints,668
+skipper_dcp,exceptions,9
+skipper_dcp,hold_slack_ns,0.008956
 skipper_dcp,max_delays_ns,0.7407
 skipper_dcp,period_ns,0.7407
-skipper_dcp,power_mw,167.08
+skipper_dcp,power_mw,181.126
 skipper_dcp,setup_slack_ns,0
 skipper_dcp,synth_cells,85995
-skipper_dcp,timed_endpoints,78724
-skipper_dcp,wire_length_um,660101
+skipper_dcp,timed_endpoints,99411
+skipper_dcp,wire_length_um,662257
