@@ -186,14 +186,20 @@ point on the nearest strap of its rail. The sign-off configuration lists the
 analysis, and the specification's 3% is for the macro alone, so a top level
 shares its own drop out of the chip's budget.
 
-The power of one copy at TT is listed below. The burst is the sustained
-four-user burst with every user's history full, and idle is the same copy
-with no soundings.
+The power of one copy at TT is listed below, in mW, from the release run
+and the idle-power check on the final netlist with its SPEF (layout of
+commit f370fc1). The burst is the sustained four-user burst with every
+user's history full, and idle is the same copy with no soundings. The SRAMs
+are taken as 4 mW each in the burst, and their idle figure comes from their
+typical-only Liberty view.
 
 =================================  ============  ============  =============
 Power at TT                        One copy      Eight copies  Run
 =================================  ============  ============  =============
-@@POWER_ROWS@@
+Burst, all cells and SRAMs         181.1         1,449.0       sign-off power
+Burst, standard cells              58.1          465.0         idle-power check
+Idle, standard cells               4.9           39.6          idle-power check
+Idle, SRAMs (estimate)             60.2          481.4         idle-power check
 =================================  ============  ============  =============
 
 8 What was not checked

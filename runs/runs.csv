@@ -56,3 +56,7 @@ pair_timing_lanes10,2026-12-23,f370fc1,pair: PASS (abutment setup 278.5/283.8 ps
 views_shift_lanes10,2026-12-23,401a3ec,shift-mode views at SS TT FF on the layout of 04ec047; port timing of both modes within 0.57 ps: PASS,,,,,,,
 check_lef_lanes10,2026-12-23,401a3ec,abstract check: PASS (429 pins; M1 to M9 obstructed over the outline),,,,,,,
 signoff_release_try_lanes10,2026-12-23,6cf743f,release run in a clean clone stopped after crossings FAIL (shift: rst_n to the CORE_UP synchronizer unlisted),,,,,,,
+signoff_record_lanes10,2026-12-23,f370fc1,make signoff_record and power/constrained runs: figures written (power 181.13 mW; 99411 endpoints),,,,,,,
+idle_power_steady_synth_lanes10,2026-12-23,f370fc1,idle power steady run on the synthesized netlist: 3.61% PASS (1.597/44.230 mW),,,,,,34347.6,85995
+idle_power_steady_final_lanes10,2026-12-23,c72cdbe,idle power steady run on the final netlist with SPEF: 8.51% PASS (4.946/58.130 mW),,,,,,,95953
+signoff_release_lanes10,2026-12-23,c72cdbe,make signoff in a clean clone: SIGNOFF PASS at the release bars (29 checks); drop 2.72%; handoff written,11.5,0,9.0,0,0,14629.0,85995
