@@ -105,9 +105,10 @@ signoff/pending lists it. The weaknesses below are known and not worked off.
 * The static drop was judged at assumed bump positions, one a rail every
   50 um (integration notes, section 7). A top level that feeds the straps
   less densely must repeat the analysis.
-* Sign-off does not search the shift mode for crossings. Capture cycles and
-  test patterns are not covered, since the specification has no capture
-  mode.
+* Capture cycles and test patterns are not simulated, since the
+  specification has no capture mode. The shift mode's constraints time the
+  capture paths at the tester's period, and sign-off now searches that mode
+  for crossings.
 * The planned `scan_en` tree with its two latches and the timed capture
   paths of the shift mode were added after the design review, and were not
   reviewed again.
