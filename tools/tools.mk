@@ -22,6 +22,9 @@ TOOL_VERSIONS   = $(shell $(SYNTHESIZER) --version 2>&1 | tail -n 1; \
 FLOW_TOOLS      = OPENROAD_EXE=$(LAYOUT_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 PICTURE_TOOLS   = OPENROAD_EXE=$(shell command -v $(PICTURE_EXE))
 
+# per-net routing layers, which the open tool's global router lacks
+ECO_NET_LAYERS_HOOK := tools/net_layers.tcl
+
 # Without a bound the tree builder spends skew on timing. The bound holds a
 # reserve for routing inside the 60 ps of the specification.
 CTS_TOOL_ARGS   = -max_skew 40
