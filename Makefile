@@ -252,6 +252,9 @@ $(FINAL_DEF): $(BUILD)/final.stamp
 	cp $(FLOW_LOGS)/6_report.log $(BUILD)/final.rpt
 	cp $(FLOW_RESULTS)/6_final.def $@
 
+# metal-only ECOs on the final database
+include eco/eco1.mk
+
 # =============================================================================
 # Reports
 # =============================================================================
