@@ -86,9 +86,9 @@ $(EQUIV_PASS): $(EQUIV_INPUTS)
 # reference and off the copy. Cells that no Liberty file defines are dropped
 # from the copy only when none of their pins is connected.
 
-EQUIV_FINAL_NETLIST ?= $(BUILD)/final.v
-EQUIV_FINAL_DIR      = $(BUILD)/equiv_final
-EQUIV_FINAL_STAMP    = $(BUILD)/equiv_final.stamp
+EQUIV_FINAL_NETLIST ?= $(LAYOUT_DIR)/final.v
+EQUIV_FINAL_DIR      = $(LAYOUT_DIR)/equiv_final
+EQUIV_FINAL_STAMP    = $(LAYOUT_DIR)/equiv_final.stamp
 EQUIV_FINAL_INPUTS   = $(EQUIV_FINAL_DIR)/job.yaml
 EQUIV_FINAL_PASS     = $(EQUIV_FINAL_DIR)/equiv.pass
 EQUIV_SCAN_OUTPUTS  := scan_out
