@@ -98,6 +98,40 @@ proc closing_required {end port edge} {
   return [expr {[get_property $end required] - $actual + $most}]
 }
 
+# Every borrowing latch reads zero slack, so the worst path names an
+# arbitrary latch and hides the flops behind it. The ends are walked in
+# slack order, each latch taken at its closing edge, up to the first flop,
+# and the smallest margin is kept, as the view writer keeps the largest
+# constraint over all ends.
+set latch_search 64
+
+proc setup_margin {port edge clock} {
+  set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay max \
+              -group_path_count $::latch_search -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set ranked [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
+  set margin ""
+  set flop_found 0
+  foreach item $ranked {
+    set end [lindex $item 1]
+    set start_time [get_property [lindex [get_property $end points] 0] arrival]
+    set delay [expr {[get_property $end arrival] - $start_time}]
+    if {[$end is_latch_check]} {
+      set end_margin [expr {[closing_required $end $port $edge] - $delay}]
+    } else {
+      set end_margin [expr {[get_property $end required] - $delay}]
+      set flop_found 1
+    }
+    if {$margin eq "" || $end_margin < $margin} {
+      set margin $end_margin
+    }
+    if {$flop_found} break
+  }
+  if {!$flop_found && [llength $ends] >= $::latch_search} {
+    fail "[get_full_name $port] reaches $::latch_search latches or more before a flop"
+  }
+  return $margin
+}
+
 set table [open $::env(PORT_TABLE) w]
 puts $table "kind,port,edge,clock,value_ps"
 set rows 0
@@ -132,13 +166,13 @@ foreach port [get_ports *] {
         if {$end eq ""} continue
         set arrival [get_property $end arrival]
         if {$direction eq "input"} {
-          set start_time [get_property [lindex [get_property $end points] 0] arrival]
-          set required [get_property $end required]
           if {$side eq "max" && [$end is_latch_check]} {
-            set required [closing_required $end $port $edge]
+            set margin [setup_margin $port $edge $clock]
             incr latch_rows
+          } else {
+            set start_time [get_property [lindex [get_property $end points] 0] arrival]
+            set margin [expr {[get_property $end required] - ($arrival - $start_time)}]
           }
-          set margin [expr {$required - ($arrival - $start_time)}]
           if {$side eq "max"} {
             set kind setup
             set value [expr {$period - $margin}]
@@ -161,4 +195,4 @@ foreach port [get_ports *] {
   }
 }
 close $table
-puts "port_timing: $source, $rows figures in $::env(PORT_TABLE), $latch_rows of them at a latch's closing edge"
+puts "port_timing: $source, $rows figures in $::env(PORT_TABLE), $latch_rows of them past a borrowing latch"
