@@ -37,7 +37,7 @@ VIEW_LEF  := $(BUILD)/$(DESIGN).lef
 VIEW_MODE_SDC_func   ?= constraints/func.sdc
 VIEW_MODE_SDC_shift  ?= constraints/shift.sdc
 VIEW_EXTRA_SDC_func  := constraints/views.sdc
-VIEW_EXTRA_SDC_shift := constraints/views_shift.sdc
+VIEW_EXTRA_SDC_shift :=
 VIEW_SDC_func        := $(VIEWS_DIR)/views.sdc
 VIEW_SDC_shift       := $(VIEWS_DIR)/views_shift.sdc
 
