@@ -38,7 +38,9 @@ sign-off record           summary of the sign-off report and its figures
 Each timing view was written in a session with its own corner alone, from
 its mode's constraints without driving cells, because a driving cell on the
 clock port would be counted into every arc. Port timing in every view lies
-within 5 ps of flat STA of the routed macro (largest difference 0.57 ps in either mode, ``make port_timing`` on the layout of commit f370fc1).
+within 5 ps of flat STA of the routed macro (largest difference 0.57 ps in
+either mode, ``make port_timing`` at commit d65d34d on the layout of commit
+f370fc1).
 
 2 Placement
 ===========
@@ -154,16 +156,35 @@ while ``test_mode`` is low. The scan pins are on the south edge, so the top
 level chains the copies over its own wiring, ``scan_out[i]`` of copy n to
 ``scan_in[i]`` of copy n+1, or gives each copy its own tester channels.
 
-``scan_en`` drives a planned buffer tree and is timed from its pin in the
-shift mode, against the tester's 10 ns period. The shift-mode views cover
-``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` at SS, TT and FF, apart from ``scan_en``.
-The shift views hold ``scan_en`` and ``test_mode`` at 1 and leave them
-untimed, because the view writer gave the enable's setup arc 484 ps looser
-than flat timing. From a 5 ns input delay at SS the macro's own shift-mode
-timing gives ``scan_en`` +4,250.8 ps of setup and +260.0 ps of hold, with
-483.4 ps from the pin to the latest enable pin. The views of both modes also
-leave untimed the APB address bits 1:0 and data bits 21, 22, 29 and 30,
-which reach no register.
+``scan_en`` drives a planned buffer tree, 483.4 ps deep at SS, and is timed
+from its pin in the shift mode against the tester's 10 ns period. The
+shift-mode views time ``scan_in``, ``scan_out`` and ``scan_en`` at SS, TT and
+FF, and hold ``test_mode`` at 1. The functional views hold both enables at 0
+and leave them untimed. The views of both modes also leave untimed the APB
+address bits 1:0 and data bits 21, 22, 29 and 30, which reach no register.
+
+A change of ``scan_en`` must reach every rising-edge enable pin, the clock
+gates included, before the clk rise that follows it. The falling-edge flops
+take it through two latches that are open while ``clk`` is low, and capture
+it at the fall after that rise. The latches close at the rise, so the
+enable must also stay stable for a while after each rise, or the
+falling-edge flops would see the change half a period before the
+rising-edge flops. The pin's requirements against the clk rise at the pin
+are listed below in ps, each the worse of the two data edges. They are the
+arcs of the shift views, equal to flat timing of the routed macro within
+0.01 ps (``make port_timing`` at commit d65d34d on the layout of commit
+f370fc1). ``pclk`` runs in phase with ``clk``, so ``clk`` sets the window.
+
+======  ==========  =========  ===========  ==========
+Corner  Setup, clk  Hold, clk  Setup, pclk  Hold, pclk
+======  ==========  =========  ===========  ==========
+SS      457.2       119.3      434.1        −254.6
+TT      334.6       75.3       331.9        −198.2
+FF      273.5       55.1       267.9        −159.5
+======  ==========  =========  ===========  ==========
+
+A top level that drives ``scan_en`` to the eight copies therefore times its
+own tree against these arcs, as for any other input.
 
 7 Supply
 ========

@@ -218,14 +218,19 @@ Release layout
 ==============
 
 On the layout of commit f370fc1, where ``scan_en`` is timed in the shift
-mode, the port check failed on the shift views' ``scan_en`` setup arcs, as
-shown below, because the view writer gave them 484 ps less than flat timing
-at SS::
+mode, the port check failed on the shift views' ``scan_en`` setup arcs, with
+flat timing and the view 506 ps apart at SS::
 
    port_timing: miss shift_ss setup      scan_en                    rise clk      -49.01    457.20  506.21
    port_timing: FAIL, 6 figures differ by more than 5 ps or stand on one side only
 
-The shift views therefore hold ``scan_en`` at 1 (constraints/views_shift.sdc),
-and the check then passed in both modes with a largest difference of 0.57 ps.
-The release run of ``make signoff`` wrote the package from commit f7acec3 on
-a clean tree: 27 files, marked signed off.
+For release 1.0 the shift views therefore held ``scan_en`` at 1, and the
+check then passed in both modes with a largest difference of 0.57 ps. The
+release run of ``make signoff`` wrote the package from commit f7acec3 on a
+clean tree: 27 files, marked signed off.
+
+The view's figure was the right one. The flat measurement had stopped at a
+borrowing enable latch, which reads zero slack, and missed the rising-edge
+enable pins behind it. From release 1.1 the port check takes every such
+latch at its closing edge together with the worst flop, and the shift views
+time ``scan_en`` again (run record "Scan enable arcs in the shift views").

@@ -60,3 +60,4 @@ signoff_record_lanes10,2026-12-23,f370fc1,make signoff_record and power/constrai
 idle_power_steady_synth_lanes10,2026-12-23,f370fc1,idle power steady run on the synthesized netlist: 3.61% PASS (1.597/44.230 mW),,,,,,34347.6,85995
 idle_power_steady_final_lanes10,2026-12-23,c72cdbe,idle power steady run on the final netlist with SPEF: 8.51% PASS (4.946/58.130 mW),,,,,,,95953
 signoff_release_lanes10,2026-12-23,c72cdbe,make signoff in a clean clone: SIGNOFF PASS at the release bars (29 checks); drop 2.72%; handoff written,11.5,0,9.0,0,0,14629.0,85995
+port_timing_scan_en_lanes10,2026-12-23,d65d34d,port timing of both modes with scan_en timed in the shift views on the layout of f370fc1: PASS (0.57 ps); scan_en setup at SS 457.20 ps flat and view (flat had read -49.01 ps at a borrowing latch),,,,,,,
