@@ -167,7 +167,7 @@ A change of ``scan_en`` must reach every rising-edge enable pin, the clock
 gates included, before the clk rise that follows it. The falling-edge flops
 take it through two latches that are open while ``clk`` is low, and capture
 it at the fall after that rise. The latches close at the rise, so the
-enable must also stay stable for a while after each rise, or the
+enable must also stay stable for its hold time after each rise, or the
 falling-edge flops would see the change half a period before the
 rising-edge flops. The pin's requirements against the clk rise at the pin
 are listed below in ps, each the worse of the two data edges. They are the
