@@ -7,6 +7,23 @@ LANES     ?= 10
 THREADS   ?= 8
 BUILD     := build/$(DESIGN)-lanes$(LANES)
 
+# The layout that the routed checks, views, sign-off and hand-off read: ECO 1
+# on the release 1.0 database, or that database itself with LAYOUT=base.
+# Each has a build folder and a sign-off configuration of its own.
+LAYOUT ?= eco1
+ifeq ($(LAYOUT),base)
+LAYOUT_DIR := $(BUILD)
+LAYOUT_SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+LAYOUT_SIGNOFF_NAME   := $(DESIGN)
+else ifeq ($(LAYOUT),eco1)
+LAYOUT_DIR := $(BUILD)-eco1
+LAYOUT_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+LAYOUT_SIGNOFF_NAME   := $(DESIGN)-eco1
+else
+$(error LAYOUT is $(LAYOUT), not base or eco1)
+endif
+LAYOUT_DEF := $(LAYOUT_DIR)/final.def
+
 # the sources in the order that sign-off reads them
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 ifeq ($(strip $(RTL_FILES)),)
@@ -255,6 +272,12 @@ $(FINAL_DEF): $(BUILD)/final.stamp
 # metal-only ECOs on the final database
 include eco/eco1.mk
 
+# Sessions on the layout under check keep their logs in its own work folder.
+LAYOUT_FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)/flow) \
+                  PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+                  FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS) $(FLOW_TOOLS) run
+
 # =============================================================================
 # Reports
 # =============================================================================
@@ -291,12 +314,12 @@ picture: $(PLACE_DEF)
 	test -s doc/images/placed.png
 
 # routed macro, kept under 200 KB
-routed_picture: $(FINAL_DEF)
+routed_picture: $(LAYOUT_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) $(PICTURE_TOOLS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=routed_picture \
-	  LAYOUT_IN=$(abspath $(FINAL_DEF)) IMAGE_OUT=$(abspath $(BUILD))/routed.png
-	convert $(BUILD)/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
+	  LAYOUT_IN=$(abspath $(LAYOUT_DEF)) IMAGE_OUT=$(abspath $(LAYOUT_DIR))/routed.png
+	convert $(LAYOUT_DIR)/routed.png -resize 640x -colors 64 PNG8:doc/images/routed.png
 	test $$(stat -c %s doc/images/routed.png) -lt 204800
 
 # Routed layout against the CI rules: macros, placement, supplies, routing,
@@ -304,19 +327,19 @@ routed_picture: $(FINAL_DEF)
 # each corner in a session of its own on the extracted SPEF. Slack and router
 # violations that signoff/pending lists are excused. The sessions run side by
 # side on one thread each.
-CHECK_ROUTED_DEF     ?= $(FINAL_DEF)
+CHECK_ROUTED_DEF     ?= $(LAYOUT_DEF)
 CHECK_ROUTED_MODES   ?= $(foreach mode,$(MODES),$(mode)=constraints/$(mode).sdc)
-CHECK_ROUTED_DRC     ?= $(BUILD)/final_drc.rpt
+CHECK_ROUTED_DRC     ?= $(LAYOUT_DIR)/final_drc.rpt
 CHECK_ROUTED_PENDING ?= signoff/pending
 
-check_routed: $(FINAL_DEF)
+check_routed: $(LAYOUT_DEF)
 	python3 scripts/check_routed.py --design $(DESIGN) \
-	  --run '$(FLOW_RUN) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/scripts/check_routed.tcl' \
+	  --run '$(LAYOUT_FLOW_RUN) NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/scripts/check_routed.tcl' \
 	  --def $(abspath $(CHECK_ROUTED_DEF)) $(addprefix --mode ,$(CHECK_ROUTED_MODES)) \
-	  --corner SS=slow:$(abspath $(BUILD))/final_slow.spef \
-	  --corner FF=fast:$(abspath $(BUILD))/final_fast.spef \
+	  --corner SS=slow:$(abspath $(LAYOUT_DIR))/final_slow.spef \
+	  --corner FF=fast:$(abspath $(LAYOUT_DIR))/final_fast.spef \
 	  --drc-report $(CHECK_ROUTED_DRC) --top-layer M7 --pending $(CHECK_ROUTED_PENDING) \
-	  --jobs $(THREADS) --out $(BUILD)/check_routed
+	  --jobs $(THREADS) --out $(LAYOUT_DIR)/check_routed
 
 # =============================================================================
 # Tests
@@ -349,38 +372,38 @@ equiv_final: $(EQUIV_FINAL_PASS)
 
 # SLVT share of the final netlist, after every repair
 .PHONY: vt_share_final
-vt_share_final: $(FINAL_DEF)
-	$(MAKE) --no-print-directory vt_share VT_SHARE_NETLIST=$(BUILD)/final.v
+vt_share_final: $(LAYOUT_DEF)
+	$(MAKE) --no-print-directory vt_share VT_SHARE_NETLIST=$(LAYOUT_DIR)/final.v
 
 test ci: model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree route \
-         final check_routed vt_share_final equiv equiv_final
+         final check_routed clock_wire vt_share_final equiv equiv_final
 
 # insertion delay and skew on the final layout with its extracted wires
 .PHONY: clock_tree_routed
-clock_tree_routed: $(FINAL_DEF)
-	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_routed \
-	  LAYOUT_IN=$(abspath $(FINAL_DEF)) TIMING_SPEF=$(abspath $(BUILD))/final_slow.spef \
+clock_tree_routed: $(LAYOUT_DEF)
+	$(LAYOUT_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_routed \
+	  LAYOUT_IN=$(abspath $(LAYOUT_DEF)) TIMING_SPEF=$(abspath $(LAYOUT_DIR))/final_slow.spef \
 	  TIMING_SDC=$(abspath $(FLOW_SDC)) \
 	  MAX_INSERTION=$(CLOCK_TREE_MAX_INSERTION) MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
-	  > $(BUILD)/clock_tree_routed.rpt 2>&1; status=$$?; \
-	  grep '^clock_tree' $(BUILD)/clock_tree_routed.rpt; \
-	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree_routed.rpt
+	  > $(LAYOUT_DIR)/clock_tree_routed.rpt 2>&1; status=$$?; \
+	  grep '^clock_tree' $(LAYOUT_DIR)/clock_tree_routed.rpt; \
+	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(LAYOUT_DIR)/clock_tree_routed.rpt
 
 # Clock wire by layer, level and rule on the final layout. Every net above
-# the leaves must stay on M5 and up, but for pin access stubs. A miss that
-# signoff/pending lists is reported and does not stop the build.
-CLOCK_WIRE_DEF       ?= $(FINAL_DEF)
+# the leaves must stay on M5 and up, but for pin access stubs. A miss fails,
+# and says so when signoff/pending lists it.
+CLOCK_WIRE_DEF       ?= $(LAYOUT_DEF)
 CLOCK_WIRE_ALLOWANCE ?= 1.5
 
 .PHONY: clock_wire
 clock_wire: $(CLOCK_WIRE_DEF)
-	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_wire.tcl RUN_LOG_NAME_STEM=clock_wire \
+	$(LAYOUT_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_wire.tcl RUN_LOG_NAME_STEM=clock_wire \
 	  LAYOUT_IN=$(abspath $(CLOCK_WIRE_DEF)) CLOCK_PORTS="clk pclk" CLOCK_TRUNK_LAYER=M5 \
 	  CLOCK_STUB_ALLOWANCE=$(CLOCK_WIRE_ALLOWANCE) \
-	  > $(BUILD)/clock_wire.rpt 2>&1; status=$$?; \
-	  grep '^clock_wire' $(BUILD)/clock_wire.rpt; \
-	  test $$status -eq 0 && grep -q '^clock_wire: PASS' $(BUILD)/clock_wire.rpt \
-	  || { grep -q '^clock_wire ' $(CHECK_ROUTED_PENDING) && echo "clock_wire: open, listed in $(CHECK_ROUTED_PENDING)"; }
+	  > $(LAYOUT_DIR)/clock_wire.rpt 2>&1; status=$$?; \
+	  grep '^clock_wire' $(LAYOUT_DIR)/clock_wire.rpt; \
+	  test $$status -eq 0 && grep -q '^clock_wire: PASS' $(LAYOUT_DIR)/clock_wire.rpt \
+	  || { grep -q '^clock_wire ' $(CHECK_ROUTED_PENDING) && echo "clock_wire: listed in $(CHECK_ROUTED_PENDING)"; exit 1; }
 
 # =============================================================================
 # Hand-off and sign-off
@@ -388,32 +411,44 @@ clock_wire: $(CLOCK_WIRE_DEF)
 
 # GDS, abstract, the Liberty views of both modes with their budget
 # arrivals, netlists, SPEF at each corner, the SDC of each mode and the
-# sign-off record, for the checked-out commit. The package is refused unless
-# the full sign-off passed on exactly these files. HANDOFF_UNSIGNED=1 writes
-# one marked not signed off, in a folder of its own, for a dry run.
+# sign-off record of the layout under check. The package is refused unless
+# the full sign-off passed on exactly these files, and it is marked signed
+# off only when every project check passed on that layout as well.
+# HANDOFF_UNSIGNED=1 writes one marked not signed off, in a folder of its
+# own, for a dry run.
 HANDOFF_UNSIGNED       ?=
-HANDOFF_DIR            := $(BUILD)/handoff$(if $(HANDOFF_UNSIGNED),_unsigned)
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/full/report.json
+HANDOFF_DIR            := $(LAYOUT_DIR)/handoff$(if $(HANDOFF_UNSIGNED),_unsigned)
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(LAYOUT)/full/report.json
 HANDOFF_SIGNOFF_RECORD ?= runs/signoff.csv
 HANDOFF_FILES = \
-  $(BUILD)/final.gds=$(DESIGN).gds \
+  $(LAYOUT_DIR)/final.gds=$(DESIGN).gds \
   $(VIEW_LEF)=$(DESIGN).lef \
   $(foreach file,$(VIEW_LIBS) $(VIEW_ARRIVALS),$(file)=$(notdir $(file))) \
-  $(BUILD)/final.v=$(DESIGN).v \
-  $(BUILD)/final_physical.v=$(DESIGN)_physical.v \
+  $(LAYOUT_DIR)/final.v=$(DESIGN).v \
+  $(LAYOUT_DIR)/final_physical.v=$(DESIGN)_physical.v \
   $(foreach corner,$(VIEW_CORNERS),$(ROUTED_SPEF_$(corner))=$(DESIGN)_$(corner).spef) \
   constraints/func.sdc=func.sdc \
   constraints/shift.sdc=shift.sdc \
-  $(BUILD)/final.sdc=$(DESIGN).sdc \
+  $(LAYOUT_DIR)/final.sdc=$(DESIGN).sdc \
   $(VIEW_SDC_func)=views_func.sdc \
   $(VIEW_SDC_shift)=views_shift.sdc \
   $(VIEWS_DIR)/check_lef.rpt=check_lef.rpt \
   $(PORT_TIMING_DIR)/port_timing.rpt=port_timing.rpt
 
+# The project's own checks of a layout, each run by signoff_checks, which
+# writes its verdict and the layout's hash to CHECK_STATUS_DIR.
+PROJECT_CHECKS   := check_routed check_lef port_timing pair_timing clock_tree clock_tree_routed \
+                    clock_wire scan_enable vt_share_final equiv_final check_floorplan xcheck \
+                    scan_shift idle_power
+CHECK_STATUS_DIR := $(LAYOUT_DIR)/check_status
+LAYOUT_CHECK_VARS = POWER_NETLIST=$(LAYOUT_DIR)/final.v POWER_SPEF=$(LAYOUT_DIR)/final_slow.spef \
+                    SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_SHIFT_DIR=$(LAYOUT_DIR)/scan_shift
+
 .PHONY: handoff
-handoff: final views check_lef port_timing
+handoff: $(LAYOUT_DEF) views check_lef port_timing
 	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(addprefix --file ,$(HANDOFF_FILES)) \
 	  --signoff-report $(HANDOFF_SIGNOFF_REPORT) --signoff-record $(HANDOFF_SIGNOFF_RECORD) \
+	  --signoff-name $(LAYOUT_SIGNOFF_NAME) --layout $(LAYOUT_DEF) --check-status $(CHECK_STATUS_DIR) $(addprefix --check ,$(PROJECT_CHECKS)) \
 	  $(if $(HANDOFF_UNSIGNED),--unsigned)
 
 # Main figures of a new layout, written to runs/signoff.csv by a run of their
@@ -421,29 +456,44 @@ handoff: final views check_lef port_timing
 SIGNOFF_RECORD_CHECKS := bench,size,placement,routing,power,slack,sdc,exceptions,constrained
 
 .PHONY: signoff_record
-signoff_record: final
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/record
+signoff_record: $(LAYOUT_DEF)
+	signoff run $(LAYOUT_SIGNOFF_CONFIG) --only $(SIGNOFF_RECORD_CHECKS) --record -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(LAYOUT)/record
 
-# The whole sign-off of the level from its sources, at the release bars, with
-# the project's own checks beside it, then the hand-off package, which rests
-# on that run. SIGNOFF_MODE= runs without the release bars.
+# The whole sign-off of the layout from its sources, at the release bars,
+# with the project's own checks beside it, then the hand-off package, which
+# rests on both. SIGNOFF_MODE= runs without the release bars. signoff_base
+# signs off the release 1.0 database instead of ECO 1.
 SIGNOFF_MODE ?= --release
 
-.PHONY: signoff signoff_run signoff_checks
-signoff: final check_routed views check_lef
-	$(MAKE) --no-print-directory -j 2 signoff_run signoff_checks
-	$(MAKE) --no-print-directory handoff
+.PHONY: signoff signoff_base signoff_run signoff_checks
+signoff: $(LAYOUT_DEF) views
+	$(MAKE) --no-print-directory -j 2 signoff_run signoff_checks; \
+	  status=$$?; $(MAKE) --no-print-directory handoff && exit $$status
+
+signoff_base:
+	$(MAKE) --no-print-directory signoff LAYOUT=base
 
 signoff_run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run $(LAYOUT_SIGNOFF_CONFIG) $(SIGNOFF_MODE) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(LAYOUT)/full
 
-signoff_checks:
-	$(MAKE) --no-print-directory -j 1 idle_power POWER_NETLIST=$(BUILD)/final.v \
-	  POWER_SPEF=$(BUILD)/final_slow.spef
-	$(MAKE) --no-print-directory -j 1 xcheck check_floorplan clock_tree clock_tree_routed clock_wire \
-	  scan_enable vt_share_final equiv_final port_timing pair_timing
-	$(MAKE) --no-print-directory -j 1 scan_shift SCAN_NETLIST=$(BUILD)/final.v
+# Every check runs, whatever the others gave, one at a time.
+signoff_checks: $(LAYOUT_DEF)
+	@rm -rf $(CHECK_STATUS_DIR)
+	@mkdir -p $(CHECK_STATUS_DIR)
+	@layout=$$(sha256sum $(LAYOUT_DEF) | cut -d ' ' -f 1); failed=; \
+	for check in $(PROJECT_CHECKS); do \
+	  log=$(CHECK_STATUS_DIR)/$$check.log; \
+	  if $(MAKE) --no-print-directory -j 1 $$check $(LAYOUT_CHECK_VARS) > $$log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed="$$failed $$check"; \
+	  fi; \
+	  echo "$$verdict $$layout" > $(CHECK_STATUS_DIR)/$$check; \
+	  echo "$$check: $$verdict, log $$log"; \
+	done; \
+	test -z "$$failed" || { echo "signoff_checks: failed:$$failed"; exit 1; }
 
 include scan.mk
 

@@ -26,9 +26,10 @@ POWER_THREADS  ?= 2
 # the history first)
 POWER_WORKLOAD ?= +test=steady
 
-# one folder a netlist and test, so that the runs of another are kept
+# one folder a netlist and test beside the netlist, so that the runs of
+# another are kept
 POWER_TEST         = $(or $(patsubst +test=%,%,$(filter +test=%,$(POWER_WORKLOAD))),default)
-POWER_DIR          = $(BUILD)/power/$(basename $(notdir $(POWER_NETLIST)))/$(POWER_TEST)
+POWER_DIR          = $(dir $(POWER_NETLIST))power/$(basename $(notdir $(POWER_NETLIST)))/$(POWER_TEST)
 POWER_BENCH       := skipper_dcp_tb
 POWER_SCOPE       := $(POWER_BENCH)/dut
 POWER_PERIOD_NS   := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")

@@ -12,6 +12,7 @@ SCAN_LAYOUT  ?= $(FLOW_RESULTS)/3_place.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/placed.v
 SCAN_RECORD  ?= $(FLOW_RESULTS)/scan_chains.txt
 SCAN_SEED    ?= 1
+SCAN_SHIFT_DIR ?= $(SCAN_DIR)/shift
 
 # pclk 300 ps after clk, then before it, as unbalanced trees may place it
 SCAN_OFFSETS_PS ?= 300 -300
@@ -47,13 +48,13 @@ scan_run = { ( cd $(1) && $(call gate_run,files.f,scan_shift_tb,PCLK_OFFSET_PS=$
 # The runs at each offset go side by side, one thread each. A run passes
 # only with exit status 0 and the testbench's pass line.
 scan_shift: $(SCAN_NETLIST)
-	$(SCAN_GENERATE) --out $(SCAN_DIR)/shift
+	$(SCAN_GENERATE) --out $(SCAN_SHIFT_DIR)
 	@for offset in $(SCAN_OFFSETS_PS); do \
-	  $(call scan_run,$(SCAN_DIR)/shift,$$offset,$(SCAN_DIR)/shift/offset$$offset.log) & \
+	  $(call scan_run,$(SCAN_SHIFT_DIR),$$offset,$(SCAN_SHIFT_DIR)/offset$$offset.log) & \
 	done; wait; \
 	failed=0; \
 	for offset in $(SCAN_OFFSETS_PS); do \
-	  log=$(SCAN_DIR)/shift/offset$$offset.log; \
+	  log=$(SCAN_SHIFT_DIR)/offset$$offset.log; \
 	  echo "pclk offset $$offset ps: exit status $$(cat $$log.status), log $$log"; \
 	  grep -h 'SCAN SHIFT\|^ERROR' $$log | head -n 5; \
 	  if [ "$$(cat $$log.status)" != 0 ] || ! grep -q '^SCAN SHIFT PASS' $$log; then \
@@ -98,16 +99,16 @@ scan_shift_faults: $(SCAN_NETLIST)
 
 # Depth counts the cells from the port to an enable pin. The falling-edge
 # pins pass one latch more than the others.
-SCAN_ENABLE_DEF        ?= $(FINAL_DEF)
-SCAN_ENABLE_SPEF       ?= $(BUILD)/final_slow.spef
+SCAN_ENABLE_DEF        ?= $(LAYOUT_DEF)
+SCAN_ENABLE_SPEF       ?= $(LAYOUT_DIR)/final_slow.spef
 SCAN_ENABLE_MAX_DEPTH  ?= 5
 SCAN_ENABLE_MAX_FANOUT ?= 32
 
 scan_enable: $(SCAN_ENABLE_DEF)
-	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable \
+	$(LAYOUT_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable \
 	  LAYOUT_IN=$(abspath $(SCAN_ENABLE_DEF)) TIMING_SPEF=$(abspath $(SCAN_ENABLE_SPEF)) \
 	  TIMING_SDC=$(CURDIR)/constraints/shift.sdc \
 	  MAX_DEPTH=$(SCAN_ENABLE_MAX_DEPTH) MAX_FANOUT=$(SCAN_ENABLE_MAX_FANOUT) \
-	  > $(BUILD)/scan_enable.rpt 2>&1; status=$$?; \
-	  grep '^scan_enable' $(BUILD)/scan_enable.rpt; \
-	  test $$status -eq 0 && grep -q '^scan_enable: PASS' $(BUILD)/scan_enable.rpt
+	  > $(LAYOUT_DIR)/scan_enable.rpt 2>&1; status=$$?; \
+	  grep '^scan_enable' $(LAYOUT_DIR)/scan_enable.rpt; \
+	  test $$status -eq 0 && grep -q '^scan_enable: PASS' $(LAYOUT_DIR)/scan_enable.rpt

@@ -7,15 +7,15 @@
 VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 
-# Final macro and its extraction at each corner. The layout's own
-# ROUTED_DEF is the database before the ECO, so the views keep a name of
-# their own. ASAP7 has one set of
-# extraction rules, so TT reads the slow corner's SPEF.
-VIEW_DEF        ?= $(BUILD)/final.def
-ROUTED_NETLIST  ?= $(BUILD)/final.v
-ROUTED_SPEF_ss  ?= $(BUILD)/final_slow.spef
-ROUTED_SPEF_tt  ?= $(BUILD)/final_slow.spef
-ROUTED_SPEF_ff  ?= $(BUILD)/final_fast.spef
+# Final macro of the layout under check and its extraction at each corner.
+# The layout's own ROUTED_DEF is the database before the routed repair, so
+# the views keep a name of their own. ASAP7 has one set of extraction rules,
+# so TT reads the slow corner's SPEF.
+VIEW_DEF        ?= $(LAYOUT_DEF)
+ROUTED_NETLIST  ?= $(LAYOUT_DIR)/final.v
+ROUTED_SPEF_ss  ?= $(LAYOUT_DIR)/final_slow.spef
+ROUTED_SPEF_tt  ?= $(LAYOUT_DIR)/final_slow.spef
+ROUTED_SPEF_ff  ?= $(LAYOUT_DIR)/final_fast.spef
 
 # The flow's variables that list each corner's libraries. The SRAM has one
 # typical view, which stands in at every corner.
@@ -26,8 +26,8 @@ VIEW_LIB_VARIABLES_ff := FAST_LIB_FILES
 # One session a view, each on a few threads
 VIEW_THREADS ?= 4
 
-VIEWS_DIR := $(BUILD)/views
-VIEW_LEF  := $(BUILD)/$(DESIGN).lef
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_LEF  := $(LAYOUT_DIR)/$(DESIGN).lef
 
 # Constraints of each mode's views: the mode's own SDC without its driving
 # cells, since the writer would count a driving cell on clk into every arc,
@@ -48,11 +48,11 @@ VIEW_STEM_shift := $(DESIGN)_shift
 # The views that the port check reads. VIEW_LIB_<mode>_<corner> may name
 # another file, and the pair takes VIEW_LIB_<corner>.
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  $(eval VIEW_LIB_$(mode)_$(corner) ?= $(BUILD)/$(VIEW_STEM_$(mode))_$(corner).lib)))
+  $(eval VIEW_LIB_$(mode)_$(corner) ?= $(LAYOUT_DIR)/$(VIEW_STEM_$(mode))_$(corner).lib)))
 $(foreach corner,$(VIEW_CORNERS),$(eval VIEW_LIB_$(corner) ?= $(VIEW_LIB_func_$(corner))))
 
 VIEW_LIBS     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-                   $(BUILD)/$(VIEW_STEM_$(mode))_$(corner).lib))
+                   $(LAYOUT_DIR)/$(VIEW_STEM_$(mode))_$(corner).lib))
 VIEW_ARRIVALS := $(VIEW_LIBS:.lib=_arrival.tcl)
 
 # =============================================================================
@@ -76,24 +76,24 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_rule,$(mode))))
 
 # one session for each mode and corner, with only that corner's libraries
 define view_rule
-$(BUILD)/$(VIEW_STEM_$(1))_$(2).lib: $(VIEW_DEF) $(ROUTED_SPEF_$(2)) $(VIEW_SDC_$(1)) flow/write_views.tcl
+$(LAYOUT_DIR)/$(VIEW_STEM_$(1))_$(2).lib: $(VIEW_DEF) $(ROUTED_SPEF_$(2)) $(VIEW_SDC_$(1)) flow/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$$(FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	$$(LAYOUT_FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_$(1)_$(2) \
 	  VIEW_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(2))" VIEW_NAME=$(VIEW_STEM_$(1))_$(2) \
 	  ROUTED_DEF=$(abspath $(VIEW_DEF)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(2))) \
 	  VIEW_SDC=$(abspath $(VIEW_SDC_$(1))) VIEW_LIB_OUT=$$(abspath $$@) \
-	  VIEW_ARRIVAL_OUT=$(abspath $(BUILD)/$(VIEW_STEM_$(1))_$(2)_arrival.tcl) \
+	  VIEW_ARRIVAL_OUT=$(abspath $(LAYOUT_DIR)/$(VIEW_STEM_$(1))_$(2)_arrival.tcl) \
 	  > $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_$(1)_$(2).log; exit 1; }
 	grep -A1 '^views:\|worst slack' $(VIEWS_DIR)/views_$(1)_$(2).log
-	test -s $$@ && test -s $(BUILD)/$(VIEW_STEM_$(1))_$(2)_arrival.tcl
+	test -s $$@ && test -s $(LAYOUT_DIR)/$(VIEW_STEM_$(1))_$(2)_arrival.tcl
 	grep -q '^library ($(VIEW_STEM_$(1))_$(2))' $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))
 
 $(VIEW_LEF): $(VIEW_DEF) flow/write_views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	$(LAYOUT_FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_lef ROUTED_DEF=$(abspath $(VIEW_DEF)) VIEW_LEF_OUT=$(abspath $@) \
 	  > $(VIEWS_DIR)/views_lef.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/views_lef.log; exit 1; }
 	test -s $@
@@ -118,7 +118,7 @@ check_lef: $(CHECK_LEF) $(VIEW_DEF) $(ROUTED_NETLIST) scripts/check_lef.py
 # wrapper. The figures must agree within 5 ps. A view named on the command
 # line is measured only if it is newer than its table, so give it a
 # PORT_TIMING_DIR of its own.
-PORT_TIMING_DIR ?= $(BUILD)/port_timing
+PORT_TIMING_DIR ?= $(LAYOUT_DIR)/port_timing
 PORT_VIEW_TOP   := $(PORT_TIMING_DIR)/$(DESIGN)_view_top.v
 PORT_TABLES     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
                      $(PORT_TIMING_DIR)/flat_$(mode)_$(corner).csv $(PORT_TIMING_DIR)/view_$(mode)_$(corner).csv))
@@ -131,7 +131,7 @@ $(PORT_VIEW_TOP): $(ROUTED_NETLIST) scripts/port_timing.py
 define port_timing_rule
 $(PORT_TIMING_DIR)/flat_$(1)_$(2).csv: $(VIEW_DEF) $(ROUTED_SPEF_$(2)) $(VIEW_SDC_$(1)) scripts/port_timing.tcl
 	@mkdir -p $(PORT_TIMING_DIR)
-	$$(FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
+	$$(LAYOUT_FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
 	  RUN_LOG_NAME_STEM=port_timing_flat_$(1)_$(2) \
 	  PORT_SOURCE=flat PORT_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(2))" \
 	  ROUTED_DEF=$(abspath $(VIEW_DEF)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(2))) \
@@ -140,7 +140,7 @@ $(PORT_TIMING_DIR)/flat_$(1)_$(2).csv: $(VIEW_DEF) $(ROUTED_SPEF_$(2)) $(VIEW_SD
 
 $(PORT_TIMING_DIR)/view_$(1)_$(2).csv: $(VIEW_LIB_$(1)_$(2)) $(PORT_VIEW_TOP) $(VIEW_SDC_$(1)) scripts/port_timing.tcl
 	@mkdir -p $(PORT_TIMING_DIR)
-	$$(FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
+	$$(LAYOUT_FLOW_RUN) NUM_CORES=$(VIEW_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
 	  RUN_LOG_NAME_STEM=port_timing_view_$(1)_$(2) \
 	  PORT_SOURCE=view PORT_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(2))" \
 	  VIEW_LIB=$(abspath $(VIEW_LIB_$(1)_$(2))) VIEW_TOP=$(abspath $(PORT_VIEW_TOP)) \
@@ -164,7 +164,7 @@ port_timing: $(PORT_TABLES)
 # The west copy's chain outputs drive the east copy's chain inputs, timed
 # once with the views alone and once flat from two copies of the routed
 # netlist, each with its own extraction.
-PAIR_DIR     ?= $(BUILD)/pair
+PAIR_DIR     ?= $(LAYOUT_DIR)/pair
 PAIR_CORNERS := ss ff
 PAIR_TOP     := $(PAIR_DIR)/$(DESIGN)_pair.v
 PAIR_TABLES  := $(foreach corner,$(PAIR_CORNERS),$(PAIR_DIR)/views_$(corner).csv $(PAIR_DIR)/flat_$(corner).csv)
@@ -176,15 +176,15 @@ $(PAIR_TOP): $(ROUTED_NETLIST) $(VIEW_LEF) scripts/pair_timing.py
 
 define pair_rule
 $(PAIR_DIR)/views_$(1).csv: $(VIEW_LIB_$(1)) $(PAIR_TOP) constraints/pair.sdc scripts/pair_timing.tcl
-	$$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pair_timing.tcl RUN_LOG_NAME_STEM=pair_views_$(1) \
+	$$(LAYOUT_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pair_timing.tcl RUN_LOG_NAME_STEM=pair_views_$(1) \
 	  PAIR_MODEL=views PAIR_CORNER=$(1) PAIR_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(1))" \
-	  VIEW_LIB=$(abspath $(VIEW_LIB_$(1))) VIEW_ARRIVAL=$(abspath $(BUILD)/$(DESIGN)_$(1)_arrival.tcl) \
+	  VIEW_LIB=$(abspath $(VIEW_LIB_$(1))) VIEW_ARRIVAL=$(abspath $(LAYOUT_DIR)/$(DESIGN)_$(1)_arrival.tcl) \
 	  PAIR_TOP=$(abspath $(PAIR_TOP)) PAIR_TOP_NAME=$(DESIGN)_pair \
 	  PAIR_SDC=$(CURDIR)/constraints/pair.sdc PAIR_TABLE=$$(abspath $$@) \
 	  > $(PAIR_DIR)/views_$(1).log 2>&1 || { tail -n 20 $(PAIR_DIR)/views_$(1).log; exit 1; }
 
 $(PAIR_DIR)/flat_$(1).csv: $(ROUTED_NETLIST) $(ROUTED_SPEF_$(1)) $(PAIR_TOP) constraints/pair.sdc scripts/pair_timing.tcl
-	$$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pair_timing.tcl RUN_LOG_NAME_STEM=pair_flat_$(1) \
+	$$(LAYOUT_FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/pair_timing.tcl RUN_LOG_NAME_STEM=pair_flat_$(1) \
 	  PAIR_MODEL=flat PAIR_CORNER=$(1) PAIR_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(1))" \
 	  ROUTED_NETLIST=$(abspath $(ROUTED_NETLIST)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(1))) \
 	  PAIR_TOP=$(abspath $(PAIR_TOP)) PAIR_TOP_NAME=$(DESIGN)_pair \
