@@ -50,6 +50,7 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
 set levels [dict create [[$port getNet] getName] {0 0}]
 set fanout [dict create]
 set reached {}
+set latches {}
 set frontier [list [$port getNet]]
 while {[llength $frontier] > 0} {
   set following {}
@@ -69,6 +70,7 @@ while {[llength $frontier] > 0} {
         set output Y
       } elseif {[regexp {^DLL} $master] && $pin eq "D"} {
         set output Q
+        lappend latches $inst
       }
       if {$output eq ""} {
         dict set reached "[$inst getName]/$pin" [list $depth $parity $master]
@@ -140,6 +142,32 @@ dict for {name loads} $fanout {
 set cells [expr {[dict size $levels] - 1}]
 
 # =============================================================================
+# Enable latches
+# =============================================================================
+
+# Each latch must hang on a leaf of the built clk tree, so that it closes
+# with the registers around it. One left on the port's net would open ahead
+# of the falling-edge flops that it feeds.
+set latch_misses 0
+foreach latch $latches {
+  set clock_net [[$latch findITerm CLK] getNet]
+  set driver ""
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+  }
+  if {$clock_net eq "NULL" || [$clock_net getSigType] ne "CLOCK" || $driver eq ""} {
+    incr latch_misses
+    puts "scan_enable: [$latch getName] is not clocked from a clock tree buffer"
+  } else {
+    puts "scan_enable: [$latch getName] clocked by [$clock_net getName] from $driver"
+  }
+}
+
+# =============================================================================
 # Timing at the enable pins
 # =============================================================================
 
@@ -168,6 +196,24 @@ if {$latest eq "" || $hold eq ""} {
   fail "no timed path from scan_en to the enable pins"
 }
 
+# hold at each latch's closing edge, and from the latch to its enable pins
+set latch_hold ""
+set behind_hold ""
+foreach latch $latches {
+  foreach {from to variable} [list [get_ports scan_en] [get_pins [$latch getName]/D] latch_hold \
+                                   [get_pins [$latch getName]/CLK] $enable_pins behind_hold] {
+    set paths [sta::find_timing_paths -path_delay min -from $from -to $to \
+                 -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "no hold path from [get_full_name $from] to [$latch getName]"
+    }
+    set slack [expr {[[lindex $paths 0] slack] * 1e12}]
+    if {[set $variable] eq "" || $slack < [set $variable]} {
+      set $variable $slack
+    }
+  }
+}
+
 # =============================================================================
 # Summary
 # =============================================================================
@@ -186,8 +232,15 @@ puts [format "scan_enable: port arrival %.1f ps, latest at the enable pins %.1f 
         $port_arrival {*}$latest]
 puts [format "scan_enable: tree delay %.1f ps at SS" [expr {[lindex $latest 0] - $port_arrival}]]
 puts [format "scan_enable: worst slack from scan_en, setup %.1f ps, hold %.1f ps" $setup $hold]
+if {[llength $latches] > 0} {
+  puts [format "scan_enable: %d enable latches, %d off the clock tree %s" [llength $latches] \
+          $latch_misses [verdict $latch_misses 0]]
+  puts [format "scan_enable: hold at the latches %.1f ps, behind them %.1f ps at SS %s" \
+          $latch_hold $behind_hold [verdict [expr {min($latch_hold, $behind_hold) < 0}] 0]]
+}
 
-if {$depth > $max_depth || $over > 0 || $missing + $inverted + $other > 0} {
+if {$depth > $max_depth || $over > 0 || $missing + $inverted + $other > 0 || $latch_misses > 0
+    || ($latch_hold ne "" && min($latch_hold, $behind_hold) < 0)} {
   puts "scan_enable: FAIL"
   exit 1
 }
