@@ -6,7 +6,12 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row below gives a failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
 Rows R1 to R10 come from the first review of the plan and C1 to C6 from a
-second review of the plan and requirements.
+second review of the plan and requirements. Rows S1 to S5 come from a review
+of the planned ``scan_en`` tree with its two enable latches and of the shift
+mode's capture timing, added after the first two, given only the
+specification, the interface document, the shift constraints and the tree's
+script. Its figures were estimated from the Liberty tables, and the rows give
+the figures that the routed layout of ECO 1 then read.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +163,65 @@ second review of the plan and requirements.
        waits for as long as its bank has writes (sections 3.1 and 4.2).
      - Bench run ``history`` (two users interleaved while a third user's
        transform reads).
+   * - S1
+     - The script marks both enable latches dont_touch while their clock pins
+       are still on the ``clk`` port net, before the tree is built. A tree
+       builder that refuses to move a dont_touch sink would stop, and a
+       latch left on the port net opens ahead of the falling-edge flops that
+       it feeds, which would then take a change of ``scan_en`` half a period
+       early. Estimated hold miss behind the latch at FF: 5 to 98 ps.
+     - high
+     - No change needed in the built layout. The tree builder hung both
+       latches on leaves of the ``clk`` tree (``clknet_leaf_20_clk``,
+       ``clknet_leaf_37_clk``). The check now fails on a latch that is not
+       clocked from a tree buffer. A copy of the layout with one latch moved
+       onto the port net failed it, with -9.8 ps of hold behind the latch at
+       SS. A flow on a tree builder that stops at dont_touch sinks must lift
+       the setting around the tree step.
+     - ``make scan_enable`` (latches on the tree; hold behind them 210.8 ps
+       at SS); shift-mode hold at FF in sign-off; STA at FF: 83.8 ps behind
+       the east latch.
+   * - S2
+     - The latch's D pin is the only enable pin with just the port driver
+       and the root ahead of it, and the tree is dont_touch, so repair
+       cannot pad it. With ``scan_en`` changing at the mean clock arrival,
+       hold at the latch's closing edge was estimated at +1.6 to -4.4 ps at
+       FF before skew.
+     - medium
+     - No change needed. The routed trunk and the latch's clock arrival give
+       73.5 ps (east) and 74.4 ps (west) of hold at FF in the shift mode, and
+       92.6 ps at SS.
+     - ``make scan_enable`` (hold at the latches, fails below 0); STA at FF
+       on ECO 1.
+   * - S3
+     - The port table gives the scan ports a functional budget of half a
+       period, which the ``scan_en`` tree (about 480 ps at SS) cannot meet,
+       while ``scan_en`` and ``test_mode`` must be low in that mode.
+     - low
+     - The functional constraints hold both at 0, so the budget constrains
+       nothing. The specification says so below the port table (section 2).
+       The functional views carry no arc on either pin.
+     - Sign-off port budgets in ``func``; ``make port_timing`` (no
+       ``scan_en`` arc in the functional views).
+   * - S4
+     - Nothing says when ``test_mode`` may change or what follows test. A
+       tester that leaves test with ``rst_n`` high starts the core on the
+       last scan pattern, which can send a random beat onto the chain or
+       start a commit.
+     - low
+     - The interface document (section 5) now says that ``test_mode``
+       changes only with the clocks stopped and both resets low, and that
+       both resets are held for their minimum length afterwards. The logic
+       is unchanged, since every register holds scan data by design.
+     - None by simulation: no testbench run raises ``test_mode``. Listed as
+       open.
+   * - S5
+     - Capture paths between ``pclk`` and ``clk`` are timed as synchronous
+       with 8 ps of hold uncertainty, so tester skew between the two clock
+       pins beyond what repair left goes untimed.
+     - low
+     - The interface document and the integration notes now require both
+       clocks of a capture cycle within 8 ps at the pins, or one clock
+       pulsed at a time. The shift constraints are inputs of the released
+       layout and were left as they are.
+     - Shift-mode hold in sign-off (8 ps uncertainty included).

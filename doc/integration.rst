@@ -186,6 +186,17 @@ FF      273.5       55.1       267.9        −159.5
 A top level that drives ``scan_en`` to the eight copies therefore times its
 own tree against these arcs, as for any other input.
 
+The shift constraints time the capture paths between ``pclk`` and ``clk`` as
+synchronous, with 8 ps of hold uncertainty. The ``pclk`` tree reaches its
+registers about 200 ps before the ``clk`` tree, and the routed repair closes
+hold on those paths against that uncertainty with little more to spare. The
+tester must therefore give
+both clocks of a capture cycle within 8 ps of each other at the pins, or
+pulse one clock at a time. ``test_mode`` may change only while both clocks
+are stopped and both resets are low, and both resets must then be held for
+their minimum length with the clocks running, because every register keeps
+the last scan pattern (interface, section 5).
+
 7 Supply
 ========
 

@@ -138,6 +138,28 @@ first APB transfer after ``presetn`` rises  completes once the APB side leaves r
 ============
 
 In ``func`` the inputs ``test_mode`` and ``scan_en`` must be low and
-``scan_out`` is 0. In ``shift`` both are high, both clocks come from the tester
-at 100 MHz in phase, and each ``scan_in[i]`` shifts through chain i to
-``scan_out[i]``.
+``scan_out`` is 0. In test ``test_mode`` is high and both clocks come from the
+tester at 100 MHz in phase. With ``scan_en`` high each ``scan_in[i]`` shifts
+through chain i to ``scan_out[i]``, and a cycle with ``scan_en`` low captures.
+The rules below apply to the tester and to a top level that drives these
+pins.
+
+==========================================  =============================================
+Rule                                        Value
+==========================================  =============================================
+``scan_en`` change                          within the pin's setup and hold window around
+                                            the ``clk`` rise (integration notes, section 6)
+capture cycle                               rising-edge flops capture at the ``clk`` rise
+                                            with ``scan_en`` low, falling-edge flops at
+                                            the following fall
+``clk`` and ``pclk`` edges in a capture     within 8 ps of each other, or one clock
+cycle                                       pulsed at a time
+``test_mode`` change                        only with both clocks stopped and ``rst_n``
+                                            and ``presetn`` low
+after ``test_mode`` falls                   both resets held for their minimum length
+                                            with the clocks running, before the first
+                                            transfer
+==========================================  =============================================
+
+Every register keeps the last scan pattern when ``test_mode`` falls, so the
+chain outputs and the commit handshake are valid only after both resets.

@@ -64,6 +64,10 @@ every port                  shift   0 to 5 ns    0 to 5 ns     as in func
 ``clk``, ``pclk``           both                               BUFx4_ASAP7_75t_L
 ==========================  ======  ===========  ============  ==============================
 
+In ``func`` the constraints hold ``scan_en`` and ``test_mode`` at 0, so the
+scan ports lie on no timed path there and their budget in that mode
+constrains nothing. The shift mode times them.
+
 Every crossing between the clocks, and every asynchronous input, is bounded
 by one core period (740.7 ps).
 
