@@ -10,6 +10,9 @@ import sys
 
 TOLERANCE_PS = 5.0
 KINDS = ("setup", "hold", "output_max", "output_min")
+# figures inside the macro, which a check of written constraints adds
+DESIGN_KINDS = ("slack_max", "slack_min", "tns_max", "tns_min", "fanout_limit", "fanout_slack",
+                "unconstrained")
 
 
 def fail(message):
@@ -70,7 +73,9 @@ def read_table(path):
                     bare[row["kind"]].add(row["port"])
                     continue
                 key = (row["kind"], row["port"], row["edge"], row["clock"])
-                if row["kind"] not in KINDS or row["edge"] not in ("rise", "fall"):
+                port_row = row["kind"] in KINDS and row["edge"] in ("rise", "fall")
+                design_row = row["kind"] in DESIGN_KINDS and row["edge"] in ("rise", "fall", "")
+                if not (port_row or design_row):
                     raise ValueError(f"{path}: unknown row {row}")
                 if key in figures:
                     raise ValueError(f"{path}: {key} twice")
@@ -82,29 +87,32 @@ def read_table(path):
     return figures, bare
 
 
-def compare(corners, tolerance, report):
+def compare(corners, tolerance, report, labels=("flat", "view")):
     misses = []
     summary = []
     untimed = []
+    first, second = labels
     lines = [f"{'view':8} {'kind':10} {'port':26} {'edge':4} {'clock':5} "
-             f"{'flat':>9} {'view':>9} {'delta':>7}"]
+             f"{first:>9} {second:>9} {'delta':>7}"]
     for corner, flat_path, view_path in corners:
         flat, flat_bare = read_table(flat_path)
         view, view_bare = read_table(view_path)
         flat_ports = {key[1] for key in flat} | flat_bare["clock"] | flat_bare["untimed"]
         view_ports = {key[1] for key in view} | view_bare["clock"] | view_bare["untimed"]
         if flat_ports != view_ports:
-            fail(f"{corner}: the flat macro and the view have different ports "
+            fail(f"{corner}: {first} and {second} have different ports "
                  f"({sorted(flat_ports ^ view_ports)[:5]})")
         for kind in ("clock", "untimed"):
             ports = flat_bare[kind] | view_bare[kind]
             lines.append(f"{corner:8} {kind:10} {len(ports)} ports: {' '.join(sorted(ports))}")
             untimed.append((corner, kind, len(ports)))
             if flat_bare[kind] != view_bare[kind]:
-                misses.append(f"{corner:8} {kind:10} flat only {sorted(flat_bare[kind] - view_bare[kind])}, "
-                              f"view only {sorted(view_bare[kind] - flat_bare[kind])}")
-        worst = {kind: (0.0, "") for kind in KINDS}
-        counts = {kind: 0 for kind in KINDS}
+                misses.append(f"{corner:8} {kind:10} {first} only {sorted(flat_bare[kind] - view_bare[kind])}, "
+                              f"{second} only {sorted(view_bare[kind] - flat_bare[kind])}")
+        kinds = [kind for kind in KINDS + DESIGN_KINDS
+                 if kind in KINDS or any(key[0] == kind for key in set(flat) | set(view))]
+        worst = {kind: (0.0, "") for kind in kinds}
+        counts = {kind: 0 for kind in kinds}
         for key in sorted(set(flat) | set(view)):
             kind, port, edge, clock = key
             flat_value = flat.get(key)
@@ -112,12 +120,12 @@ def compare(corners, tolerance, report):
             counts[kind] += 1
             if flat_value is None or view_value is None:
                 delta = None
-                text = "only in " + ("view" if flat_value is None else "flat")
+                text = "only in " + (second if flat_value is None else first)
             else:
                 delta = view_value - flat_value
                 text = f"{delta:7.2f}"
                 if abs(delta) > abs(worst[kind][0]) or not worst[kind][1]:
-                    worst[kind] = (delta, f"{port} {edge}")
+                    worst[kind] = (delta, f"{port} {edge} {clock}".rstrip())
             flat_text = "-" if flat_value is None else f"{flat_value:9.2f}"
             view_text = "-" if view_value is None else f"{view_value:9.2f}"
             line = (f"{corner:8} {kind:10} {port:26} {edge:4} {clock:5} "
@@ -125,7 +133,7 @@ def compare(corners, tolerance, report):
             lines.append(line)
             if delta is None or abs(delta) > tolerance:
                 misses.append(line)
-        for kind in KINDS:
+        for kind in kinds:
             summary.append((corner, kind, counts[kind], worst[kind][0], worst[kind][1]))
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -145,6 +153,7 @@ def main():
                        metavar=("NAME", "FLAT", "VIEW"))
     check.add_argument("--tolerance-ps", type=float, default=TOLERANCE_PS)
     check.add_argument("--report", required=True)
+    check.add_argument("--labels", nargs=2, default=("flat", "view"), metavar=("FIRST", "SECOND"))
     args = parser.parse_args()
 
     if args.command == "wrapper":
@@ -154,7 +163,7 @@ def main():
             fail(str(error))
         return
 
-    summary, misses, untimed = compare(args.corner, args.tolerance_ps, args.report)
+    summary, misses, untimed = compare(args.corner, args.tolerance_ps, args.report, args.labels)
     print(f"{'view':8} {'kind':10} {'figures':>7} {'worst delta (ps)':>16}  port")
     for corner, kind, count, delta, where in summary:
         print(f"{corner:8} {kind:10} {count:7d} {delta:16.2f}  {where}")
