@@ -36,6 +36,8 @@ $(HANDOFF_SDC_DIR)/$(1).sdc: $(HANDOFF_SDC_SOURCE_$(1)) $(VIEW_DEF) $(ROUTED_SPE
 	  HANDOFF_SDC_TREE_BUILT=1 HANDOFF_SDC_READ=$(abspath $(HANDOFF_SDC_SOURCE_$(1))) \
 	  HANDOFF_SDC_MODE=$(1) HANDOFF_SDC_SOURCE_NAME=$(HANDOFF_SDC_SOURCE_$(1)) \
 	  HANDOFF_SDC_COMMIT="$$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ', modified')" \
+	  HANDOFF_SDC_DESIGN_DIGEST="sha256 $$$$(sha256sum $(VIEW_DEF) | cut -c1-16)" \
+	  HANDOFF_SDC_SPEF_DIGEST="sha256 $$$$(sha256sum $(ROUTED_SPEF_ss) | cut -c1-16)" \
 	  HANDOFF_SDC_OUT=$$(abspath $$@) \
 	  > $(HANDOFF_SDC_DIR)/write_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_SDC_DIR)/write_$(1).log; exit 1; }
 	grep '^handoff_sdc:' $(HANDOFF_SDC_DIR)/write_$(1).log

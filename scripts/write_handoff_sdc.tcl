@@ -113,16 +113,19 @@ if {$output ne ""} {
   # Every port budget must count from a register, as at_mean_arrival gives.
   set referenced 0
   set unreferenced {}
+  set reference_pins {}
   foreach line $lines {
     if {![regexp {^set_(input|output)_delay .*\[get_ports \{([^\}]+)\}\]$} $line -> direction port]} continue
-    if {[string match "*-reference_pin*" $line]} {
+    if {[regexp {\-clock \[get_clocks \{(\w+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
       incr referenced
+      dict set reference_pins $clock $pin 1
     } else {
       lappend unreferenced $port
     }
   }
+  set unreferenced [lsort -unique $unreferenced]
   puts "handoff_sdc: $referenced port delays with a reference pin, without one:\
-        [lsort -unique $unreferenced]"
+        [expr {[llength $unreferenced] ? $unreferenced : "none"}]"
   if {!$referenced} {
     fail "no port delay has a reference pin"
   }
@@ -141,13 +144,20 @@ if {$output ne ""} {
     "# commit [setting HANDOFF_SDC_COMMIT]. Do not edit: make handoff_sdc writes it again." \
     "#" \
     "# Source constraints  [setting HANDOFF_SDC_SOURCE_NAME]" \
-    "# Layout              [file tail $design], [file tail $::env(ROUTED_SPEF)]" \
+    "# Layout              [file tail $design] [setting HANDOFF_SDC_DESIGN_DIGEST]" \
+    "#                     [file tail $::env(ROUTED_SPEF)] [setting HANDOFF_SDC_SPEF_DIGEST]" \
     "# Libraries           $::env(HANDOFF_SDC_LIB_VARIABLES) (times in ps, loads in fF)" \
     "#" \
     "# The source counts port budgets from the register clock pin nearest the" \
     "# mean clock arrival. Those pins were resolved in this session and stand" \
-    "# below as -reference_pin, so the file needs no helper." \
-    ""]
+    "# below as -reference_pin, so the file needs no helper:" \
+    "#"]
+  dict for {clock pins} $reference_pins {
+    foreach pin [dict keys $pins] {
+      lappend header [format "#   %-6s %s" $clock $pin]
+    }
+  }
+  lappend header ""
   set handle [open $output w]
   puts $handle [join [concat $header $lines] "\n"]
   close $handle
