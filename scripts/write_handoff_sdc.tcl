@@ -219,6 +219,29 @@ if {$figures ne ""} {
     }
   }
 
+  # Worst slack at every port, by edge at the port and by clock. Unlike the
+  # port tables, these follow the input and output delays themselves.
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    set name [get_full_name $port]
+    foreach clock $clocks {
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          if {$direction eq "input"} {
+            set arguments [list -${edge}_from $port -to [get_clocks $clock] -path_delay $side]
+          } else {
+            set arguments [list -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+          }
+          set slack [worst_slack $arguments]
+          if {$slack ne ""} {
+            puts $table [format "slack_%s,%s,%s,%s,%.4f" $side $name $edge $clock $slack]
+          }
+        }
+      }
+    }
+  }
+
   # SRAM inputs, and totals
   foreach side {max min} {
     set slack [worst_slack [list -to $srams -path_delay $side]]
