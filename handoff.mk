@@ -112,7 +112,8 @@ $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 
 # A plain STA session on the netlist, with no file of the project but the
 # written SDC. Every line between the read's markers is a message of the
-# read, and fails the check.
+# read, and fails the check. Its delay calculation is not the router's, so
+# its slacks are only logged.
 define handoff_sdc_read_rule
 $(HANDOFF_SDC_CHECK_DIR)/read_$(1)_$(2).log: $(HANDOFF_SDC_CHECK_$(1)_$(2)) $(ROUTED_NETLIST) $(ROUTED_SPEF_$(2)) scripts/write_handoff_sdc.tcl
 	@mkdir -p $$(@D)
@@ -122,12 +123,11 @@ $(HANDOFF_SDC_CHECK_DIR)/read_$(1)_$(2).log: $(HANDOFF_SDC_CHECK_$(1)_$(2)) $(RO
 	  HANDOFF_SDC_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(2))" \
 	  HANDOFF_SDC_DESIGN=$(abspath $(ROUTED_NETLIST)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(2))) \
 	  HANDOFF_SDC_READ=$(abspath $(HANDOFF_SDC_CHECK_$(1)_$(2))) \
-	  HANDOFF_SDC_FIGURES=$$(abspath $$(@D))/figures_sta_$(1)_$(2).csv \
 	  > $$@.new 2>&1 || { tail -n 20 $$@.new; exit 1; }
 	@awk '/^handoff_sdc: read_sdc done/ {inside = 0} inside {print; bad++} \
 	      /^handoff_sdc: read_sdc / && !/done/ {inside = 1} END {exit bad > 0}' $$@.new \
 	  || { echo "handoff_sdc: FAIL: the plain read of $(HANDOFF_SDC_CHECK_$(1)_$(2)) gave the messages above"; exit 1; }
-	@grep -q '^handoff_sdc: figures in' $$@.new || { echo "handoff_sdc: FAIL: the plain session did not finish"; exit 1; }
+	@grep -q '^handoff_sdc: done' $$@.new || { echo "handoff_sdc: FAIL: the plain session did not finish"; exit 1; }
 	mv $$@.new $$@
 	@echo "handoff_sdc: $(HANDOFF_SDC_CHECK_$(1)_$(2)) read in plain STA without a message"
 endef

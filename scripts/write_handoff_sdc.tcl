@@ -250,7 +250,7 @@ if {$figures ne ""} {
     }
     puts $table [format "slack_%s,sram_in,,,%.4f" $side $slack]
     with_output_to_variable text { report_tns -$side -digits 4 }
-    if {![regexp "tns $side (-?\[0-9.\]+)" $text -> tns]} {
+    if {![regexp "tns (?:$side )?(-?\[0-9.\]+)" $text -> tns]} {
       fail "no $side TNS in the report"
     }
     puts $table [format "tns_%s,design,,,%.4f" $side $tns]
@@ -270,3 +270,8 @@ if {$figures ne ""} {
   close $table
   puts "handoff_sdc: figures in $figures"
 }
+
+# worst slack of the session, for its log
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+puts "handoff_sdc: done"
