@@ -9,7 +9,7 @@ clock arrival once the tree is built. A top level without that installation
 cannot read them. ``make handoff_sdc`` now writes each mode as plain SDC
 with those reference pins resolved, and ``make handoff_sdc_check`` shows
 that the written files time the macro exactly as the project's constraints
-do. Every figure below comes from these two targets at commit COMMIT, on
+do. Every figure below comes from these two targets at commit ec85caf, on
 the release 1.0 layout of commit f370fc1 as rebuilt in the main build
 folder (read by absolute path, no layout stage run here), with two threads.
 
@@ -48,14 +48,14 @@ The register nearest the mean arrival is not the same at both corners, so
 each mode is written at SS and at FF. The SS file is the one of the
 sign-off corner.
 
-==================  =======  ==============================================  =================================================
-File                Corner   clk reference pin                               pclk reference pin
-==================  =======  ==============================================  =================================================
-``func.sdc``        SS       ``gen_lane[3].u_lane.prod_qc[11]$_DFF_P_/CLK``  ``u_apb.prog_gain_reg[14]$_SDFFE_PP0P_/CLK``
-``func_ff.sdc``     FF       ``u_history.group_wr_data[2][83]$_DFFE_PP_/CLK``  FF_PCLK_PIN
-``shift.sdc``       SS       as ``func.sdc``                                 as ``func.sdc``
-``shift_ff.sdc``    FF       as ``func_ff.sdc``                              as ``func_ff.sdc``
-==================  =======  ==============================================  =================================================
+==================  ======  ================================================  ==============================================
+File                Corner  clk reference pin                                 pclk reference pin
+==================  ======  ================================================  ==============================================
+``func.sdc``        SS      ``gen_lane[3].u_lane.prod_qc[11]$_DFF_P_/CLK``    ``u_apb.prog_gain_reg[14]$_SDFFE_PP0P_/CLK``
+``func_ff.sdc``     FF      ``u_history.group_wr_data[2][83]$_DFFE_PP_/CLK``  ``u_apb.apb_rdata_reg[11]$_SDFFE_PP0P_/CLK``
+``shift.sdc``       SS      as ``func.sdc``                                   as ``func.sdc``
+``shift_ff.sdc``    FF      as ``func_ff.sdc``                                as ``func_ff.sdc``
+==================  ======  ================================================  ==============================================
 
 The constraints of the source and of the written functional file are
 counted below. The writer expands a command on many ports into one line a
@@ -114,18 +114,57 @@ slacks than the router's (worst setup 0.0 ps and hold 15.86 ps for
 ``func.sdc`` at SS, against 15.85 ps in the router), so its figures are only
 logged.
 
-RESULTS
+The rows compared for each mode and corner are listed below. Every table
+of the written files was identical byte for byte to the project's, so the
+largest difference is 0.00 ps everywhere, and the check printed
+``port_timing: PASS, every figure within 0.01 ps`` after 13 min 28 s.
+
+========  ===========  ===========  ==================
+Mode      Port rows    Slack rows   Largest difference
+========  ===========  ===========  ==================
+func SS   1,631        1,648        0.00 ps
+func FF   1,631        1,648        0.00 ps
+shift SS  1,678        1,697        0.00 ps
+shift FF  1,678        1,697        0.00 ps
+========  ===========  ===========  ==================
+
+Both sides give a worst fanout of 64 against the limit of 64, a TNS of 0 at
+both corners, and 6 unconstrained endpoints in the functional mode (the
+address and data bits that reach no register) and none in the shift mode.
 
 4 Failing once
 ==============
 
-FAILS
+A copy of ``func.sdc`` with the maximum input delay of
+``sounding_in_data[5]`` raised from 260 to 270 ps was checked at SS alone
+(``HANDOFF_SDC_MODES=func HANDOFF_SDC_CORNERS=ss``, with
+``HANDOFF_SDC_CHECK_func_ss`` naming the copy and a check folder of its
+own). It read in plain ``sta`` without a message and its port table matched,
+but the slack table failed on exactly that port::
+
+    port_timing: miss func_ss_slack slack_max  sounding_in_data[5]        fall clk      248.31    238.31  -10.00
+    port_timing: miss func_ss_slack slack_max  sounding_in_data[5]        rise clk      243.53    233.53  -10.00
+    port_timing: FAIL, 2 figures differ by more than 0.01 ps or stand on one side only
+
+A copy with ``source /opt/signoff/sdc.tcl`` as its first line failed before
+any session started::
+
+    1:source /opt/signoff/sdc.tcl
+    handoff_sdc: FAIL: build/skipper_dcp-lanes10/handoff_sdc/bad_source/func.sdc sources a file
+
+A read that gives a message was not provoked on purpose.
 
 5 Not checked
 =============
 
 * A top level that reads ``func.sdc`` at FF counts the budgets from the SS
-  registers. SSATFF
+  registers, not from those that the project picks at FF. Checked once
+  against the project at FF (``HANDOFF_SDC_CHECK_func_ff`` naming
+  ``func.sdc``), the port tables matched but 1,620 slack rows did not: clk
+  ports moved by up to 3.78 ps in setup and from −2.67 to +7.89 ps in hold,
+  pclk ports by −1.12 to +0.47 ps. The shift mode was not run this way. A
+  top that keeps one file for both corners should take ``func.sdc`` and
+  allow for these figures, or read ``func_ff.sdc`` at FF.
 * The plain ``sta`` session was not compared with the router's figures
   row by row, since its delay calculation differs.
 * The written files were not read by the top's own tools, and no session
