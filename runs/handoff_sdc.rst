@@ -28,7 +28,9 @@ File                   SHA-256 (first 16)
 =====================  ====================
 
 The two SPEF files are the same, since the kit has one set of extraction
-rules.
+rules. The layout was rewritten in the main build folder while a first check was
+running, so that run was dropped, and everything above and below comes
+from runs after it, on the digests given here.
 
 2 Written files
 ===============
