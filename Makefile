@@ -273,10 +273,11 @@ $(FINAL_DEF): $(BUILD)/final.stamp
 include eco/eco1.mk
 
 # Sessions on the layout under check keep their logs in its own work folder.
-LAYOUT_FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)/flow) \
-                  PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-                  FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS) $(FLOW_TOOLS) run
+LAYOUT_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)/flow) \
+                   PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+                   FLOW_SDC=$(abspath $(FLOW_SDC)) NUM_CORES=$(THREADS)
+LAYOUT_FLOW_RUN  = $(LAYOUT_FLOW_MAKE) $(FLOW_TOOLS) run
 
 # =============================================================================
 # Reports
@@ -427,25 +428,24 @@ HANDOFF_FILES = \
   $(LAYOUT_DIR)/final.v=$(DESIGN).v \
   $(LAYOUT_DIR)/final_physical.v=$(DESIGN)_physical.v \
   $(foreach corner,$(VIEW_CORNERS),$(ROUTED_SPEF_$(corner))=$(DESIGN)_$(corner).spef) \
-  constraints/func.sdc=func.sdc \
-  constraints/shift.sdc=shift.sdc \
+  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+    $(call HANDOFF_SDC_FILE_$(corner),$(mode))=$(notdir $(call HANDOFF_SDC_FILE_$(corner),$(mode))))) \
   $(LAYOUT_DIR)/final.sdc=$(DESIGN).sdc \
-  $(VIEW_SDC_func)=views_func.sdc \
-  $(VIEW_SDC_shift)=views_shift.sdc \
   $(VIEWS_DIR)/check_lef.rpt=check_lef.rpt \
-  $(PORT_TIMING_DIR)/port_timing.rpt=port_timing.rpt
+  $(PORT_TIMING_DIR)/port_timing.rpt=port_timing.rpt \
+  $(HANDOFF_SDC_CHECK_DIR)/handoff_sdc.rpt=handoff_sdc.rpt
 
 # The project's own checks of a layout, each run by signoff_checks, which
 # writes its verdict and the layout's hash to CHECK_STATUS_DIR.
-PROJECT_CHECKS   := check_routed check_lef port_timing pair_timing clock_tree clock_tree_routed \
-                    clock_wire scan_enable vt_share_final equiv_final check_floorplan xcheck \
-                    scan_shift idle_power
+PROJECT_CHECKS   := check_routed check_lef port_timing pair_timing handoff_sdc_check clock_tree \
+                    clock_tree_routed clock_wire scan_enable vt_share_final equiv_final \
+                    check_floorplan xcheck scan_shift idle_power
 CHECK_STATUS_DIR := $(LAYOUT_DIR)/check_status
 LAYOUT_CHECK_VARS = POWER_NETLIST=$(LAYOUT_DIR)/final.v POWER_SPEF=$(LAYOUT_DIR)/final_slow.spef \
                     SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_SHIFT_DIR=$(LAYOUT_DIR)/scan_shift
 
 .PHONY: handoff
-handoff: $(LAYOUT_DEF) views check_lef port_timing
+handoff: $(LAYOUT_DEF) views check_lef port_timing handoff_sdc handoff_sdc_check
 	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(addprefix --file ,$(HANDOFF_FILES)) \
 	  --signoff-report $(HANDOFF_SIGNOFF_REPORT) --signoff-record $(HANDOFF_SIGNOFF_RECORD) \
 	  --signoff-name $(LAYOUT_SIGNOFF_NAME) --layout $(LAYOUT_DEF) --check-status $(CHECK_STATUS_DIR) $(addprefix --check ,$(PROJECT_CHECKS)) \
@@ -496,5 +496,6 @@ signoff_checks: $(LAYOUT_DEF)
 	test -z "$$failed" || { echo "signoff_checks: failed:$$failed"; exit 1; }
 
 include scan.mk
+include handoff.mk
 
 FORCE:

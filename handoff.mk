@@ -7,16 +7,16 @@
 HANDOFF_SDC_MODES   := func shift
 HANDOFF_SDC_CORNERS := ss ff
 HANDOFF_SDC_THREADS ?= 2
-HANDOFF_SDC_DIR     := $(BUILD)/handoff_sdc
+HANDOFF_SDC_DIR     := $(LAYOUT_DIR)/handoff_sdc
 
 HANDOFF_SDC_SOURCE_func  ?= constraints/func.sdc
 HANDOFF_SDC_SOURCE_shift ?= constraints/shift.sdc
 
 # The layout comes from views.mk (VIEW_DEF, ROUTED_NETLIST, ROUTED_SPEF_ss
 # and _ff), so a layout built elsewhere is named the same way.
-HANDOFF_SDC_RUN = $(FLOW_RUN) NUM_CORES=$(HANDOFF_SDC_THREADS) \
+HANDOFF_SDC_RUN = $(LAYOUT_FLOW_RUN) NUM_CORES=$(HANDOFF_SDC_THREADS) \
                   RUN_SCRIPT=$(CURDIR)/scripts/write_handoff_sdc.tcl
-HANDOFF_SDC_STA = $(FLOW_MAKE) OPENROAD_EXE=$(shell command -v sta) run \
+HANDOFF_SDC_STA = $(LAYOUT_FLOW_MAKE) OPENROAD_EXE=$(shell command -v sta) run \
                   NUM_CORES=$(HANDOFF_SDC_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/write_handoff_sdc.tcl
 
 # =============================================================================
@@ -73,7 +73,7 @@ HANDOFF_SDC_PROJECT_DIR := $(HANDOFF_SDC_DIR)/project
 define handoff_sdc_check_rule
 $(HANDOFF_SDC_PROJECT_DIR)/ports_$(1)_$(2).csv: $(HANDOFF_SDC_SOURCE_$(1)) $(VIEW_DEF) $(ROUTED_SPEF_$(2)) scripts/port_timing.tcl
 	@mkdir -p $$(@D)
-	$$(FLOW_RUN) NUM_CORES=$(HANDOFF_SDC_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
+	$$(LAYOUT_FLOW_RUN) NUM_CORES=$(HANDOFF_SDC_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_ports_project_$(1)_$(2) \
 	  PORT_SOURCE=flat PORT_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(2))" \
 	  ROUTED_DEF=$(abspath $(VIEW_DEF)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(2))) \
@@ -82,7 +82,7 @@ $(HANDOFF_SDC_PROJECT_DIR)/ports_$(1)_$(2).csv: $(HANDOFF_SDC_SOURCE_$(1)) $(VIE
 
 $(HANDOFF_SDC_CHECK_DIR)/ports_$(1)_$(2).csv: $(HANDOFF_SDC_CHECK_$(1)_$(2)) $(VIEW_DEF) $(ROUTED_SPEF_$(2)) scripts/port_timing.tcl
 	@mkdir -p $$(@D)
-	$$(FLOW_RUN) NUM_CORES=$(HANDOFF_SDC_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
+	$$(LAYOUT_FLOW_RUN) NUM_CORES=$(HANDOFF_SDC_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_ports_written_$(1)_$(2) \
 	  PORT_SOURCE=flat PORT_LIB_VARIABLES="$(VIEW_LIB_VARIABLES_$(2))" \
 	  ROUTED_DEF=$(abspath $(VIEW_DEF)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF_$(2))) \
