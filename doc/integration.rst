@@ -11,9 +11,13 @@ of one copy land on the chain inputs on the west edge of the next. Each copy
 serves four of the cell's 32 users, and the eighth copy's chain outputs carry
 the predictions of all 32.
 
-``make handoff`` gathers the views below for one commit, after the whole
-sign-off of that commit has passed, and writes a manifest with the SHA-256
-of every file, the commit and the sign-off run that the package rests on.
+The views come from ECO 1, a metal-only reroute of the clock nets that feed
+the clock gates on the release 1.0 database (release 1.1). ``make handoff``
+gathers them for one commit, after the whole sign-off of that commit has
+passed, and writes a manifest with the SHA-256 of every file, the commit,
+the sign-off run that the package rests on and the verdict of each of the
+project's own checks. The manifest says signed off only when all of them
+passed.
 
 ========================  ====================================================
 View                      Contents
@@ -30,17 +34,22 @@ View                      Contents
 ``skipper_dcp.v``         routed netlist; ``_physical.v`` adds fill and taps
 ``skipper_dcp_*.spef``    extracted parasitics, slow and fast (ASAP7 has one
                           rule set)
-``func.sdc``              constraints of the functional mode
-``shift.sdc``             constraints of the scan shift mode
+``func.sdc``              constraints of the functional mode, written from a
+                          timing session with the reference pins resolved
+``shift.sdc``             the same for the scan shift mode
+``*_ff.sdc``              the same at FF, where the register nearest the mean
+                          clock arrival differs
 sign-off record           summary of the sign-off report and its figures
 ========================  ====================================================
 
 Each timing view was written in a session with its own corner alone, from
 its mode's constraints without driving cells, because a driving cell on the
 clock port would be counted into every arc. Port timing in every view lies
-within 5 ps of flat STA of the routed macro (largest difference 0.57 ps in
-either mode, ``make port_timing`` at commit d65d34d on the layout of commit
-f370fc1).
+within 5 ps of flat STA of the routed macro (largest difference 0.56 ps in
+either mode, ``make port_timing`` at commit 664a70e on ECO 1). The package's
+SDC files read in a plain STA session without any file of the sign-off
+tools, and time the macro exactly as the project's constraints do
+(``make handoff_sdc_check``, 0.00 ps at SS and FF in both modes).
 
 2 Placement
 ===========
@@ -85,15 +94,14 @@ by the consumer of the predictions.
 
 Two abutted copies were timed at SS and FF with the views alone and flat from
 two routed netlists, with the clock at both pins at the same time
-(``make pair_timing`` on the layout of commit f370fc1). The results are
-below, in ps. Inside a copy the flat run read +11.6 ps of setup at SS and
-+9.2 ps of hold at FF.
+(``make pair_timing`` on ECO 1). The results are below, in ps. Inside a
+copy the flat run read +10.5 ps of setup at SS and +9.2 ps of hold at FF.
 
 =====================  ==============  ==============
 Path                   Views           Flat
 =====================  ==============  ==============
-Abutment, setup at SS  278.5           283.8
-Abutment, hold at FF   83.2            82.9
+Abutment, setup at SS  279.2           284.6
+Abutment, hold at FF   81.5            81.2
 =====================  ==============  ==============
 
 4 Clocks
@@ -109,14 +117,15 @@ at SS, from the routed layout with extracted wires.
 =======================  ============  ========
 Figure                   Measured      Limit
 =======================  ============  ========
-Insertion delay, latest  275.8 ps       380 ps
-Skew                     32.0 ps        60 ps
+Insertion delay, latest  277.8 ps       380 ps
+Skew                     31.3 ps        60 ps
 Sinks                    18,128        
 =======================  ============  ========
 
 The arrival files give the mean arrival at the port registers for each
 corner, so that a top level can balance its spine against it. The tree
-above the leaf level runs on M5 to M7 with a double-spacing rule.
+above the leaf level runs on M5 to M7 with a double-spacing rule, but for
+pin access (``make clock_wire``).
 
 5 APB and resets
 ================
@@ -171,16 +180,16 @@ enable must also stay stable for its hold time after each rise, or the
 falling-edge flops would see the change half a period before the
 rising-edge flops. The pin's requirements against the clk rise at the pin
 are listed below in ps, each the worse of the two data edges. They are the
-arcs of the shift views, equal to flat timing of the routed macro within
-0.01 ps (``make port_timing`` at commit d65d34d on the layout of commit
-f370fc1). ``pclk`` runs in phase with ``clk``, so ``clk`` sets the window.
+arcs of the shift views of ECO 1, equal to flat timing of the routed macro
+within 0.01 ps (``make port_timing`` at commit 664a70e). ``pclk`` runs in
+phase with ``clk``, so ``clk`` sets the window.
 
 ======  ==========  =========  ===========  ==========
 Corner  Setup, clk  Hold, clk  Setup, pclk  Hold, pclk
 ======  ==========  =========  ===========  ==========
-SS      457.2       119.3      434.1        −254.6
-TT      334.6       75.3       331.9        −198.2
-FF      273.5       55.1       267.9        −159.5
+SS      455.2       120.6      434.1        −254.6
+TT      332.5       76.9       331.9        −198.2
+FF      271.3       56.8       267.9        −159.5
 ======  ==========  =========  ===========  ==========
 
 A top level that drives ``scan_en`` to the eight copies therefore times its
