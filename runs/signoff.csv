@@ -19,3 +19,23 @@ skipper_dcp,setup_slack_ns,0
 skipper_dcp,synth_cells,85995
 skipper_dcp,timed_endpoints,99411
 skipper_dcp,wire_length_um,662257
+skipper_dcp-eco1,bench_burst_cycles,114916
+skipper_dcp-eco1,bench_burst_end_ns,88049
+skipper_dcp-eco1,bench_burst_start_ns,3012
+skipper_dcp-eco1,bench_chain_latency_cycles,3
+skipper_dcp-eco1,bench_cycles,119027
+skipper_dcp-eco1,bench_idle_end_ns,3010
+skipper_dcp-eco1,bench_idle_start_ns,1012
+skipper_dcp-eco1,cell_area_um2,14629
+skipper_dcp-eco1,core_area_um2,58797.2
+skipper_dcp-eco1,die_area_um2,60971.1
+skipper_dcp-eco1,excepted_endpoints,668
+skipper_dcp-eco1,exceptions,9
+skipper_dcp-eco1,hold_slack_ns,0.008956
+skipper_dcp-eco1,max_delays_ns,0.7407
+skipper_dcp-eco1,period_ns,0.7407
+skipper_dcp-eco1,power_mw,181.127
+skipper_dcp-eco1,setup_slack_ns,0
+skipper_dcp-eco1,synth_cells,85995
+skipper_dcp-eco1,timed_endpoints,99411
+skipper_dcp-eco1,wire_length_um,662263
