@@ -61,3 +61,6 @@ idle_power_steady_synth_lanes10,2026-12-23,f370fc1,idle power steady run on the 
 idle_power_steady_final_lanes10,2026-12-23,c72cdbe,idle power steady run on the final netlist with SPEF: 8.51% PASS (4.946/58.130 mW),,,,,,,95953
 signoff_release_lanes10,2026-12-23,c72cdbe,make signoff in a clean clone: SIGNOFF PASS at the release bars (29 checks); drop 2.72%; handoff written,11.5,0,9.0,0,0,14629.0,85995
 port_timing_scan_en_lanes10,2026-12-23,d65d34d,port timing of both modes with scan_en timed in the shift views on the layout of f370fc1: PASS (0.57 ps); scan_en setup at SS 457.20 ps flat and view (flat had read -49.01 ps at a borrowing latch),,,,,,,
+make_test_clean_clone,2026-12-23,a13d535,make test on a clean clone with an empty HOME: PASS in 12 min 13 s at 8 threads (mutants 314 s),,,,,,,
+eco1_clock_trunk_lanes10,2026-12-23,2625f69,ECO 1 metal-only reroute of the 14 clock nets that feed the gates: clock_wire PASS (97.4 um below M5); 36 nets rerouted; cells unchanged,10.8,0,8.3,0,0,14629.0,95953
+handoff_sdc_eco1_lanes10,2026-12-23,664a70e,hand-off SDC check on ECO 1: PASS (0.00 ps at SS and FF in both modes; plain STA read without a message),,,,,,,
