@@ -142,7 +142,7 @@ leaves), and the check now fails on one net, as shown below::
 That net's route drops to M4 for about 5 um beside its driver. The other 162
 nets stay within the allowance, and 9,488.8 um of the 9,601.2 um of trunk
 wire run on M5 to M7. The miss is listed in signoff/pending as ``clock_wire``
-and is open. A rerouting of that net in the ECO stage was not tried. The
+and was open at release 1.0. ECO 1 closed it (runs/clock_trunk_eco.rst). The
 routed tree read 275.8 ps latest, 261.9 ps mean and 32.0 ps skew at SS
 (``make clock_tree_routed``), and 324.8 ps and 36.8 ps as built, against 380
 and 60 ps.
