@@ -91,6 +91,7 @@ its first release run failed on ``rst_n``'s asynchronous clear of the
 CORE_UP synchronizer in that mode. The clear is the same as in the
 functional mode, so it was listed for the shift mode with its own reason.
 The shift-mode Liberty views of release 1.0 held ``scan_en`` at 1, because
-the port check read its setup 506 ps tighter than the view writer at SS.
+the port check's flat setup requirement at SS (−49.0 ps) and the view
+writer's arc (457.2 ps) were 506 ps apart.
 The check was at fault, and release 1.1 times ``scan_en`` in those views
 (runs/scan_enable_views.rst).
