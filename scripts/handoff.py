@@ -57,8 +57,8 @@ def read_signoff(report_path, name):
              f"verdict    {verdict}",
              f"release    {report.get('release')}",
              f"not run    {', '.join(report.get('not_run', [])) or 'none'}"]
-    for name, check in checks.items():
-        lines.append(f"check      {name:12} {check.get('status')}")
+    for check_name, check in checks.items():
+        lines.append(f"check      {check_name:12} {check.get('status')}")
 
     reasons = []
     if verdict != "PASS":
