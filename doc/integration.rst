@@ -228,8 +228,8 @@ analysis, and the specification's 3% is for the macro alone, so a top level
 shares its own drop out of the chip's budget.
 
 The power of one copy at TT is listed below, in mW, from the release run
-and the idle-power check on the final netlist with its SPEF (layout of
-commit f370fc1). The burst is the sustained four-user burst with every
+and the idle-power check on the final netlist with its SPEF, both on ECO 1
+in the release run of ``make signoff``. The burst is the sustained four-user burst with every
 user's history full, and idle is the same copy with no soundings. The SRAMs
 are taken as 4 mW each in the burst, and their idle figure comes from their
 typical-only Liberty view.

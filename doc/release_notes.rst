@@ -1,9 +1,69 @@
-=============================
-Skipper-DCP release 1.0 notes
-=============================
+=========================
+Skipper-DCP release notes
+=========================
 
-1 Contents
-==========
+1 Release 1.1
+=============
+
+1.1 Contents
+------------
+
+Release 1.1 is ECO 1 on the release 1.0 database: the clock nets that feed
+the seventeen clock gates are routed again on M5 to M7, with no cell added,
+removed, resized or moved. It is built from commit 2b3e933. The RTL,
+constraints and flow scripts of release 1.0 are unchanged, so ``make``
+rebuilds that database byte for byte, and ``make eco1`` applies the ECO to
+it in a build folder of its own. The package holds the items of release 1.0
+(section 2.1), from the ECO layout, with the changes below.
+
+* Every clock net above the leaves lies on M5 to M7 but for pin access.
+  ``make clock_wire`` passes with nothing listed (97.4 um of 9,605.7 um of
+  trunk wire below M5, against 112.3 um and one net over its allowance in
+  release 1.0).
+* The shift-mode views time ``scan_en``, at 0.00 ps from flat timing at SS,
+  TT and FF. The port check had measured the pin at an arbitrary borrowing
+  latch, and the view writer's arc was the right one.
+* Each mode's SDC is written from a timing session with its reference
+  registers resolved, at SS and at FF, so it reads in any STA tool, and it
+  times the macro exactly as the project's constraints do. The views' own
+  SDC, which need the sign-off tools, left the package.
+* The manifest lists the verdict of each project check and says signed off
+  only when sign-off and every project check passed.
+* The interface document gives the rules for ``test_mode``, capture cycles
+  and the tester's clock alignment, from a review of the ``scan_en`` tree.
+
+1.2 What was run
+----------------
+
+The release rests on ``make signoff`` in a clean clone of commit 664a70e
+with an empty build folder and an empty ``HOME``. It rebuilt the release 1.0
+database, whose final DEF and netlist matched the main build folder's byte
+for byte, applied ECO 1, and ran the whole sign-off of the ECO layout at the
+release bars (``signoff run signoff/skipper_dcp_eco1.toml --release``,
+SIGNOFF PASS with 30 checks, 55 minutes) beside every project check on the
+same layout. All 15 project checks passed on the ECO layout, and the
+hand-off package of 28 files was written marked signed off, naming commit
+2b3e933 on a clean tree (runs/reports/handoff_manifest_eco1.txt). The whole
+make took 1 hour 28 minutes. The record that the release compares with was
+written on the ECO layout beforehand and committed as 5886270. The clone
+took it, and then the hand-off script's fix of commit 2b3e933, by
+fast-forwards while the run was going; neither changed an input of the run.
+The figures are in the README and in runs/signoff.rst, the ECO's own in
+runs/clock_trunk_eco.rst.
+
+1.3 What was not checked
+------------------------
+
+The items of release 1.0 (section 2.3) stand, except the clock net below M5.
+In addition, the tree step of the release flow still gives the gate-feeding
+nets no layer range, so a new layout would repeat the miss until that step
+sets it, and no bench run moves ``test_mode``.
+
+2 Release 1.0
+=============
+
+2.1 Contents
+------------
 
 Release 1.0 is the hard macro of the Doppler channel predictor at 10 lanes,
 for eight abutted copies in a row, built from commit f7acec3, whose layout is that of commit f370fc1. The
@@ -39,8 +99,8 @@ Changes against the layout of commit 04ec047 are listed below.
   63 of every bank from the other entries, and the history unit asserts that
   its gate closes only with no access in flight.
 
-2 What was run
-==============
+2.2 What was run
+----------------
 
 The release rests on ``make signoff`` in a clean clone of commit
 c72cdbe with an empty build folder and an empty ``HOME``, which
@@ -54,8 +114,8 @@ record check. Every project check passed but ``make clock_wire``, whose miss
 is listed.
 The figures of that run are in the README and in runs/signoff.rst.
 
-3 What was not checked
-======================
+2.3 What was not checked
+------------------------
 
 The items below were not checked, or rest on estimates.
 

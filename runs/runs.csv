@@ -64,3 +64,4 @@ port_timing_scan_en_lanes10,2026-12-23,d65d34d,port timing of both modes with sc
 make_test_clean_clone,2026-12-23,a13d535,make test on a clean clone with an empty HOME: PASS in 12 min 13 s at 8 threads (mutants 314 s),,,,,,,
 eco1_clock_trunk_lanes10,2026-12-23,2625f69,ECO 1 metal-only reroute of the 14 clock nets that feed the gates: clock_wire PASS (97.4 um below M5); 36 nets rerouted; cells unchanged,10.8,0,8.3,0,0,14629.0,95953
 handoff_sdc_eco1_lanes10,2026-12-23,664a70e,hand-off SDC check on ECO 1: PASS (0.00 ps at SS and FF in both modes; plain STA read without a message),,,,,,,
+make_test_clean_clone_eco1,2026-12-23,80c1892,make test on a clean clone with an empty HOME (ECO 1 and clock_wire included): PASS in 13 min 19 s at 8 threads (mutants 321 s),,,,,,,

@@ -2,6 +2,51 @@
 Full sign-off of the final layout
 =====================================
 
+Release 1.1 rests on ``make signoff`` in a clean clone of commit 664a70e,
+with an empty build folder and an empty ``HOME``. It rebuilt the release 1.0
+database at 8 threads, with the same final DEF and netlist as the main build
+folder byte for byte, applied ECO 1 (``make eco1``, 36 nets rerouted), and
+ran the whole sign-off of the ECO layout at the release bars (``signoff run
+signoff/skipper_dcp_eco1.toml --release -j 8``) in 55 minutes, beside every
+project check on that layout. The verdict was SIGNOFF PASS with 30 checks
+passed, and the verdict lines are kept in reports/signoff_summary_eco1.txt.
+The record of the ECO layout was written before by ``make signoff_record``
+and committed as 5886270, which the clone took by a fast-forward while the
+run was in its first checks. A second fast-forward brought commit 2b3e933,
+which mends the hand-off script, before the package was written. Neither
+changes an input of the run. All 15 project checks passed on the ECO layout, and the
+hand-off package of 28 files was written marked signed off, naming commit
+2b3e933 on a clean tree (runs/reports/handoff_manifest_eco1.txt). The whole
+make took 1 hour 28 minutes.
+
+The main figures of the ECO layout are listed below against release 1.0.
+
+=====================================  ==============================  ==============================
+Figure                                 Release 1.0 (f370fc1)           Release 1.1 (ECO 1)
+=====================================  ==============================  ==============================
+Setup, registers, func SS              +11.5 ps (own STA session)      +10.8 ps (own STA session)
+Setup, worst, both modes               0.0 ps (borrowing latches)      0.0 ps (borrowing latches)
+Hold, func and shift SS / TT / FF      +15.9 / +11.9 / +9.0 ps         +15.9 / +11.9 / +9.0 ps
+Static drop, VDD / VSS                 2.72% / 2.66%                   2.72% (19.0 mV) / 2.66% (18.6 mV)
+Power of the steady burst at TT        181.1 mW                        181.1 mW, 124.2 mW in the SRAMs
+Signal wire, vias                      662,257 um, 921,330             662,263 um, 921,433
+Clock latency and skew (sign-off)      not recorded                    259.0 ps mean, 29.2 ps
+DRC                                    0 violations, 113,712 stock     0 violations, 113,719 stock
+Frozen against release 1.0             not applicable                  0 cells added, removed,
+                                                                       resized or moved; 36 nets
+Idle ratio, final netlist with SPEF    8.51% (4.946 / 58.130 mW)       8.51% (4.947 / 58.131 mW)
+Coverage, lines / branches             99.675% / 99.490%               99.675% / 99.490%
+Mutants, all / control                 29 of 30 / 18 of 20             29 of 30 / 18 of 20
+=====================================  ==============================  ==============================
+
+Sign-off's worst hold sits on a path that the ECO left alone, so it reads the
+same. The router's own check (``make check_routed``) reads 8.3 ps at FF on
+the ECO layout against 9.2 ps before. The markers that stock blocks also
+raise grew by seven on the windows that the deck drew.
+
+Release 1.0
+===========
+
 Release 1.0 rests on ``make signoff`` in a clean clone of commit c72cdbe,
 with an empty build folder and an empty ``HOME``. It built the level from
 its sources to the final views at 8 threads, giving the layout of commit
@@ -18,8 +63,8 @@ stopped: one at a crossing in the shift mode that the freed ``scan_en``
 exposed, and one whose power run would have reached the default time-out.
 The run of 04ec047 is kept in the table below for comparison.
 
-1 Figures
-=========
+Figures
+-------
 
 The main figures of the two runs are listed below. Slack is the worst over
 every endpoint of the mode and corner. The worst setup of each mode reads
@@ -63,8 +108,8 @@ and the history count's hold branch (``dcp_history.sv`` line 234), which is
 reached only while the gate is open with no request and a zero count, that
 is in scan shift alone.
 
-2 Not checked
-=============
+Not checked
+-----------
 
 The DRC deck ran on 128 of the die's 640 windows, which the check draws, and
 the SRAMs were taken as their LEF pins, since the kit has no layout for them.

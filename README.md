@@ -13,58 +13,68 @@ The routed macro at 10 lanes: banks 0 to 7 in the west block, 8 to 15 in the
 east block, all upright, in face-to-face pairs around vertical channels, with
 the logic in the center band.
 
-**Status:** Release 1.0, from commit `f7acec3` and the layout of `f370fc1`. `make signoff` in a clean clone gave SIGNOFF PASS at the release bars, in both modes (29 checks, runs/signoff.rst), and every project check passed except the clock trunk's wire below M5 on one net, which signoff/pending lists as open. The RTL is frozen at commit `bd9b251`.
+**Status:** Release 1.1, from commit `2b3e933`: ECO 1, a metal-only reroute of
+the clock nets that feed the clock gates, on the release 1.0 database of
+commit `f370fc1`. `make signoff` in a clean clone rebuilt that database and
+the ECO, gave SIGNOFF PASS on the ECO layout at the release bars in both
+modes (30 checks, runs/signoff.rst), and every project check passed, so
+the hand-off package is marked signed off. signoff/pending is empty. The RTL
+is frozen at commit `bd9b251`.
 
 ## Targets and results
 
-Figures come from the layout of commit `f370fc1`, which later commits up to
-the release leave unchanged as far as the layout's inputs go: the flow at 8
-threads (`make final`) in a clean build folder, and the release run of
-sign-off on it (`make signoff` in a clean clone of `c72cdbe`, fast-forwarded to the record of `f7acec3` before its record check), unless a
-row names another run. The RTL is frozen at commit `bd9b251` (assertions
-added at `9500e6e`, netlist unchanged), and the core at 308.016 x 190.890 um.
+Figures come from the ECO 1 layout, which `make eco1` builds from the release
+1.0 database (`make final` at 8 threads in a clean build folder), and from
+the release run of `make signoff` on it in a clean clone of `664a70e`
+(fast-forwarded to the record commit `5886270` and the hand-off fix `2b3e933`
+during the run, neither an input of it), unless a row names another run. Cells and their places are those of release 1.0; the
+ECO changed the wires of 36 nets. The RTL is frozen at commit `bd9b251`
+(assertions added at `9500e6e`, netlist unchanged), and the core at
+308.016 x 190.890 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Standard cells | about 80,000 | 85,995 synthesized; 95,953 placed in the final netlist (scan, both trees, repair and hold buffers; fill and taps aside) | sign-off size; `make vt_share_final` |
 | Four-user burst | at most 135,000 cycles | 114,916 cycles, on one valid slot and on a full history alike | bench runs `workload` and `steady`, sign-off goal |
 | Chain pass-through | exactly 3 cycles | 3 cycles | bench, every run |
-| Setup at SS, 5% OCV, 22 ps | no negative slack | +11.5 ps on the registers in `func`; the scan head latches borrow and read 0.0 ps; in `shift` +4,065.1 ps at the APB input registers and +4,250.8 ps from `scan_en` | own STA session of `func.sdc` on the final layout; `make scan_enable`; sign-off slack |
+| Setup at SS, 5% OCV, 22 ps | no negative slack | +10.8 ps on the registers in `func`; the scan head latches borrow and read 0.0 ps; in `shift` +4,046.5 ps at the APB registers and +4,251.4 ps from `scan_en` | STA sessions of `func.sdc` and `shift.sdc` on the ECO 1 layout (runs/clock_trunk_eco.rst); `make scan_enable`; sign-off slack |
 | Hold at SS and FF, 8 ps | no negative slack | +15.9 ps at SS, +11.9 ps at TT, +9.0 ps at FF, both modes | sign-off slack |
 | Utilization and outline | 62%, 1.6:1, die fixed at freeze | 62.00% at floorplan; die 312.336 x 195.210 um (60,971 um2), ratio 1.600 | floorplan check in CI; sign-off goal `die_area_um2` |
-| Insertion delay and skew at SS | 380 ps, 60 ps | 275.8 ps latest (261.9 mean), 32.0 ps skew on the routed tree; 324.8 ps and 36.8 ps on the tree as built; 18,128 sinks, SRAM clock pins included | `make clock_tree_routed`, `make clock_tree` |
-| Clock trunk on M5 to M7 | trunk nets above M4 but for pin access | 9,488.8 of 9,601.2 um of trunk wire on M5 to M7, all 163 trunk nets on the double-spacing rule; one net 6.92 um below M5 against 4.5 um (open) | `make clock_wire`; runs/clock_trunk.rst |
+| Insertion delay and skew at SS | 380 ps, 60 ps | 277.8 ps latest (263.8 mean), 31.3 ps skew on the routed tree; 324.8 ps and 36.8 ps on the tree as built; 18,128 sinks, SRAM clock pins included | `make clock_tree_routed`, `make clock_tree` |
+| Clock trunk on M5 to M7 | trunk nets on M5 to M7 but for pin access (1.5 um a pin) | all 163 trunk nets within the allowance, 97.4 of 9,605.7 um of trunk wire below M5; the closest net at 95% of its allowance | `make clock_wire`; runs/clock_trunk_eco.rst |
 | Static IR drop | 3% per rail | 2.72% on VDD (19.0 mV), 2.66% on VSS (18.6 mV), at 181.1 mW in the steady burst (124.2 mW of it the SRAMs at 4 mW each), fed at 22 bump points a rail | sign-off ir |
-| Idle standard-cell power at TT | at most 15% of the burst | 8.51% on the final netlist with its SPEF (4.95 mW against 58.13 mW), in the steady run's idle window and burst; 3.61% on the synthesized netlist | `make idle_power`; runs/steady_power.rst |
+| Idle standard-cell power at TT | at most 15% of the burst | 8.51% on the final netlist of ECO 1 with its SPEF (4.95 mW against 58.13 mW), in the steady run's idle window and burst; 3.61% on the synthesized netlist | `make idle_power`; runs/steady_power.rst |
 | SLVT share | at most 32% | 7.60% of the final netlist | `make vt_share_final` |
-| Routing and layout | signals on M2 to M7, clean | 0 router violations, 0 unrouted nets, 662,257 um of signal wire; DRC deck 0 violations on 128 of 640 windows (113,712 markers in 14 rules that stock blocks break too, not judged); LVS passed | `make check_routed`; sign-off routing, drc, lvs |
-| Scan | eight balanced chains | 4 x 2,308 and 4 x 2,307 scan flops; shift test of the final netlist passes at both `pclk` offsets; `scan_en` tree of 4 levels, largest fanout 32, 483.4 ps from pin to the latest enable pin at SS | `make scan_shift`, `make scan_enable`; runs/scan_enable.rst |
+| Routing and layout | signals on M2 to M7, clean | 0 router violations, 0 unrouted nets, 662,263 um of signal wire; DRC deck 0 violations on 128 of 640 windows (113,719 markers in 14 rules that stock blocks break too, not judged); LVS passed | `make check_routed`; sign-off routing, drc, lvs |
+| Metal-only ECO | no cell added, removed, resized or moved | 0, 0, 0 and 0; 36 nets rerouted (goal at most 40); netlist, clock tree, placement, base layers, pins, outline and M8, M9 as released | sign-off frozen and goals |
+| Scan | eight balanced chains | 4 x 2,308 and 4 x 2,307 scan flops; shift test of the final netlist passes at both `pclk` offsets; `scan_en` tree of 4 levels, largest fanout 32, 483.4 ps from pin to the latest enable pin at SS, both enable latches on the clock tree | `make scan_shift`, `make scan_enable`; runs/scan_enable.rst |
 | Final netlist against the RTL | equivalent | equivalent with `scan_en` at 0, the two enable latches taken as transparent, the SRAMs compared at their pins; the synthesized netlist too | `make equiv_final`, `make equiv`; sign-off equiv, rtl |
 | Gate-level bench | every run passes | all eight runs on the synthesized and the final netlist, from three random starts and from all ones | sign-off gatesim |
 | Line and branch coverage | 90% | 99.675% of lines, 99.490% of branches, no exclusions | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 in control | sign-off mutants |
 | Unknown control outputs after reset | none | none over three seeds | `make xcheck` |
-| Liberty port timing | within 5 ps of flat STA | largest difference 0.57 ps over the functional and the shift views at SS, TT and FF (the shift views hold `scan_en`, see below) | `make port_timing`; runs/handoff_views.rst |
-| Two abutted copies | setup and hold met at SS and FF | across the abutment: setup 278.5 ps (views) and 283.8 ps (flat) at SS, hold 83.2 ps and 82.9 ps at FF; inside: setup 11.6 ps at SS, hold 9.2 ps at FF | `make pair_timing` |
+| Liberty port timing | within 5 ps of flat STA | largest difference 0.56 ps over the functional and the shift views at SS, TT and FF; `scan_en` timed in the shift views, 0.00 ps from flat timing | `make port_timing`; runs/scan_enable_views.rst |
+| Hand-off SDC | reads without the sign-off tools | each mode at SS and FF, same port and internal slacks as the project's constraints (0.00 ps), read in plain STA without a message | `make handoff_sdc_check`; runs/handoff_sdc.rst |
+| Two abutted copies | setup and hold met at SS and FF | across the abutment: setup 279.2 ps (views) and 284.6 ps (flat) at SS, hold 81.5 ps and 81.2 ps at FF; inside: setup 10.5 ps at SS, hold 9.2 ps at FF | `make pair_timing` |
 
 ## Closed and open
 
 Closed: the specification, interface document, integration notes, release
-notes and design review; the bit-exact reference model and its tests; the
-RTL, frozen at commit `bd9b251`; the self-checking testbench (eight runs,
-and the steady run for power); constraints for both modes, with `scan_en`
-timed from its pin in the shift mode; synthesis with the seventeen unit clock
-gates alone; the floorplan on the fixed outline, power grid, scan swap,
-stitching of eight balanced chains and a planned `scan_en` tree after global
-placement, placement, clock tree with its trunk on M5 to M7, global and
-detailed routing, the routed ECO, fill, the GDS merge and the final views;
-the whole sign-off of the final layout in both modes at the release bars;
-the project's checks; the hand-off views of both modes, the abstract check
-and the hand-off package.
+notes and design review, with a review of the `scan_en` tree and the shift
+capture timing; the bit-exact reference model and its tests; the RTL, frozen
+at commit `bd9b251`; the self-checking testbench (eight runs, and the steady
+run for power); constraints for both modes, with `scan_en` timed from its
+pin in the shift mode; synthesis with the seventeen unit clock gates alone;
+the floorplan on the fixed outline, power grid, scan swap, stitching of eight
+balanced chains and a planned `scan_en` tree, placement, clock tree, global
+and detailed routing, the routed ECO, fill, the GDS merge and the final views
+of release 1.0; ECO 1, which keeps the whole clock trunk on M5 to M7; the
+whole sign-off of the ECO layout in both modes at the release bars; the
+project's checks; the hand-off views of both modes with `scan_en` timed, the
+abstract check, plain SDC for each mode and the hand-off package.
 
-Open: one project check. `make clock_wire` fails on one clock net above the
-leaves, which runs 6.92 um below M5 against an allowance of 4.5 um, and
-signoff/pending lists it. The weaknesses below are known and not worked off.
+Open: nothing in sign-off or the project's checks. The weaknesses below are
+known and not worked off.
 
 ## Known weaknesses
 
@@ -81,40 +91,39 @@ signoff/pending lists it. The weaknesses below are known and not worked off.
   exact timings of the commit handshake, and only the run that uses the
   counting step is counted. Word 63 of each bank is written by one of the two
   other entries in each step, alternately.
-* No bench run raises `test_mode`, so the reset bypass is simulated only in
-  the scan shift test of the netlist.
+* No bench run raises or lowers `test_mode`, so the reset bypass is simulated
+  only in the scan shift test of the netlist, and the rules for leaving test
+  (interface document, section 5) rest on the document alone.
 * The idle-power check runs the steady run, whose fill takes about 1.3 ms of
   simulated time, so it takes about two hours on a netlist and is not in CI.
 * A second Doppler path weaker than about 0.35 of the main one in amplitude is
   dropped by the dominance rule for peak 2 (specification, section 4.5).
 * The five latches at the heads of the scan chains borrow, so timing reports
-  read a worst setup slack of 0.0 ps there. The registers' own worst setup is
-  given in the table.
-* Hold at FF has 9.0 ps of margin after the ECO, which repairs to a margin of
-  0 ps.
+  read a worst setup slack of 0.0 ps there. The registers' own worst setup
+  comes from an STA session that is not one of the make targets.
+* Hold at FF has 9.0 ps of margin, since the routed repair of release 1.0
+  works to a margin of 0 ps.
+* The release flow's tree step gives the nets that feed the clock gates the
+  trunk's rule but not its layers, which the router applies only to nets that
+  reach no register clock pin. ECO 1 mends the routed layout; a new layout
+  needs the range set on those nets in the tree step.
 * Placement moves lanes into the SRAM channels when the netlist changes. A
   fence for the lanes in the center band is not in the flow.
-* One clock net above the leaves runs below M5 beyond its pin access
-  (signoff/pending). A reroute in the ECO stage was not tried.
-* The shift-mode views hold `scan_en` at 1, because the view writer gave its
-  setup arc 484 ps looser than flat timing. The top takes the enable's timing
-  from the macro's own shift-mode sign-off.
 * The functional views leave the resets and `scan_in` untimed, and no view
   carries a derate. The abstract obstructs M1 to M9 over the whole outline,
   so the south pins are reached only across the edge.
+* The hand-off SDC names a reference register for each clock, which differs
+  between SS and FF, so each mode comes as one file per corner.
 * The static drop was judged at assumed bump positions, one a rail every
   50 um (integration notes, section 7). A top level that feeds the straps
   less densely must repeat the analysis.
 * Capture cycles and test patterns are not simulated, since the
   specification has no capture mode. The shift mode's constraints time the
-  capture paths at the tester's period, and sign-off now searches that mode
-  for crossings.
-* The planned `scan_en` tree with its two latches and the timed capture
-  paths of the shift mode were added after the design review, and were not
-  reviewed again.
+  capture paths at the tester's period with the tester's clocks aligned
+  within 8 ps, and sign-off searches that mode for crossings.
 * The functional constraints still carry the shift mode's fanout limit with a
   comment that repair builds the `scan_en` tree, which the planned tree now
-  replaces.
+  replaces. They are an input of the released layout and stay as they are.
 
 ## Layout of the repository
 
@@ -126,16 +135,17 @@ signoff/pending lists it. The weaknesses below are known and not worked off.
 | `tb/` | top-level testbench and the SRAM simulation model |
 | `tests/` | generator of the testbench's vectors, the vectors, the four-state bench, the idle-power bench |
 | `constraints/` | SDC for the `func` and `shift` modes, the views of both modes and the two-copy pair |
-| `flow/` | floorplan, pin, grid, scan, placement, clock-tree, route, ECO, final and view scripts and settings |
-| `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | the project's own checks: floorplan targets, layout, clock tree, Vt share, routed layout, scan shift, port and two-copy timing, idle power |
+| `flow/` | floorplan, pin, grid, scan, placement, clock-tree, route, routed repair, final and view scripts and settings |
+| `eco/` | metal-only ECOs on the released database, each a script with its make rules |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1, their shared settings, the locked limits and the open items |
+| `scripts/` | the project's own checks: floorplan targets, layout, clock tree, Vt share, routed layout, scan shift, port and two-copy timing, hand-off SDC, idle power, hand-off package |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 
 ## Building and testing
 
 The build needs OpenROAD-flow-scripts (`FLOW_HOME`), the ASAP7 platform that
-it ships, the tools listed in `tools/README.rst`, Verilator, KLayout, Python 3
+it ships, the tools listed in `tools/README.rst`, OpenSTA (`sta`), Verilator, KLayout, Python 3
 with pytest, and the `signoff` command, which is the project's sign-off and a
 required tool. `build/` may be a link to a cache folder.
 
@@ -143,36 +153,45 @@ The test command, which CI runs, is
 
     make test
 
-On a clean clone with an empty `HOME` it took 19.1 minutes at 8 threads at
-commit `e3a46e7`, of it 8 minutes in sign-off's mutant check. It was not
-timed again for the release, whose longer arithmetic run makes the mutant
-check slower.
+On a clean clone with an empty `HOME` it took 13 minutes 19 seconds at 8
+threads at commit `80c1892` (with the release run's idle-power check on the
+same machine). About 5.5 minutes went to sign-off's lock, design, bench,
+mutant and coverage checks (the mutants 5 minutes 21 seconds), 4 to
+synthesis, placement and the checks of the placed layout, 2.5 to the clock
+tree, routing, final views, ECO 1 and the routed checks, and 1 to the two
+equivalence proofs. At `a13d535`, before ECO 1, it took 12 minutes 13
+seconds.
 
 It runs the model tests, sign-off's lock, design, bench, mutant and coverage
 checks, the four-state check, the flow at full size from synthesis through
-detailed routing, the ECO and the final views, the floorplan, layout and
-routed-layout checks, placed timing, early sign-off on the placed layout, the
-clock-tree check, the Vt share of the final netlist, and the equivalence of
-the synthesized and the final netlists against the RTL. The routed-layout
-check fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro, an unconnected supply, an unrouted net, a router violation
-or negative slack that signoff/pending does not list.
+detailed routing, the routed repair and the final views of release 1.0, ECO
+1 on them, the floorplan, layout and routed-layout checks, placed timing,
+early sign-off on the placed layout, the clock-tree and clock-wire checks,
+the Vt share of the final netlist, and the equivalence of the synthesized
+and the final netlists against the RTL. The routed-layout check fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro,
+an unconnected supply, an unrouted net, a router violation or negative slack
+that signoff/pending does not list.
 
-`make signoff` builds the level to GDS, runs the whole sign-off at the
-release bars (`signoff run signoff/skipper_dcp.toml --release`) and, beside
-it, the project's own checks (idle power on the final netlist, four-state,
-floorplan, clock tree on the estimated and the routed tree, clock wire,
-`scan_en` tree, Vt share, final equivalence, port and two-copy timing and the
-scan shift of the final netlist), and then writes the hand-off package
-(`make handoff`) in `build/skipper_dcp-lanes10/handoff`. The package holds
-GDS, LEF, the Liberty views of both modes at SS, TT and FF, the netlists,
-SPEF, the SDC of each mode and the sign-off record, with a manifest of
-SHA-256 sums, and is refused unless the sign-off of the same files passed.
-A release run compares its figures with runs/signoff.csv and cannot write
-it, so after a change of the layout `make signoff_record` writes the record
-in a run of its own, to be committed before the release run.
-`make synth`, `make floorplan`, `make
-place`, `make cts`, `make route`, `make eco` and `make final` run single
-stages. A stage is redone only when the content of its inputs changes, and
-THREADS (8 by default) is one of them, since results repeat only at a fixed
-thread count.
+`make signoff` builds release 1.0 and ECO 1 to GDS, runs the whole sign-off
+of the ECO layout at the release bars
+(`signoff run signoff/skipper_dcp_eco1.toml --release`) and, beside it,
+every project check on that layout (routed layout, abstract, port and
+two-copy timing, hand-off SDC, clock tree as built and routed, clock wire,
+`scan_en` tree, Vt share, final equivalence, floorplan, four-state, scan
+shift of the final netlist and idle power). It then writes the hand-off
+package (`make handoff`) in `build/skipper_dcp-lanes10-eco1/handoff`. The
+package holds GDS, LEF, the Liberty views of both modes at SS, TT and FF,
+the netlists, SPEF, the SDC of each mode at SS and FF and the sign-off
+record, with a manifest of SHA-256 sums and the verdict of each project
+check. It is refused unless the sign-off of the same files passed, and it is
+marked signed off only when every project check passed too. `make
+signoff_base` does the same for the release 1.0 layout, and `LAYOUT=base`
+points any routed check at it. A release run compares its figures with
+runs/signoff.csv and cannot write it, so after a change of the layout
+`make signoff_record` writes the record in a run of its own, to be committed
+before the release run. `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make eco`, `make final` and `make eco1` run
+single stages. A stage is redone only when the content of its inputs
+changes, and THREADS (8 by default) is one of them, since results repeat
+only at a fixed thread count.
