@@ -95,7 +95,8 @@ known and not worked off.
   only in the scan shift test of the netlist, and the rules for leaving test
   (interface document, section 5) rest on the document alone.
 * The idle-power check runs the steady run, whose fill takes about 1.3 ms of
-  simulated time, so it takes about two hours on a netlist and is not in CI.
+  simulated time, so it takes one to two hours on a netlist (about one in
+  the release 1.1 run) and is not in CI.
 * A second Doppler path weaker than about 0.35 of the main one in amplitude is
   dropped by the dominance rule for peak 2 (specification, section 4.5).
 * The five latches at the heads of the scan chains borrow, so timing reports
