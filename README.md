@@ -27,8 +27,9 @@ Figures come from the ECO 1 layout, which `make eco1` builds from the release
 1.0 database (`make final` at 8 threads in a clean build folder), and from
 the release run of `make signoff` on it in a clean clone of `664a70e`
 (fast-forwarded to the record commit `5886270` and the hand-off fix `2b3e933`
-during the run, neither an input of it), unless a row names another run. Cells and their places are those of release 1.0; the
-ECO changed the wires of 36 nets. The RTL is frozen at commit `bd9b251`
+during the run, neither an input of it), unless a row names another run.
+Cells and their places are those of release 1.0, and the ECO changed the
+wires of 36 nets. The RTL is frozen at commit `bd9b251`
 (assertions added at `9500e6e`, netlist unchanged), and the core at
 308.016 x 190.890 um.
 
