@@ -742,3 +742,73 @@ bank is accessed, about 0.9% of the burst's cycles from reads and up to
 The standard-cell idle share of section 11 is unchanged in kind, and the
 whole macro's idle power then rests on the standard cells and the SRAMs'
 leakage.
+
+14 The low-power 1.5 GHz grade
+==============================
+
+14.1 Scope
+----------
+
+The low-power 1.5 GHz grade (level ``skipper_dcp_1500_lp``) is the 1.5 GHz
+grade of section 12 with the bank gates of section 13. Ports, registers,
+function, cycle counts, the 666.6 ps period and the bounds that follow from
+it, the outline, pin shapes and order, the M9 supply straps, the macro
+placement and the grid are those of section 12, so the grade takes the same
+place in the row. Every limit of section 11 holds for it, with the figures
+of section 12.2. Its own limits add a steady-burst power of at most 140 mW
+by sign-off (each SRAM taken as 4 mW while accessed) and a whole-macro idle
+power of at most 10 mW at TT, SRAMs included.
+
+The released RTL is not changed. The grade applies the patch of section 13
+and then one more (``revision/bank_enable.patch``), which changes only the
+bank gate's enable, to a copy of ``rtl/``, and the grade's design file names
+that copy.
+
+14.2 Bank gate enable
+---------------------
+
+The bank gates, their clock, test enable and output are those of section
+13.2, and so are the 33 clock gates. Only the enable differs, as listed
+below.
+
+=====================================  ==================================
+Item                                   Value
+=====================================  ==================================
+Enable                                 the bank's rising-edge channel
+                                       register ``channel_ce``, on the
+                                       history unit's gated clock
+Copy at the SRAM                       ``launch_ce`` (the SRAM's
+                                       ``ce_in``) takes ``channel_ce`` at
+                                       each falling edge of ``clk``
+Enable setup at the gate               one period less the tree offset
+                                       between gate and register
+Enable hold at the gate                the tree offset, since the gate is
+                                       clocked ahead of the register
+=====================================  ==================================
+
+The gate's latch is open while ``clk`` is low, and in that phase
+``channel_ce`` and ``launch_ce`` hold the same value, in operation, in reset
+(``channel_ce`` is cleared while the history unit's gate is open), at the
+first access after idle and after scan shift. The gate therefore passes
+exactly the rising edges at which ``ce_in`` is 1, as in section 13.2, and
+every output and cycle count is unchanged.
+
+At 666.6 ps the falling-edge strobe would leave the enable half a period
+less the tree offset, since the gate is clocked earlier than the strobe
+register. The register's whole period removes that limit. Its enable
+changes at the edge at which the gate's latch closes, so the gate's clock
+must arrive before the register's output changes. In the layout this is the
+enable's hold check at the gate. In a netlist simulation without delays the
+same order must hold in simulation steps, and the project's edge check
+requires, for each bank, exactly one SRAM clock edge in each cycle with
+``ce_in`` set at the edge and none in any other cycle while ``scan_en`` is
+low.
+
+14.3 Clock tree
+---------------
+
+As in section 13.3, the layout sets the sixteen bank gates to ICGx4 and
+places each beside its SRAM's clock pin before the tree is built, and the
+tree is balanced through the gate. The limits of section 10.4 (380 ps and
+60 ps over every ``clk`` sink, SRAM clock pins included) hold unchanged.
+The enable's setup at SS and hold at FF are reported for each bank.
