@@ -32,6 +32,16 @@ GRADE_1500_SETTINGS := LANE_FENCE=1 CLOCK_TRUNK_RANGE=1 PDN_CENTER_STRAPS=1
 # sign-off's (runs/bank_gate_closure.rst).
 GRADE_LP_SETTINGS := CLOCK_TRUNK_RANGE=1 BANK_GATE_CELL=ICGx4_ASAP7_75t_L ECO_EXTRACT_FIRST=1
 
+# GRADE=1500lp is release 2.0 with the bank gates of release 2.1: release
+# 2.0's period, outline, pins, grid and flow settings, release 2.1's bank-gate
+# step and repair order. At 666.6 ps the gates take their enable from the
+# channel register (revision/bank_enable.patch, on top of release 2.1's
+# patch). BANK_ENABLE=strobe leaves that patch out and builds in a folder of
+# its own, for the trial of release 2.1's enable at this period.
+GRADE_1500_LP_SETTINGS := $(GRADE_1500_SETTINGS) BANK_GATE_CELL=ICGx4_ASAP7_75t_L ECO_EXTRACT_FIRST=1 \
+                          ECO_HOLD_KEPT_CELLS=1
+BANK_ENABLE ?= register
+
 ifeq ($(GRADE),1350)
 GRADE_TAG      :=
 CORE_PERIOD_PS := 740.7
@@ -51,8 +61,23 @@ DESIGN_JSON    := design_lp.json
 GRADE_SETTINGS := CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(GRADE_LP_SETTINGS)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 8
+else ifeq ($(GRADE),1500lp)
+GRADE_TAG      := _1500_lp
+CORE_PERIOD_PS := 666.6
+DESIGN_JSON    := design_1500_lp.json
+GRADE_SETTINGS := CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(GRADE_1500_LP_SETTINGS)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 8
 else
-$(error GRADE is $(GRADE), not 1350, 1500 or lp)
+$(error GRADE is $(GRADE), not 1350, 1500, lp or 1500lp)
+endif
+
+ifeq ($(BANK_ENABLE),register)
+BANK_ENABLE_TAG :=
+else ifeq ($(BANK_ENABLE)$(GRADE),strobe1500lp)
+BANK_ENABLE_TAG := _strobe
+else
+$(error BANK_ENABLE is $(BANK_ENABLE), not register, or strobe with GRADE=1500lp)
 endif
 
 # The constraints take the core period from the environment. It goes into
@@ -60,7 +85,7 @@ endif
 # stages that read it.
 export CORE_PERIOD_PS
 
-BUILD := build/$(DESIGN)$(GRADE_TAG)-lanes$(LANES)
+BUILD := build/$(DESIGN)$(GRADE_TAG)$(BANK_ENABLE_TAG)-lanes$(LANES)
 
 # The layout that the routed checks, views, sign-off and hand-off read. At
 # 1.35 GHz that is ECO 1 on the release 1.0 database, or that database itself
@@ -76,6 +101,11 @@ LAYOUT := lp
 LAYOUT_DIR := $(BUILD)
 LAYOUT_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
 LAYOUT_SIGNOFF_NAME   := $(DESIGN)_lp
+else ifeq ($(GRADE),1500lp)
+LAYOUT := 1500_lp
+LAYOUT_DIR := $(BUILD)
+LAYOUT_SIGNOFF_CONFIG := signoff/$(DESIGN)_1500_lp.toml
+LAYOUT_SIGNOFF_NAME   := $(DESIGN)_1500_lp
 else
 LAYOUT ?= eco1
 ifeq ($(LAYOUT),base)
@@ -104,8 +134,26 @@ $(error $(REVISION_PATCH) does not apply to rtl/)
 endif
 endif
 
+# The low-power 1.5 GHz grade applies the enable patch to release 2.1's copy,
+# kept in rtl_lp beside its own.
+ENABLE_PATCH := revision/bank_enable.patch
+ifeq ($(GRADE),1500lp)
+REVISION_RTL    := $(BUILD)/rtl
+REVISION_STATUS := $(shell scripts/revision_rtl.sh rtl $(REVISION_PATCH) \
+                     $(if $(BANK_ENABLE_TAG),$(REVISION_RTL),$(BUILD)/rtl_lp) >&2 && echo ok)
+ifeq ($(REVISION_STATUS)$(BANK_ENABLE_TAG),ok)
+REVISION_STATUS := $(shell scripts/revision_rtl.sh $(BUILD)/rtl_lp $(ENABLE_PATCH) $(REVISION_RTL) >&2 && echo ok)
+endif
+ifneq ($(REVISION_STATUS),ok)
+$(error $(REVISION_PATCH) or $(ENABLE_PATCH) does not apply)
+endif
+endif
+
 # the sources in the order that sign-off reads them
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+ifneq ($(BANK_ENABLE_TAG),)
+RTL_FILES := $(patsubst build/$(DESIGN)$(GRADE_TAG)-lanes$(LANES)/rtl/%,$(REVISION_RTL)/%,$(RTL_FILES))
+endif
 ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN_JSON) names no RTL files)
 endif
@@ -219,11 +267,27 @@ $(CTS_DEF): $(BUILD)/cts.stamp
 CLOCK_TREE_MAX_INSERTION ?= 380
 CLOCK_TREE_MAX_SKEW      ?= 60
 
+# With the enable from the channel register, the bank gates' enable setup at
+# SS and hold at FF follow the tree offset, so each is listed at both corners,
+# one session a corner, in the same report. $(call bank_gate_enable,RUN,DEF,SPEF_PREFIX,REPORT)
+ifeq ($(GRADE),1500lp)
+BANK_GATE_CORNERS := slow fast
+bank_gate_enable = for corner in $(BANK_GATE_CORNERS); do \
+	  $(1) RUN_SCRIPT=$(CURDIR)/scripts/bank_gate_enable.tcl RUN_LOG_NAME_STEM=bank_gate_enable_$$corner \
+	    LAYOUT_IN=$(abspath $(2)) TIMING_SDC=$(abspath $(FLOW_SDC)) TIMING_CORNER=$$corner \
+	    $(if $(3),TIMING_SPEF=$(abspath $(3))$$corner.spef) > $(4).$$corner 2>&1; \
+	  corner_status=$$?; cat $(4).$$corner >> $(4); rm -f $(4).$$corner; \
+	  grep -qx 'bank_gate_enable: PASS' $(4) && test $$corner_status -eq 0 || status=1; \
+	  sed -i 's/^bank_gate_enable: PASS$$/bank_gate_enable: PASS ('$$corner')/' $(4); \
+	done; grep '^bank_gate_enable' $(4)
+endif
+
 clock_tree: $(CTS_DEF)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
 	  LAYOUT_IN=$(abspath $(CTS_DEF)) TIMING_SDC=$(abspath $(FLOW_SDC)) \
 	  MAX_INSERTION=$(CLOCK_TREE_MAX_INSERTION) MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
 	  > $(BUILD)/clock_tree.rpt 2>&1; status=$$?; \
+	  $(if $(bank_gate_enable),$(call bank_gate_enable,$(FLOW_RUN),$(CTS_DEF),,$(BUILD)/clock_tree.rpt);) \
 	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
 
@@ -366,7 +430,7 @@ include eco/eco1.mk
 # Each release is rebuilt from this checkout by its grade's goal, and its
 # final netlists and DEFs must equal the released files, whatever later grades
 # have added behind their settings.
-RELEASES := 1.1 2.0
+RELEASES := 1.1 2.0 2.1
 
 RELEASE_1.1_GRADE := 1350
 RELEASE_1.1_GOAL  := eco1
@@ -376,13 +440,20 @@ RELEASE_2.0_GRADE := 1500
 RELEASE_2.0_GOAL  := final
 RELEASE_2.0_DIRS  := build/$(DESIGN)_1500-lanes10
 
+RELEASE_2.1_GRADE := lp
+RELEASE_2.1_GOAL  := final
+RELEASE_2.1_DIRS  := build/$(DESIGN)_lp-lanes10
+
 release_views = $(foreach dir,$(RELEASE_$(1)_DIRS),$(dir)/final.v $(dir)/final.def)
 release_file  = runs/release_$(1).sha256
 
 # Release 1.1's hashes were taken from the build of its release commit.
 # Release 2.0's were written by make release_hashes_write RELEASE=2.0
 # GRADE=1500 (scripts/release_hashes.sh), and equal the final netlist and DEF
-# of a clean clone of its release commit 52f5c9b.
+# of a clean clone of its release commit 52f5c9b. Release 2.1's were written
+# by make release_hashes_write RELEASE=2.1 GRADE=lp, and equal the netlist of
+# its hand-off package and the DEF of its sign-off record (release commit
+# 780e013).
 RELEASE_HASHES := $(foreach release,$(RELEASES),$(call release_file,$(release)))
 RELEASE_CHECKS := $(addprefix release_hashes_,$(RELEASES))
 
@@ -559,6 +630,7 @@ test ci:
 	$(MAKE) --no-print-directory GRADE=1350 $(CI_TARGETS)
 	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=lp $(filter-out model_test,$(CI_TARGETS))
+	$(MAKE) --no-print-directory GRADE=1500lp $(filter-out model_test,$(CI_TARGETS))
 	$(MAKE) --no-print-directory release_hashes
 
 # insertion delay and skew on the final layout with its extracted wires
@@ -569,6 +641,7 @@ clock_tree_routed: $(LAYOUT_DEF)
 	  TIMING_SDC=$(abspath $(FLOW_SDC)) \
 	  MAX_INSERTION=$(CLOCK_TREE_MAX_INSERTION) MAX_SKEW=$(CLOCK_TREE_MAX_SKEW) \
 	  > $(LAYOUT_DIR)/clock_tree_routed.rpt 2>&1; status=$$?; \
+	  $(if $(bank_gate_enable),$(call bank_gate_enable,$(LAYOUT_FLOW_RUN),$(LAYOUT_DEF),$(LAYOUT_DIR)/final_,$(LAYOUT_DIR)/clock_tree_routed.rpt);) \
 	  grep '^clock_tree' $(LAYOUT_DIR)/clock_tree_routed.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(LAYOUT_DIR)/clock_tree_routed.rpt
 
@@ -622,8 +695,9 @@ HANDOFF_FILES = \
 PROJECT_CHECKS   := check_routed check_lef port_timing pair_timing handoff_sdc_check clock_tree \
                     clock_tree_routed clock_wire scan_enable vt_share_final equiv_final \
                     check_floorplan xcheck scan_shift idle_power \
-                    $(if $(filter 1500 lp,$(GRADE)),abstract_compare) \
-                    $(if $(filter lp,$(GRADE)),bank_clock_activity)
+                    $(if $(filter 1500 lp 1500lp,$(GRADE)),abstract_compare) \
+                    $(if $(filter lp 1500lp,$(GRADE)),bank_clock_activity) \
+                    $(if $(filter 1500lp,$(GRADE)),bank_edges)
 CHECK_STATUS_DIR := $(LAYOUT_DIR)/check_status
 LAYOUT_CHECK_VARS = POWER_NETLIST=$(LAYOUT_DIR)/final.v POWER_SPEF=$(LAYOUT_DIR)/final_slow.spef \
                     SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_SHIFT_DIR=$(LAYOUT_DIR)/scan_shift
@@ -651,7 +725,7 @@ signoff_record: $(LAYOUT_DEF)
 SIGNOFF_MODE ?= --release
 
 .PHONY: signoff signoff_base signoff_run signoff_checks
-signoff: $(LAYOUT_DEF) views $(if $(filter 1500 lp,$(GRADE)),release_layout)
+signoff: $(LAYOUT_DEF) views $(if $(filter 1500 lp 1500lp,$(GRADE)),release_layout)
 	$(MAKE) --no-print-directory -j 2 signoff_run signoff_checks; \
 	  status=$$?; $(MAKE) --no-print-directory handoff && exit $$status
 

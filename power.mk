@@ -15,11 +15,17 @@ endif
 # idle limit of the specification, section 11
 IDLE_POWER_MAX_PERCENT      := 15
 
-# Idle limit of the whole macro, SRAMs included, for the low-power revision
-# alone. The other grades clock every SRAM in idle, so their figure is only
+# Idle limit of the whole macro, SRAMs included, for the grades with bank
+# gates. The other grades clock every SRAM in idle, so their figure is only
 # reported.
-ifeq ($(GRADE),lp)
+ifneq ($(filter lp 1500lp,$(GRADE)),)
 IDLE_MACRO_MAX_MW ?= 10
+endif
+
+# With the enable from the channel register, every enabled edge must also
+# reach the SRAM, since a late gate clock could drop one.
+ifeq ($(GRADE),1500lp)
+BANK_CLOCK_EXACT ?= 1
 endif
 
 # the share of pins that sign-off asks of its own power run
@@ -137,5 +143,6 @@ bank_clock_activity:
 	python3 scripts/bank_clock_activity.py --windows $(POWER_DIR)/windows.txt \
 	  --idle-log $(POWER_DIR)/idle_run.log --burst-log $(POWER_DIR)/burst_run.log \
 	  --netlist $(POWER_NETLIST) $(addprefix --macro ,$(POWER_MACROS)) --scope $(POWER_SCOPE) \
-	  --files $(POWER_ACTIVITY_FILES) --min-banks $(POWER_MIN_BANKS) > $(POWER_DIR)/bank_clock_activity.rpt; \
+	  --files $(POWER_ACTIVITY_FILES) --min-banks $(POWER_MIN_BANKS) $(if $(BANK_CLOCK_EXACT),--exact) \
+	  > $(POWER_DIR)/bank_clock_activity.rpt; \
 	  status=$$?; cat $(POWER_DIR)/bank_clock_activity.rpt; exit $$status

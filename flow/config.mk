@@ -96,6 +96,10 @@ export SETUP_SLACK_MARGIN = 0
 # 1 reads the routed wires before the constraints in the routed repair
 export ECO_EXTRACT_FIRST ?= 0
 
+# 1 lets the routed repair put delay buffers ahead of a kept cell, such as a
+# scan enable latch, whose hold it cannot otherwise meet
+export ECO_HOLD_KEPT_CELLS ?= 0
+
 # Timing is repaired in the POST hook, after the constraints are read again
 # on the propagated clocks, so that the port budgets follow the tree. The
 # flow has unset SDC_FILE by then.

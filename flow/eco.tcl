@@ -173,11 +173,40 @@ repair_timing -hold -hold_margin $hold_margin
 set hold_buffer     $::env(ECO_HOLD_BUFFER)
 set straggler_limit 4
 foreach pin_name [lsort -unique [lmap miss [endpoints_below min $hold_margin] {lindex $miss 1}]] {
+  # The scan enable tree is kept from repair, and its latches at the far
+  # end of the tree from the port can still miss hold at FF. With
+  # ECO_HOLD_KEPT_CELLS the latch and its input net are released for the
+  # buffers and kept again after them, buffers included.
+  set kept {}
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  if {$::env(ECO_HOLD_KEPT_CELLS) && [$inst isDoNotTouch]} {
+    set net [[$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]] getNet]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    set kept [list $inst $net]
+  }
   set count 0
   while {$count < $straggler_limit && [hold_slack $pin_name] < $hold_margin} {
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin_name] \
       -buffer_name eco_hold -net_name eco_hold
     incr count
+  }
+  if {[llength $kept] > 0} {
+    set net [[$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]] getNet]
+    while {[$net getName] ne [[lindex $kept 1] getName]} {
+      $net setDoNotTouch 1
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      $driver setDoNotTouch 1
+      set net [[$driver findITerm A] getNet]
+    }
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    puts "eco: $pin_name released from the kept cells for $count delay buffers"
   }
   puts [format "eco: %s took %d delay buffers, hold slack %.1f ps" \
           $pin_name $count [hold_slack $pin_name]]
