@@ -37,9 +37,13 @@ GRADE_LP_SETTINGS := CLOCK_TRUNK_RANGE=1 BANK_GATE_CELL=ICGx4_ASAP7_75t_L ECO_EX
 # step and repair order. At 666.6 ps the gates take their enable from the
 # channel register (revision/bank_enable.patch, on top of release 2.1's
 # patch). BANK_ENABLE=strobe leaves that patch out and builds in a folder of
-# its own, for the trial of release 2.1's enable at this period.
+# its own, for the trial of release 2.1's enable at this period. The routed
+# repair may also buffer ahead of the center scan_en latch and split the
+# center region's scan_en buffer, both kept from repair otherwise, since at
+# this period they missed hold at FF and the slew limit
+# (runs/grade_1500_lp.rst).
 GRADE_1500_LP_SETTINGS := $(GRADE_1500_SETTINGS) BANK_GATE_CELL=ICGx4_ASAP7_75t_L ECO_EXTRACT_FIRST=1 \
-                          ECO_HOLD_KEPT_CELLS=1
+                          ECO_HOLD_KEPT_MARGIN=15 ECO_SCAN_ENABLE_FANOUT=16
 BANK_ENABLE ?= register
 
 ifeq ($(GRADE),1350)

@@ -96,9 +96,14 @@ export SETUP_SLACK_MARGIN = 0
 # 1 reads the routed wires before the constraints in the routed repair
 export ECO_EXTRACT_FIRST ?= 0
 
-# 1 lets the routed repair put delay buffers ahead of a kept cell, such as a
-# scan enable latch, whose hold it cannot otherwise meet
-export ECO_HOLD_KEPT_CELLS ?= 0
+# Above 0, the routed repair puts delay buffers ahead of a kept cell, such as
+# a scan enable latch, until its hold reaches this margin in ps. The kept net
+# is routed again after the repair, so it takes more than the other pins.
+export ECO_HOLD_KEPT_MARGIN ?= 0
+
+# Above 0, the routed repair splits a scan_en region buffer that drives more
+# branches than this, since repair cannot touch the kept scan_en tree
+export ECO_SCAN_ENABLE_FANOUT ?= 0
 
 # Timing is repaired in the POST hook, after the constraints are read again
 # on the propagated clocks, so that the port budgets follow the tree. The

@@ -161,6 +161,79 @@ if {[llength $setup_misses] == 0 && [llength $hold_misses] == 0 && $drv_misses =
 remove_fillers
 set before [snapshot $block]
 
+# A scan_en region buffer that drives many branches across the center band
+# breaks the slew limit at its far branches, and the tree is kept from
+# repair. With ECO_SCAN_ENABLE_FANOUT, such a buffer is split: the branches
+# are halved along the longer side of their spread until each part is within
+# the fanout, and each part gets its own buffer of the same cell at its
+# loads' centroid, fed from the same net.
+proc load_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [load_groups [lrange $sorted $half end] $size]]
+}
+
+if {$::env(ECO_SCAN_ENABLE_FANOUT) > 0} {
+  foreach region [$block getInsts] {
+    if {![regexp {^scan_enable_rise_(west|center|east)$} [$region getName]]} {
+      continue
+    }
+    set output [[$region findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set parts [load_groups $loads $::env(ECO_SCAN_ENABLE_FANOUT)]
+    if {[llength $parts] == 1} {
+      continue
+    }
+    set input [[$region findITerm A] getNet]
+    set master [$region getMaster]
+    set kept [concat [list $input $output $region] [lmap load $loads {[lindex $load 2] getInst}]]
+    foreach object $kept {
+      $object setDoNotTouch 0
+    }
+    set count 0
+    foreach part $parts {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]))}]
+      if {$count == 0} {
+        set inst $region
+        set net  $output
+      } else {
+        set inst [odb::dbInst_create $block $master "[$region getName]_part$count"]
+        set net  [odb::dbNet_create $block "[$region getName]_part${count}_out"]
+        [$inst findITerm A] connect $input
+        [$inst findITerm Y] connect $net
+        foreach load $part {
+          [lindex $load 2] disconnect
+          [lindex $load 2] connect $net
+        }
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+      }
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
+    puts "eco: [$region getName] split into [llength $parts] buffers of [llength $loads] branches"
+  }
+}
+
 global_route -start_incremental
 
 repair_design
@@ -172,21 +245,33 @@ repair_timing -hold -hold_margin $hold_margin
 # limit.
 set hold_buffer     $::env(ECO_HOLD_BUFFER)
 set straggler_limit 4
-foreach pin_name [lsort -unique [lmap miss [endpoints_below min $hold_margin] {lindex $miss 1}]] {
-  # The scan enable tree is kept from repair, and its latches at the far
-  # end of the tree from the port can still miss hold at FF. With
-  # ECO_HOLD_KEPT_CELLS the latch and its input net are released for the
-  # buffers and kept again after them, buffers included.
+set kept_margin     $::env(ECO_HOLD_KEPT_MARGIN)
+set stragglers [lmap miss [endpoints_below min $hold_margin] {lindex $miss 1}]
+if {$kept_margin > 0} {
+  foreach miss [endpoints_below min $kept_margin] {
+    set pin_name [lindex $miss 1]
+    if {[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] isDoNotTouch]} {
+      lappend stragglers $pin_name
+    }
+  }
+}
+foreach pin_name [lsort -unique $stragglers] {
+  # The scan enable tree is kept from repair, and a latch near the port can
+  # still miss hold at FF. With ECO_HOLD_KEPT_MARGIN the latch and its input
+  # net are released for the buffers and kept again after them, buffers
+  # included.
   set kept {}
+  set target $hold_margin
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
-  if {$::env(ECO_HOLD_KEPT_CELLS) && [$inst isDoNotTouch]} {
+  if {$kept_margin > 0 && [$inst isDoNotTouch]} {
     set net [[$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]] getNet]
     $inst setDoNotTouch 0
     $net setDoNotTouch 0
     set kept [list $inst $net]
+    set target $kept_margin
   }
   set count 0
-  while {$count < $straggler_limit && [hold_slack $pin_name] < $hold_margin} {
+  while {$count < $straggler_limit && [hold_slack $pin_name] < $target} {
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin_name] \
       -buffer_name eco_hold -net_name eco_hold
     incr count
