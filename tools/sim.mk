@@ -28,8 +28,10 @@ gate_run = $(SIMULATOR) sim -f $(1) --top $(2) --threads 1 +notimingchecks \
 # =============================================================================
 
 # $(call netlist_run,FILE_LIST,TOP,PLUSARGS)
-# The kit's cell models run without their specify blocks.
-netlist_run = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 1 $(3)
+# The kit's cell models run without their specify blocks. The build is held
+# to one thread too, since it otherwise takes every core for a few seconds
+# and runs go side by side.
+netlist_run = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify --threads 1 --build-threads 1 $(3)
 
 # =============================================================================
 # Activity runs
