@@ -174,6 +174,7 @@ include tools/tools.mk
 include checks.mk
 include views.mk
 include power.mk
+include edges.mk
 
 .PHONY: all synth floorplan place cts clock_tree route congestion_picture eco final check_floorplan \
         timing picture routed_picture check_routed FORCE

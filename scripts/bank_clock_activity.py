@@ -126,8 +126,10 @@ def judge(args):
         print(f"bank_clock_activity: {label} window {start} to {end} ns")
     print(f"bank_clock_activity: {'SRAM':40s} {'idle clock':>11s} {'enabled':>8s} "
           f"{'burst clock':>11s} {'enabled':>8s}")
+    if args.exact:
+        print("bank_clock_activity: each SRAM's burst clock edges must equal its enabled edges")
     clocked_idle = 0
-    over_burst = 0
+    burst_faults = 0
     for name in instances:
         idle = counts["idle"].get(name)
         burst = counts["burst"].get(name)
@@ -138,15 +140,19 @@ def judge(args):
         if idle is not None and idle[0] > 0:
             clocked_idle += 1
             failures.append(f"{name}: {idle[0]} clock edges in the idle window")
-        if burst is not None and burst[0] > burst[1]:
-            over_burst += 1
+        if burst is not None and args.exact and burst[0] != burst[1]:
+            burst_faults += 1
+            failures.append(f"{name}: {burst[0]} clock edges in the burst against {burst[1]} enabled edges")
+        elif burst is not None and burst[0] > burst[1]:
+            burst_faults += 1
             failures.append(f"{name}: {burst[0]} clock edges in the burst, {burst[1]} of them enabled")
     for label in ("idle", "burst"):
         clock = sum(value[0] for value in counts[label].values())
         enabled = sum(value[1] for value in counts[label].values())
         print(f"bank_clock_activity: {label} total {clock} clock edges, {enabled} enabled edges")
+    burst_rule = "clock edges unequal to enabled edges" if args.exact else "more clock edges than enabled edges"
     print(f"bank_clock_activity: {clocked_idle} of {len(instances)} SRAMs clocked in idle, "
-          f"{over_burst} with more clock edges than enabled edges in the burst")
+          f"{burst_faults} with {burst_rule} in the burst")
     for failure in failures:
         print(f"bank_clock_activity: {failure}")
     print("bank_clock_activity: FAIL" if failures else "bank_clock_activity: PASS")
@@ -167,6 +173,8 @@ def main():
     parser.add_argument("--scope", required=True, help="design instance under the testbench, with '/'")
     parser.add_argument("--files", nargs="+", required=True, help="inputs of the window runs")
     parser.add_argument("--min-banks", type=int, required=True)
+    parser.add_argument("--exact", action="store_true",
+                        help="burst clock edges must equal the enabled edges, not merely stay at or below them")
     args = parser.parse_args()
     try:
         return judge(args)
