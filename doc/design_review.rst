@@ -21,7 +21,15 @@ a review of its RTL patch and the constraints, given only the specification,
 the interface document and those files. That review also ran each patched
 bank against the released one for 200,000 random cycles with idle stretches,
 resets in mid-access, ``scan_en`` pulses and unknown start values, and read,
-valid, SRAM output and memory contents matched in every cycle.
+valid, SRAM output and memory contents matched in every cycle. Rows F1 to
+F3 come from a review of the plan for the low-power 1.5 GHz grade, and rows
+M1 and M2 from a review of its enable patch, the constraints and the
+bank-gate flow step, given only the specification, the interface document
+and those files. That review also ran a patched bank for 20,000 random
+cycles with back-to-back accesses, idle stretches, the history unit's gate
+stopping and starting and resets in mid-access, and the SRAM saw exactly one
+edge in each cycle with its chip enable set and none in any other, with the
+same access counts as release 2.1's bank.
 
 .. list-table::
    :header-rows: 1
@@ -415,4 +423,60 @@ valid, SRAM output and memory contents matched in every cycle.
        SRAMs stay on ``clk``, and the wrapper's banner still said unit gate.
      - low
      - Both comments corrected in the patch.
+     - Document review.
+   * - F1
+     - Gates fed at the depth of their enable registers put the SRAM pins a
+       gate stage (about 55 ps) later, at about 310 to 343 ps, and the skew
+       over every ``clk`` sink would reach about 77 to 88 ps against 60 ps.
+     - medium
+     - The gate stays one stage above its SRAM pin, and the tree balances
+       through it (specification, section 14.3).
+     - ``make GRADE=1500lp clock_tree`` and ``clock_tree_routed`` over every
+       ``clk`` sink, SRAM clock pins included.
+   * - F2
+     - A copy of the falling-edge strobe beside each gate keeps the cause.
+       The enable's slack follows the tree offset between gate and launch
+       register, not the 2.9 to 4.7 µm of wire, and at 666.6 ps the half
+       period leaves about −2 ps.
+     - medium
+     - The enable comes from the rising-edge channel register, with a whole
+       period less the offset (``revision/bank_enable.patch``).
+     - Per-bank enable setup at SS and hold at FF in the grade's clock tree
+       reports, as built and routed, and sign-off slack.
+   * - F3
+     - With the enable from the channel register, a netlist simulation that
+       reaches the gate's clock pin later than the register's output changes
+       passes an extra SRAM edge with chip enable low, which changes no
+       output, and the kit's model could drop a real edge. An assertion that
+       the enable equals the strobe holds by construction.
+     - medium
+     - A per-bank edge check bound into the gate-level runs of the locked
+       testbench: exactly one SRAM clock rise in each cycle with chip enable
+       set at the edge and none in any other while ``scan_en`` is low. The
+       bank clock activity check requires, on this grade, the burst's edges
+       to equal the enabled edges.
+     - ``make GRADE=1500lp bank_edges`` on the synthesized and final
+       netlists, ``bank_clock_activity`` on the final netlist, each seen
+       failing on a netlist copy.
+   * - M1
+     - At the first capture edge after a scan shift, ``launch_ce`` (a
+       falling-edge scan flop whose scan enable passes a latch) has shifted
+       once more at the fall after the last shift edge, so it can differ
+       from ``channel_ce``. The gate then passes an edge with chip enable low
+       or stops one with it set, and the specification's claim that the two
+       are equal after scan shift was wrong.
+     - medium
+     - No change to the design. The SRAM is outside the chains and its
+       contents are undefined after test, so no scan result changes. The
+       specification (section 14.2) and the interface document (section 5)
+       state the exception. Making the 32 strobe flops non-scan was the
+       other fix, and was not taken, since it changes the chains.
+     - Document review. The edge check covers operation only, since no
+       testbench run raises ``scan_en``.
+   * - M2
+     - The interface document's scope named the low-power revision but not
+       the new grade, and its claim that the bank gates change nothing at
+       the ports did not hold in that capture cycle.
+     - low
+     - Scope names section 14, and section 5 gives the capture cycle.
      - Document review.

@@ -11,10 +11,12 @@ testbench. Formats and arithmetic are those of the Skipper-DCP specification
 (sections 3 and 4). Times on the chains are counted in rising ``clk`` edges,
 and on the APB in rising ``pclk`` edges.
 
-Everything below holds unchanged for both grades and for the low-power
-revision (specification, section 13). The revision's bank gates stop an
-SRAM's clock only in cycles in which the SRAM is not accessed, so no port,
-register, cycle count or order of results differs.
+Everything below holds unchanged for both grades, for the low-power
+revision (specification, section 13) and for the low-power 1.5 GHz grade
+(specification, section 14). Their bank gates stop an SRAM's clock only in
+cycles in which the SRAM is not accessed, so no port, register, cycle count
+or order of results differs in operation. Section 5 gives the one capture
+cycle in test in which the low-power 1.5 GHz grade differs.
 
 2 Chains
 ========
@@ -168,3 +170,15 @@ after ``test_mode`` falls                   both resets held for their minimum l
 
 Every register keeps the last scan pattern when ``test_mode`` falls, so the
 chain outputs and the commit handshake are valid only after both resets.
+
+In the low-power 1.5 GHz grade the bank gate takes its enable from the
+rising-edge channel register, and the SRAM's chip enable comes from a
+falling-edge scan flop that still shifts at the fall after the last shift
+rise. In the first capture cycle after a shift the two can therefore hold
+different scan bits, and the SRAM's clock edge at that capture follows the
+channel register's bit, not the chip enable's. An SRAM access in that cycle
+is then lost, or the SRAM sees an edge with its chip enable low, which it
+ignores. The SRAM is not part of a chain and its contents are not defined
+after test, so no scan result changes. From the second capture cycle on,
+and in operation, the gate passes exactly the edges with the chip enable
+set.

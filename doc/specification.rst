@@ -788,10 +788,14 @@ Enable hold at the gate                the tree offset, since the gate is
 
 The gate's latch is open while ``clk`` is low, and in that phase
 ``channel_ce`` and ``launch_ce`` hold the same value, in operation, in reset
-(``channel_ce`` is cleared while the history unit's gate is open), at the
-first access after idle and after scan shift. The gate therefore passes
-exactly the rising edges at which ``ce_in`` is 1, as in section 13.2, and
-every output and cycle count is unchanged.
+(``channel_ce`` is cleared while the history unit's gate is open) and at the
+first access after idle. The gate therefore passes exactly the rising edges
+at which ``ce_in`` is 1, as in section 13.2, and every output and cycle count
+is unchanged. The one exception is the first capture edge after a scan
+shift. ``launch_ce`` is a falling-edge scan flop, which still shifts at the
+fall after the last shift edge, since its scan enable passes through a latch
+(section 9), so it can hold another bit than ``channel_ce`` at that capture
+edge. The interface document gives what the tester sees (section 5).
 
 At 666.6 ps the falling-edge strobe would leave the enable half a period
 less the tree offset, since the gate is clocked earlier than the strobe

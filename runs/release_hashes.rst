@@ -146,3 +146,34 @@ not be copied into another checkout to be built on.
   failing with the lane fence on ("1.5 GHz grade: levers and closure",
   section 5).
 * No sign-off was run.
+
+6 Release 2.1
+=============
+
+``make release_hashes_write RELEASE=2.1 GRADE=lp`` at commit ``971499a``
+(with the Makefile of ``65d215f`` before it was committed) found the
+revision's build up to date and wrote ``runs/release_2.1.sha256``. The
+netlist's hash equals that of ``skipper_dcp.v`` in the revision's hand-off
+package, and the DEF's equals the one that the revision's sign-off record
+run read, both from release commit ``780e013``.
+
+=========================================  ====================================================================
+File                                       SHA-256
+=========================================  ====================================================================
+``build/skipper_dcp_lp-lanes10/final.v``   ``1c415e3112347938cc1c5e7cc6b69866ab678ea2fa4e534a1728afb6cac71f5a``
+``build/skipper_dcp_lp-lanes10/final.def`` ``ba9df9b78ec1b2c7eb5513ca6a04984506f114d2472cd0a644fed6f678aa3212``
+=========================================  ====================================================================
+
+At commit ``770fc87`` the flow's settings file had new settings of the
+low-power 1.5 GHz grade (all off by default), so every stage of the
+revision was redone from synthesis. The check was run with a changed
+setting and then as it stands, at 8 threads, beside other runs.
+
+===  =============================================  ===========================  ========
+Run  Command                                        Stages redone                Result
+===  =============================================  ===========================  ========
+1    ``make release_hashes_2.1 ECO_HOLD_MARGIN=7``  synthesis to final views     2 FAILED
+2    ``make release_hashes_2.1``                    routed repair, final views   2 OK
+===  =============================================  ===========================  ========
+
+``make release_hashes`` now checks releases 1.1, 2.0 and 2.1 in turn.
