@@ -8,7 +8,8 @@ Skipper-DCP has two releases built from one checkout: release 1.1, the
 file in ``runs/`` with the SHA-256 of its final netlists and DEFs, and ``make
 release_hashes`` rebuilds both releases and compares them with their files.
 It runs in CI after both grades' targets, so it has nothing left to build
-there. Every run below used 8 threads, one flow run at a time, on
+there. Release 2.1, the low-power revision, joined the check later
+(section 6). Every run below used 8 threads, one flow run at a time, on
 2026-12-24. The runs of sections 2 and 3 used the Makefile of commit
 ``693a36b`` before it was committed, except the last run of section 2, which
 ran on the commit itself.
@@ -164,7 +165,7 @@ File                                       SHA-256
 ``build/skipper_dcp_lp-lanes10/final.def`` ``ba9df9b78ec1b2c7eb5513ca6a04984506f114d2472cd0a644fed6f678aa3212``
 =========================================  ====================================================================
 
-At commit ``770fc87`` the flow's settings file had new settings of the
+At commit ``a4d835d`` the flow's settings file had new settings of the
 low-power 1.5 GHz grade (all off by default), so every stage of the
 revision was redone from synthesis. The check was run with a changed
 setting and then as it stands, at 8 threads, beside other runs.

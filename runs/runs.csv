@@ -106,3 +106,15 @@ bank_clock_activity_lp_synth,2026-12-24,aec8271,bank clock activity on the revis
 idle_power_lp_final,2026-12-24,aec8271,idle power of the revision's final netlist with SPEF: PASS (7.99%; whole macro 6.662 mW against 10),,,,,,,96616
 bank_clock_activity_lp_final,2026-12-24,aec8271,bank clock activity on the revision's final netlist: PASS (0 clock edges in idle; 16640 of 16640 enabled in the burst),,,,,,,96616
 bank_clock_activity_lp_bank5_open,2026-12-24,aec8271,bank clock activity on a copy of the revision's synthesized netlist with bank 5's gate enable tied high: FAIL (bank 5: 2700 clock edges in idle and 114915 of 1024 enabled in the burst; whole macro idle 7.306 mW PASS),,,,,,,85677
+lp1500_trial_strobe,2026-12-24,65d215f,final views of the trial with release 2.1's falling-edge enable (BANK_ENABLE=strobe); bank gate enable setup 11.1 ps built and 34.8 ps routed at SS,-0.7,-0.7,9.5,0,0,37915.0,90826
+lp1500_first_build,2026-12-24,65d215f,routed repair stopped (RSZ-3017: delay buffer refused ahead of the kept center scan_en latch at 2.7 ps hold at FF in shift),-1.5,-2.3,-0.5,1 gcells,0,,89571
+lp1500_kept_latch,2026-12-24,(working tree),final views (delay buffer ahead of the kept latch at 8 ps); sign-off hold 7.7 ps; sign-off slew FAIL at 7 pins of the center scan_en region (365.4 ps against 320),0.0,0,9.2,1 gcells,0,,89571
+lp1500_split_in_placement,2026-12-24,(working tree),final views with the center scan_en region buffer split in the tree's step during placement; slew met; tree repair 40.7 ps short; predictor 4.2 ps short after the routed repair,-4.2,-11.4,8.5,,0,,89571
+lp1500_split_in_repair_8ps,2026-12-24,(working tree),final views with the split in the routed repair and the kept latch at 8 ps; sign-off hold 3.9 ps at FF in shift on scan_en to the center latch,0.0,0,3.5,1 gcells,0,,89571
+lp1500_final,2026-12-24,a4d835d,final views (kept latch to 15 ps; split in the routed repair); sign-off setup 0.0 (latches borrow; registers +3.7 ps) and hold 7.5 ps; slew met,0.0,0,7.5,1 gcells,0,37777.0,89571
+bank_edges_lp1500,2026-12-24,770fc87,bank edge check on the grade's synthesized and final netlists: PASS (16 of 16 runs; 16640 edges = 16640 enabled cycles in the workload run),,,,,,,89571
+bank_edges_lp1500_bad,2026-12-24,770fc87,bank edge check on copies of the synthesized netlist: FAIL with bank 3's gate held open (118053 extra edges) and with its clock behind two latches (1024 extra and 1024 missing); PASS behind 5 and 30 buffers,,,,,,,89571
+idle_power_lp1500_final,2026-12-24,c97eae0,idle power of the grade's final netlist with SPEF: PASS (8.18%; whole macro 7.466 mW against 10),,,,,,,100431
+bank_clock_activity_lp1500_final,2026-12-24,c97eae0,bank clock activity on the grade's final netlist with exact burst counts: PASS (0 clock edges in idle; 16640 of 16640 enabled in the burst),,,,,,,100431
+release_2.1_hash_changed_setting,2026-12-24,a4d835d,make release_hashes_2.1 ECO_HOLD_MARGIN=7: 2 FAILED; make release_hashes_2.1: 2 OK,,,,,,,
+ci_four_builds,2026-12-24,770fc87,.ci/run in a clean clone with an empty HOME: passed in 67 min 32 s beside a release sign-off run,,,,,,,
