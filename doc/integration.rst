@@ -390,3 +390,78 @@ A bank gate that stayed open would change only power. The project's bank
 clock activity check counts each SRAM's clock edges in the steady run: none
 in idle, and in the burst exactly its enabled edges (1,024 on each bank and
 1,280 on bank 15, 16,640 in all).
+
+11 The low-power 1.5 GHz grade
+==============================
+
+The low-power 1.5 GHz grade (release 2.2, specification, section 14) is the
+1.5 GHz grade with a clock gate ahead of each SRAM's clock pin. It is
+delivered as a package of its own, with the same file names and the cell
+name ``skipper_dcp``, written by ``make GRADE=1500lp signoff`` in
+``build/skipper_dcp_1500_lp-lanes10/handoff``. Its period, outline, signal
+pins, pin order, M9 supply straps and feed points equal those of release
+2.0, so section 9 holds for it but for the figures below, and a top level
+built for release 2.0 takes it at the same place. A row holds copies of one
+kind (specification, section 12.3). The figures below are from the project
+checks and sign-off of its release run (``make GRADE=1500lp signoff`` in a
+clean clone of commit cab701b).
+
+The figures that a top level reads from the grade are listed below.
+
+============================================  ==============================
+Figure                                        Low-power 1.5 GHz grade
+============================================  ==============================
+Port timing of the views against flat STA     within 0.63 ps at SS, TT, FF
+Two copies, across the abutment, setup at SS  210.2 ps (views), 214.0 ps
+                                              (flat)
+Two copies, across the abutment, hold at FF   76.2 ps (views), 74.4 ps
+                                              (flat)
+Two copies, inside a copy (flat)              setup 3.7 ps at SS, hold
+                                              9.9 ps at FF
+Routed clock tree at SS                       300.6 ps latest, 30.8 ps skew
+``scan_en`` tree at SS                        525.1 ps deep, three enable
+                                              latches
+============================================  ==============================
+
+The power of one copy at TT is listed below, in mW, from sign-off's power
+check and the idle-power check on the final netlist with its SPEF, on the
+steady run of section 7 at 666.6 ps. The SRAMs are taken as 4 mW each in
+the burst, and their idle figure is their Liberty leakage, since their
+clocks are stopped. Both SRAM figures are estimates.
+
+=====================================  ============  ============
+Power at TT, low-power 1.5 GHz grade   One copy      Eight copies
+=====================================  ============  ============
+Burst, all cells and SRAMs             131.4         1,050.8
+Burst, standard cells                  64.7          517.6
+Idle, standard cells                   5.4           43.2
+Idle, SRAMs (estimate)                 2.1           16.5
+Idle, whole copy                       7.5           59.7
+=====================================  ============  ============
+
+The static drop at the feed points of section 7 is 1.72% on VDD and 1.69% on
+VSS at that power, against 2.52% and 2.55% for release 2.0.
+
+The ``scan_en`` requirements of the grade's shift views against the clock
+rise at the pin are listed below in ps, each the worse of the two data
+edges. The routed repair split the center region's ``scan_en`` buffer in
+two and put a delay buffer ahead of the center enable latch's data pin, so
+the tree differs from release 2.0's, and the figures are those of this
+layout.
+
+======  ==========  =========  ===========  ==========
+Corner  Setup, clk  Hold, clk  Setup, pclk  Hold, pclk
+======  ==========  =========  ===========  ==========
+SS      484.6       192.4      452.8        −187.2
+TT      354.3       155.5      347.2        −138.0
+FF      290.8       132.3      279.1        −106.0
+======  ==========  =========  ===========  ==========
+
+Each bank gate's enable comes from a rising-edge register. In the first
+capture cycle after a scan shift an SRAM can take an edge with its chip
+enable low or miss one with it set (interface document, section 5), which
+changes no scan result. The project's edge check requires, in the
+testbench's runs on the synthesized and final netlists, exactly one SRAM
+clock edge in each cycle with the chip enable set and none in any other, and
+the bank clock activity check counts, in the steady run, none in idle and
+in the burst exactly the enabled edges.

@@ -118,3 +118,4 @@ idle_power_lp1500_final,2026-12-24,c97eae0,idle power of the grade's final netli
 bank_clock_activity_lp1500_final,2026-12-24,c97eae0,bank clock activity on the grade's final netlist with exact burst counts: PASS (0 clock edges in idle; 16640 of 16640 enabled in the burst),,,,,,,100431
 release_2.1_hash_changed_setting,2026-12-24,a4d835d,make release_hashes_2.1 ECO_HOLD_MARGIN=7: 2 FAILED; make release_hashes_2.1: 2 OK,,,,,,,
 ci_four_builds,2026-12-24,770fc87,.ci/run in a clean clone with an empty HOME: passed in 67 min 32 s beside a release sign-off run,,,,,,,
+lp1500_release_2.2,2026-12-24,cab701b,make GRADE=1500lp signoff in a clean clone: SIGNOFF PASS 30 checks; 18 of 18 project checks; package signed off; 131.4 mW; drop 1.72%,0.0,0,7.5,1 gcells,0,37777.0,89555

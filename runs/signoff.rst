@@ -2,6 +2,55 @@
 Full sign-off of the final layout
 =====================================
 
+Release 2.2
+===========
+
+Release 2.2, the low-power 1.5 GHz grade, rests on ``make GRADE=1500lp
+signoff`` in a clean clone of commit ``cab701b``, with an empty build folder
+and an empty ``HOME``, and with a copy of the locked limits beside the clone
+so that the lock check ran inside the release run. It built ECO 1 and its
+abstract, against which the grade's outline and pins are frozen, built the
+grade from its first synthesis to the final views at 8 threads (final DEF
+and netlist equal to the main build folder's byte for byte), and ran the
+whole sign-off at the release bars (``signoff run
+signoff/skipper_dcp_1500_lp.toml --release -j 8``) beside every project
+check. The verdict was SIGNOFF PASS with 30 checks passed, antenna, rebuilt,
+levels and faults not applicable (reports/signoff_summary_1500_lp.txt).
+All 18 project checks passed, the bank edge check, the exact bank clock
+activity check and the abstract comparison with release 1.1 among them, and
+the package of 28 files was written marked signed off
+(reports/handoff_manifest_1500_lp.txt). The whole make took 1 hour 57
+minutes, beside a CI run and another release run. The record had been written by ``make GRADE=1500lp signoff_record`` on
+the same layout and committed before the run.
+
+The main figures are listed below against release 2.0.
+
+=====================================  ==============================  ==============================
+Figure                                 Release 2.0 (1.5 GHz)           Release 2.2 (low-power 1.5 GHz)
+=====================================  ==============================  ==============================
+Setup, registers, func SS              +5.1 ps (``make path_classes``) +3.7 ps (``make path_classes``)
+Setup, worst, both modes               0.0 ps (borrowing latches)      0.0 ps (borrowing latches)
+Hold, both modes SS / TT / FF          +20.4 / +9.8 / +2.1 ps          +26.3 / +15.3 / +7.5 ps
+Static drop, VDD / VSS                 2.52% / 2.55%                   1.72% (12.1 mV) / 1.69%
+Power of the steady burst at TT        195.4 mW, 130.7 mW SRAMs        131.4 mW, 66.7 mW SRAMs
+Signal wire, vias                      693,832 um                      695,071 um, 965,459
+Clock latency and skew (sign-off)      not listed here                 281.5 ps mean, 25.4 ps
+Clock slew at TT                       not listed here                 27.8 ps (limit 60 ps)
+DRC                                    0 violations, 168,438 stock     0 violations, 169,135 stock
+Frozen against release 1.1             pins, pin order, outline        pins, pin order, outline
+Synthesized cells, placed cells        89,971, 100,565                 89,555, 100,431
+Coverage, lines / branches             99.675% / 99.490%               99.675% / 99.490%
+Mutants, all / control                 29 of 30 / 18 of 20             29 of 30 / 18 of 20
+=====================================  ==============================  ==============================
+
+The SRAM part of the burst power is the 64 mW that sign-off adds for the
+sixteen macros and 2.65 mW from their Liberty, of which 0.59 mW is the clock
+pins at 16,640 enabled edges and 2.06 mW leakage. Sign-off's RTL check
+proved all but 1,736 of 57,839 compare points and ran the rest for 20,000
+random cycles. The project's ``equiv_final`` proved the final netlist equal
+to the grade's RTL with ``scan_en`` and ``test_mode`` held low. The three
+surviving mutants are those of release 1.1 and change no output.
+
 Release 2.1
 ===========
 

@@ -2,24 +2,33 @@
 
 Skipper-DCP is a Doppler channel predictor macro for a massive-MIMO baseband
 SoC, in ASAP7, in two grades: 1.35 GHz (release 1.1) and 1.5 GHz (release
-2.0), on one RTL, outline and set of pins, and a low-power revision of the
-1.35 GHz macro that gates each SRAM's clock (release 2.1), on the same
-outline and pins. Each copy keeps the last sixteen
+2.0), on one RTL, outline and set of pins, and a low-power version of each
+grade that gates each SRAM's clock (release 2.1 at 1.35 GHz, release 2.2 at
+1.5 GHz), on the same outline and pins. Each copy keeps the last sixteen
 soundings of four users in sixteen `fakeram_256x128` SRAMs, applies a 16-tap
 window and a zero-padded 64-point DFT to each of their 256 angle-delay bins,
 finds the two dominant Doppler peaks, advances them to four horizons and
 merges the predictions onto a chain that passes through eight abutted copies.
 
-<img src="doc/images/routed_lp.png" alt="Routed layout of the low-power revision" width="420">
+<img src="doc/images/routed_1500_lp.png" alt="Routed layout of the low-power 1.5 GHz grade" width="420">
 
-The routed macro of the low-power revision at 10 lanes: banks 0 to 7 in the
-west block, 8 to 15 in the east block, all upright, in face-to-face pairs
-around vertical channels, with the logic in the center band. The layouts of
-release 1.1 and of the 1.5 GHz grade are doc/images/routed.png and
-doc/images/routed_1500.png.
+The routed macro of the low-power 1.5 GHz grade at 10 lanes: banks 0 to 7
+in the west block, 8 to 15 in the east block, all upright, in face-to-face
+pairs around vertical channels, with the logic in the center band. The
+layouts of releases 1.1, 2.0 and 2.1 are doc/images/routed.png,
+doc/images/routed_1500.png and doc/images/routed_lp.png.
 
 **Status:**
 
+* Release 2.2, the low-power 1.5 GHz grade (`GRADE=1500lp`), from commit
+  `cab701b`: `make GRADE=1500lp signoff` in a clean clone gave SIGNOFF PASS on
+  `skipper_dcp_1500_lp` at the release bars (30 checks, lock among them;
+  runs/signoff.rst), every project check passed on its layout (18, with the
+  abstract comparison against release 1.1, the exact bank clock activity
+  check and the per-bank edge check), and its package was marked signed off
+  (1 hour 57 minutes). Its RTL is release 1.1's with release 2.1's patch and
+  a second patch for the gate enable (`revision/`), which make applies to a
+  copy.
 * Release 2.1, the low-power revision (`GRADE=lp`), from commit `780e013`:
   `make GRADE=lp signoff` in a clean clone gave SIGNOFF PASS on
   `skipper_dcp_lp` at the release bars (29 checks, with lock passing on its
@@ -45,9 +54,51 @@ doc/images/routed_1500.png.
   (96 minutes).
 
 signoff/pending is empty. The RTL is frozen at commit `bd9b251` and serves
-both grades. Commits after `780e013` add documents, run records, a script that
-splits a power table (`scripts/power_split.py`) and a rounding fix in the
-idle report's SRAM line, and change no layout or sign-off input.
+both grades, and the low-power versions patch a copy of it. Commits after
+`cab701b` add documents, run records and the tool notes, and change no
+layout or sign-off input. Release 2.1's `make signoff` was run again in a
+clean clone of `1d7b43b` after its shared scripts gained this grade's
+settings (see the release notes, section 1.2); releases 1.1 and 2.0 were
+not signed off again, and their final netlists and DEFs still rebuild byte
+for byte (`make release_hashes`, in CI).
+
+## Targets and results: low-power 1.5 GHz grade (release 2.2)
+
+Figures come from the grade's layout, which `make GRADE=1500lp final` builds
+(8 threads, clean build folder), and from the release run of `make
+GRADE=1500lp signoff` on it in a clean clone of `cab701b`, unless a row names
+another run. The period, outline, pins, M9 straps, macro placement, grid and
+feed points are release 2.0's. The limits are release 2.0's with a goal of at
+most 140 mW on sign-off's power, and the idle limit of the whole macro is
+the project's own.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Standard cells | about 80,000, ceiling 160,000 | 89,571 synthesized by the synthesizer's count (89,555 by sign-off's), 33 clock gates, 16 of them bank gates; 100,431 in the final netlist | first synthesis of the grade; `make GRADE=1500lp vt_share_final` |
+| Four-user burst | at most 135,000 cycles (90 µs) | 114,916 cycles (76.6 µs) | bench runs at 0.6666 ns, sign-off goal |
+| Chain pass-through | exactly 3 cycles | 3 cycles | bench, every run |
+| Steady-burst power | at most 140 mW by sign-off | 131.4 mW at TT (64.7 mW standard cells, 64 mW added for the SRAMs, 2.65 mW SRAM Liberty of which 0.59 mW clock pins) | sign-off power, goal `power_mw` |
+| Whole-macro idle power at TT | at most 10 mW | 7.47 mW (standard cells 5.40, SRAM leakage 2.06, SRAM clock pins 0) | `make GRADE=1500lp idle_power` |
+| Idle standard-cell power at TT | at most 15% of the burst | 8.18% (5.40 mW against 66.06 mW) | `make GRADE=1500lp idle_power` |
+| SRAM clock edges, steady run | none in idle, the enabled edges in the burst | 0 in idle on every bank; 16,640 in the burst, equal to the enabled edges (1,024 a bank, 1,280 on bank 15) | `make GRADE=1500lp bank_clock_activity` |
+| SRAM clock edges, bench runs | one in each cycle with chip enable set, none in any other | 16 of 16 runs (eight tests on the synthesized and the final netlist), 16,640 edges = 16,640 enabled cycles in the workload run, none extra or missing | `make GRADE=1500lp bank_edges` |
+| Setup at SS, 5% OCV, 22 ps | no negative slack | +3.7 ps on the registers in `func` (lane multiplier), 3 registers below +5 ps; the scan head latches borrow and read 0.0 ps | `make GRADE=1500lp path_classes`; sign-off slack |
+| Hold at SS and FF, 8 ps, 5 ps margin | no negative slack, 5 ps by sign-off | +26.3 ps at SS, +15.3 ps at TT, +7.5 ps at FF, both modes (FF: `scan_in[7]` to its head latch) | sign-off slack |
+| Bank gate enable | no negative slack, listed per bank | setup 312.1 ps at SS (bank 7) and hold 53.7 ps at FF (bank 5) routed; 323.2 and 53.1 ps as built | `make GRADE=1500lp clock_tree_routed`, `clock_tree` |
+| Outline and pins | those of release 1.1 | die, signal pins, pin order and M9 supply straps equal release 1.1's (0 changes) | sign-off frozen; `make GRADE=1500lp abstract_compare` |
+| Insertion delay and skew at SS | 380 ps, 60 ps, SRAM pins included | 300.6 ps latest, 30.8 ps skew routed (SRAM pins 276.9 to 298.7 ps, latest bank 5); 338.2 ps and 31.2 ps as built | `make GRADE=1500lp clock_tree_routed`, `clock_tree` |
+| Clock slew at TT | sign-off's limit, 60 ps | 27.8 ps | sign-off clocks |
+| Clock trunk on M5 to M7 | trunk nets on M5 to M7 but for pin access | set in the build, no ECO: 47.8 um below M5 on 172 trunk nets, all within the allowance | `make GRADE=1500lp clock_wire` |
+| Static IR drop | 3% per rail | 1.72% on VDD (12.1 mV), 1.69% on VSS (11.8 mV), at 131.4 mW, at the 44 feed points of release 1.1 | sign-off ir |
+| SLVT share | at most 32% | 10.26% of the final netlist | `make GRADE=1500lp vt_share_final` |
+| Routing and layout | signals on M2 to M7, clean | 0 router violations, 0 unrouted nets, 695,071 um of signal wire, 965,459 vias; DRC deck 0 violations on 128 of 640 windows (169,135 markers in 13 rules that stock blocks break too, not judged); LVS passed | `make GRADE=1500lp check_routed`; sign-off routing, drc, lvs |
+| Scan | eight balanced chains | shift test of the final netlist passes at both `pclk` offsets; `scan_en` tree 525.1 ps deep at SS, three enable latches, the center region's buffer split in two | `make GRADE=1500lp scan_shift`, `scan_enable` |
+| Final netlist against the RTL | equivalent | equivalent to the grade's RTL, SRAMs compared at their pins | `make GRADE=1500lp equiv_final`; sign-off equiv, rtl |
+| Gate-level bench, coverage, mutants | every run; 90%; 85% and 70% | all eight runs on the synthesized and the final netlist from three random starts and from all ones; 99.675% of lines, 99.490% of branches; 29 of 30 mutants, 18 of 20 in control | sign-off gatesim, coverage, mutants |
+| Unknown control outputs after reset | none | none over three seeds | `make GRADE=1500lp xcheck` |
+| Liberty port timing | within 5 ps of flat STA | largest difference 0.63 ps over both modes at SS, TT and FF | `make GRADE=1500lp port_timing` |
+| Hand-off SDC | reads without the sign-off tools | each mode at SS and FF | `make GRADE=1500lp handoff_sdc_check` |
+| Two abutted copies | setup and hold met at SS and FF | across the abutment: setup 210.2 ps (views) and 214.0 ps (flat) at SS, hold 76.2 and 74.4 ps at FF; inside: setup 3.7 ps at SS, hold 9.9 ps at FF | `make GRADE=1500lp pair_timing` |
 
 ## Targets and results: low-power revision (release 2.1)
 
@@ -180,21 +231,53 @@ routed repair reading the wires before the constraints, which found the
 cause of the 5 ps between the flow's and sign-off's hold at the ports; the
 bank clock activity check and the whole-macro idle limit; the whole
 sign-off at the release bars, its project checks and its hand-off package;
-release 2.0's hashes in CI beside release 1.1's.
+release 2.0's hashes in CI beside release 1.1's. For the low-power 1.5 GHz
+grade: a trial of release 2.1's enable at 666.6 ps (runs/grade_1500_lp.rst);
+the enable from the channel register as a second patch, with a review of
+the patch, the constraints and the bank-gate step (design review, F1 to F3,
+M1 and M2); the routed repair's delay buffers ahead of a kept `scan_en`
+latch and split of the center `scan_en` region buffer; the per-bank edge
+check in the testbench's netlist runs and the exact bank clock activity
+check; the whole sign-off at the release bars, its project checks and its
+hand-off package; release 2.1's hashes in CI beside those of releases 1.1
+and 2.0.
 
 Open: nothing in sign-off or the project's checks of either grade or of the
-revision. The weaknesses below are
-known and not worked off.
+low-power versions. The weaknesses below are known and not worked off.
 
 ## Known weaknesses
 
 * A bank gate that stayed open would change only power, so the bench and the
   mutants cannot see it. The bank clock activity check counts the clock
   edges of the steady run alone, on the final netlist, and is not in CI.
-* The bank gates' enable keeps 34.7 ps of setup at SS at worst, because the
-  tree clocks the gate about a gate's delay before the register that
-  launches its enable. The plan expected about 170 ps with the gate at the
-  leaves.
+  The bank edge check of release 2.2 covers the testbench's eight runs, but
+  it is a project check of the release run and is not in CI either.
+* The testbench passed on a netlist copy in which bank 3 lost all 1,024 of
+  its accesses in the workload run (its gate's clock behind two latches),
+  so a lost SRAM access is seen only by the bank edge check, not by the
+  bench.
+* In the netlist simulator a chain of buffers ahead of a bank gate's clock
+  never loses the race with the channel register (up to 30 were tried), so
+  the edge check was seen failing on a late clock only with latches ahead of
+  the gate. It guards held-open, stuck and unknown gates and a sequential
+  element on the gate's clock, and cannot see a race that only delays
+  would show.
+* In release 2.2 the first capture cycle after a scan shift can give an
+  SRAM an edge with its chip enable low or withhold one with it set
+  (interface document, section 5). No scan result changes, and no bench run
+  raises `scan_en`, so the edge check does not cover it.
+* Release 2.1's bank gates keep 34.7 ps of enable setup at SS at worst,
+  because the tree clocks the gate about a gate's delay before the register
+  that launches its enable. Release 2.2 takes the enable from the channel
+  register (312.1 ps); its trial with release 2.1's enable met by 34.8 ps
+  routed, not the planned −2 ps (runs/grade_1500_lp.rst).
+* Release 2.2's margins are small: +3.7 ps of register setup at SS (lane
+  multiplier) and 3.7 ps of setup inside a copy in the flat two-copy timing.
+  Its routed repair works to 15 ps of hold on the kept `scan_en` latch, a
+  figure that rests on one comparison (8.1 ps in the repair against 3.9 ps
+  by sign-off). The center `scan_en` region buffer is split in the routed
+  repair and not in the tree's own step, since a split during placement
+  moved the placement and left the predictor 4.2 ps short.
 * The revision's routed repair works to 8 ps of hold, since the flow's
   extraction reads hold up to 3 ps better than sign-off's on release 2.0's
   endpoints. That bound rests on one layout (runs/bank_gate_closure.rst).
@@ -223,7 +306,13 @@ known and not worked off.
   (interface document, section 5) rest on the document alone.
 * The idle-power check runs the steady run, whose fill takes about 1.3 ms of
   simulated time, so it takes one to two hours on a netlist (about one in
-  the release 1.1 run) and is not in CI, for either grade.
+  the release 1.1 and 2.2 runs) and is not in CI, for any build.
+* Releases 1.1 and 2.0 were not signed off again after release 2.2, although
+  the simulation command of their idle-power check now builds on one thread
+  and the flow's settings file and routed repair script gained settings of
+  release 2.2 whose defaults keep the old behaviour. Their final netlists
+  and DEFs are unchanged (`make release_hashes`), and release 2.1, whose
+  bank clock activity script changed too, was signed off again.
 * A second Doppler path weaker than about 0.35 of the main one in amplitude is
   dropped by the dominance rule for peak 2 (specification, section 4.5).
 * The five latches at the heads of the scan chains borrow, so timing reports
@@ -291,9 +380,9 @@ known and not worked off.
 | `constraints/` | SDC for the `func` and `shift` modes, the views of both modes and the two-copy pair |
 | `flow/` | floorplan, pin, grid, scan, placement, clock-tree, route, routed repair, final and view scripts and settings |
 | `eco/` | metal-only ECOs on the released database, each a script with its make rules |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.5 GHz grade and the low-power revision, their shared settings, the locked limits of each and the open items |
-| `revision/` | the low-power revision's patch to the RTL, which make applies to a copy |
-| `scripts/` | the project's own checks: floorplan targets, layout, clock tree, Vt share, routed layout, scan shift, port and two-copy timing, hand-off SDC, idle power, hand-off package |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.5 GHz grade and both low-power versions, their shared settings, the locked limits of each and the open items |
+| `revision/` | the patches of the low-power versions to the RTL (bank gates, and the 1.5 GHz grade's enable), which make applies to a copy |
+| `scripts/` | the project's own checks: floorplan targets, layout, clock tree and bank gate enables, Vt share, routed layout, scan shift, port and two-copy timing, hand-off SDC, idle power, SRAM clock edges, hand-off package |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 
@@ -308,15 +397,18 @@ The test command, which CI runs, is
 
     make test
 
-It builds both grades and the low-power revision, one after the other
-(`make GRADE=1350`, `GRADE=1500`, `GRADE=lp`), then checks the released
-hashes. On a clean clone of commit `e42d177` with an empty `HOME` it took
-33 minutes 35 seconds at 8 threads, against the aim of 45, with an
-idle-power simulation and, in its last 3 minutes, a sign-off run sharing the
-machine. Each build took about 11 minutes: about 5 for sign-off's bench,
-mutant and coverage checks, 5 for the flow from synthesis to the final
-views, and 1 for the routed checks and equivalence. The hash check then
-rebuilt nothing.
+It builds both grades and both low-power versions, one after the other
+(`make GRADE=1350`, `GRADE=1500`, `GRADE=lp`, `GRADE=1500lp`), then checks
+the released hashes. On a clean clone of commit `770fc87` with an empty
+`HOME` it took 67 minutes 32 seconds at 8 threads, over the aim of 60, with
+the release sign-off run of the low-power 1.5 GHz grade (8 jobs) and an
+idle-power simulation sharing the 15 cores throughout. The builds took 15,
+16, 18 and 18 minutes: about 7 for sign-off's bench, mutant and coverage
+checks, 7 to 10 for the flow from synthesis to the final views, and 1 for
+the routed checks and equivalence. The hash check then rebuilt nothing. On
+an idle machine the same steps took about 11 minutes a build (33 minutes 35
+seconds for three builds at `e42d177`), so about 45 minutes are expected for
+four.
 
 For each grade it runs sign-off's lock, design, bench, mutant and coverage
 checks, the four-state check, the flow at full size from synthesis through
@@ -325,10 +417,11 @@ ECO 1 on them, at 1.35 GHz), the floorplan, layout and routed-layout checks, pla
 early sign-off on the placed layout, the clock-tree and clock-wire checks,
 the Vt share of the final netlist, and the equivalence of the synthesized
 and the final netlists against the RTL, with the model tests once. After
-the three builds, `make release_hashes` compares the rebuilt netlists and DEFs of
+the four builds, `make release_hashes` compares the rebuilt netlists and DEFs of
 every release with its hash file: release 1.0 and ECO 1 for release 1.1
-(runs/release_1.1.sha256) and the 1.5 GHz grade for release 2.0
-(runs/release_2.0.sha256). `make release_hashes_2.0` checks one release, and
+(runs/release_1.1.sha256), the 1.5 GHz grade for release 2.0
+(runs/release_2.0.sha256) and the low-power revision for release 2.1
+(runs/release_2.1.sha256). `make release_hashes_2.0` checks one release, and
 `make release_hashes_write RELEASE=2.0 GRADE=1500` writes its hash file from
 the build at 8 threads. The routed-layout check fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro,
@@ -379,3 +472,21 @@ cell, the trunk range, the routed repair reading the wires first, and its
 margins) default to release 1.1's values in the other builds. Its project
 checks add the abstract comparison and `make GRADE=lp bank_clock_activity`,
 which reads the idle check's window runs.
+
+`make GRADE=1500lp signoff` does the same for the low-power 1.5 GHz grade in
+`build/skipper_dcp_1500_lp-lanes10`, with `signoff/skipper_dcp_1500_lp.toml`.
+Make applies `revision/bank_gates.patch` to a copy of `rtl/` in
+`rtl_lp` beside the grade's build folder and then `revision/bank_enable.patch`
+to that, in `build/skipper_dcp_1500_lp-lanes10/rtl`, which
+`design_1500_lp.json` names. The grade's settings (`GRADE_1500_LP_SETTINGS`:
+release 2.0's, the bank gate cell, the routed repair reading the wires
+first, its margins, the kept-cell hold margin and the `scan_en` region
+split) default to the releases' values in the other builds. Its clock tree
+reports add each bank gate's enable setup and hold with its launch register
+and tree offset, at SS and FF, one corner a session
+(`scripts/bank_gate_enable.tcl`). Its project checks add the abstract
+comparison, `bank_clock_activity` with exact burst counts and `make
+GRADE=1500lp bank_edges`, which runs the testbench's eight runs on the
+synthesized and final netlists with an edge checker bound into each SRAM
+(about 5 minutes at 4 jobs). `BANK_ENABLE=strobe` builds the trial with
+release 2.1's enable in a folder of its own.
