@@ -2,10 +2,90 @@
 Skipper-DCP release notes
 =========================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Contents
+------------
+
+Release 2.2 is the low-power 1.5 GHz grade (level ``skipper_dcp_1500_lp``,
+specification, section 14): the 1.5 GHz grade of release 2.0 with the bank
+gates of release 2.1, so that an SRAM's clock pin toggles only when its bank
+is accessed. Ports, registers, function, cycle counts, the 666.6 ps period,
+the outline, signal pins, pin order, M9 supply straps, macro placement, grid
+and feed points are those of release 2.0, and a copy takes the same place in
+the row. It is built from commit cab701b with ``make GRADE=1500lp`` in a
+build folder of its own and signed off by
+``signoff/skipper_dcp_1500_lp.toml`` on its locked limits, which add a goal
+of at most 140 mW on sign-off's power. Releases 1.1, 2.0 and 2.1 are
+unchanged and rebuild byte for byte from the same commit. The package holds
+the items of release 1.1 (section 4.1), from the grade's layout. The changes
+are listed below.
+
+* The RTL is release 1.1's with release 2.1's patch and one more
+  (``revision/bank_enable.patch``), which make applies to a copy. Each bank
+  gate takes its enable from the rising-edge channel register instead of
+  the falling-edge chip-enable strobe, which gives it a whole period less
+  the tree offset (312.1 ps of setup at SS routed, against 34.8 ps for the
+  strobe in a trial build).
+* The flow takes release 2.0's settings and release 2.1's bank-gate step
+  and repair order. The routed repair also puts delay buffers ahead of the
+  center ``scan_en`` latch up to 15 ps of hold and splits the center
+  region's ``scan_en`` buffer into two of 16 branches, since the ``scan_en``
+  tree is otherwise kept from repair (runs/grade_1500_lp.rst).
+* In the first capture cycle after a scan shift, an SRAM's clock can differ
+  from its chip enable (interface document, section 5). No scan result
+  changes.
+* A project check (``make bank_edges``) binds a per-bank edge checker into
+  the testbench's runs on the synthesized and final netlists, and the bank
+  clock activity check requires, on this grade, the burst's SRAM edges to
+  equal the enabled edges.
+* Release 2.1's final netlist and DEF hashes join the release check in CI.
+
+1.2 What was run
+----------------
+
+The release rests on ``make GRADE=1500lp signoff`` in a clean clone of
+commit cab701b with an empty build folder and an empty ``HOME``, with a copy
+of the locked limits beside the clone. It built ECO 1 and its abstract,
+built the grade from its first synthesis to the final views, whose DEF and
+netlist matched the main build folder's byte for byte, and ran the whole
+sign-off of the grade at the release bars (``signoff run
+signoff/skipper_dcp_1500_lp.toml --release``) beside every project check on
+the same layout. It gave SIGNOFF PASS with 30 checks, lock among them.
+All 18 project checks passed, the per-bank
+edge check, the exact bank clock activity check and the abstract comparison
+with release 1.1 among them, and the package of 28 files was written marked
+signed off (runs/reports/handoff_manifest_1500_lp.txt). The whole make took
+1 hour 57 minutes. Release 2.1's make signoff was run again in a clean clone of
+1d7b43b, because the shared settings file, the routed repair script, the
+bank clock activity script and the netlist simulation command gained
+settings of this grade: it gave SIGNOFF PASS on ``skipper_dcp_lp`` with 30 checks, the record check among them, so its figures were unchanged (122.9 mW, hold 7.5 ps at FF, drop 1.99%), all 17 project checks passed with the same idle and bank clock figures (6.66 mW, 16,640 edges), its final netlist and DEF matched the released hashes, and its package was marked signed off, in 1 hour 37 minutes. ``make test``, which now builds all four,
+passed in 67 minutes 32 seconds in a clean clone of 770fc87, with this
+release's sign-off sharing the machine, and ``make release_hashes`` found
+every release's netlist and DEF unchanged.
+
+1.3 What was not checked
+------------------------
+
+The items of release 1.1 (section 4.3) and those of releases 2.0 and 2.1
+(sections 3.3 and 2.3) stand. Releases 1.1 and 2.0 were not signed off
+again, although the simulation command of their idle-power check now builds
+on one thread and the flow's settings file and routed repair script gained
+settings of this grade that are off by default; their final netlists and
+DEFs are unchanged. The edge check sees no cycle with
+``scan_en`` high, since no testbench run raises it, so the capture cycle
+after a shift is covered by the documents alone. In the netlist simulator
+used here a chain of buffers ahead of a gate's clock never loses the race
+with the enable's register, so the check was seen failing on a copy with
+two latches ahead of the gate's clock and not on a buffered one. The
+testbench passed on that copy, although 1,024 accesses of bank 3 were
+lost, so a lost SRAM access is not seen by the bench.
+
+2 Release 2.1
+=============
+
+2.1 Contents
 ------------
 
 Release 2.1 is the low-power revision of the 1.35 GHz macro (level
@@ -18,7 +98,7 @@ supply straps, macro placement, grid and feed points are those of release
 commit 780e013 with ``make GRADE=lp`` in a build folder of its own and signed
 off by ``signoff/skipper_dcp_lp.toml`` on its locked limits. Releases 1.1 and
 2.0 are unchanged and rebuild byte for byte from the same commit. The package
-holds the items of release 1.1 (section 3.1), from the revision's layout. The
+holds the items of release 1.1 (section 4.1), from the revision's layout. The
 changes are listed below.
 
 * The RTL is release 1.1's with one patch (``revision/bank_gates.patch``),
@@ -36,7 +116,7 @@ changes are listed below.
   window and burst, and the idle check also judges the whole macro's idle
   power, SRAMs included.
 
-1.2 What was run
+2.2 What was run
 ----------------
 
 The release rests on ``make GRADE=lp signoff`` in a clean clone of commit
@@ -58,10 +138,10 @@ compares their final netlists and DEFs with the released hashes, and
 ``make test``, which now builds all three, passed in 33 minutes 35 seconds
 in a clean clone of e42d177.
 
-1.3 What was not checked
+2.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 3.3) stand. The SRAMs' clock pin power
+The items of release 1.1 (section 4.3) stand. The SRAMs' clock pin power
 rests on their typical-only Liberty view, and the 4 mW a macro that sign-off
 adds is the specification's figure, so the power and the drop are
 estimates. A bank gate that stayed open would change only power, so the
@@ -69,10 +149,10 @@ bench and the mutants cannot see it; the bank clock activity check covers
 the steady run alone. The flat pair check's figures inside a copy carry the
 router's joint-switching adder (runs/views.rst, section 6).
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.0 is the 1.5 GHz grade: ``clk`` at 666.6 ps, on the RTL, outline,
@@ -81,7 +161,7 @@ grade takes the same place in the row. It is built from commit 52f5c9b
 with ``make GRADE=1500`` in a build folder of its own, and signed off by
 ``signoff/skipper_dcp_1500.toml`` on the grade's locked limits. Release 1.1
 is unchanged and still rebuilds byte for byte from the same commit. The
-package holds the items of release 1.1 (section 3.1), from the grade's
+package holds the items of release 1.1 (section 4.1), from the grade's
 layout. The changes are listed below.
 
 * The constraints take the core period from one setting and derive the
@@ -100,7 +180,7 @@ layout. The changes are listed below.
 * The grade's ``scan_en`` tree has a third enable latch, and its ``scan_en``
   hold requirement at the pin is longer (integration notes, section 9).
 
-2.2 What was run
+3.2 What was run
 ----------------
 
 The release rests on ``make GRADE=1500 signoff`` in a clean clone of commit
@@ -118,19 +198,19 @@ record check, because the record was committed while it was going
 clone of a6cf9e1, and ``make test``, which now builds both grades, passed in
 23 minutes 44 seconds at f258473.
 
-2.3 What was not checked
+3.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 3.3) stand. In addition, a row that mixes
+The items of release 1.1 (section 4.3) stand. In addition, a row that mixes
 the grades was not timed, the whole-core straps that gave 0.5 points more
 margin on the drop were not signed off, and the SRAM's derate is not applied
 to its setup and hold checks. The SRAM figures, power and drop are estimates
 on the typical-only SRAM view.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 1.1 is ECO 1 on the release 1.0 database: the clock nets that feed
@@ -139,7 +219,7 @@ removed, resized or moved. It is built from commit 2b3e933. The RTL,
 constraints and flow scripts of release 1.0 are unchanged, so ``make``
 rebuilds that database byte for byte, and ``make eco1`` applies the ECO to
 it in a build folder of its own. The package holds the items of release 1.0
-(section 4.1), from the ECO layout, with the changes below.
+(section 5.1), from the ECO layout, with the changes below.
 
 * Every clock net above the leaves lies on M5 to M7 but for pin access.
   ``make clock_wire`` passes with nothing listed (97.4 um of 9,605.7 um of
@@ -157,7 +237,7 @@ it in a build folder of its own. The package holds the items of release 1.0
 * The interface document gives the rules for ``test_mode``, capture cycles
   and the tester's clock alignment, from a review of the ``scan_en`` tree.
 
-3.2 What was run
+4.2 What was run
 ----------------
 
 The release rests on ``make signoff`` in a clean clone of commit 664a70e
@@ -176,18 +256,18 @@ fast-forwards while the run was going; neither changed an input of the run.
 The figures are in the README and in runs/signoff.rst, the ECO's own in
 runs/clock_trunk_eco.rst.
 
-3.3 What was not checked
+4.3 What was not checked
 ------------------------
 
-The items of release 1.0 (section 4.3) stand, except the clock net below M5.
+The items of release 1.0 (section 5.3) stand, except the clock net below M5.
 In addition, the tree step of the release flow still gives the gate-feeding
 nets no layer range, so a new layout would repeat the miss until that step
 sets it, and no bench run moves ``test_mode``.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.0 is the hard macro of the Doppler channel predictor at 10 lanes,
@@ -224,7 +304,7 @@ Changes against the layout of commit 04ec047 are listed below.
   63 of every bank from the other entries, and the history unit asserts that
   its gate closes only with no access in flight.
 
-4.2 What was run
+5.2 What was run
 ----------------
 
 The release rests on ``make signoff`` in a clean clone of commit
@@ -239,7 +319,7 @@ record check. Every project check passed but ``make clock_wire``, whose miss
 is listed.
 The figures of that run are in the README and in runs/signoff.rst.
 
-4.3 What was not checked
+5.3 What was not checked
 ------------------------
 
 The items below were not checked, or rest on estimates.

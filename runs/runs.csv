@@ -119,3 +119,4 @@ bank_clock_activity_lp1500_final,2026-12-24,c97eae0,bank clock activity on the g
 release_2.1_hash_changed_setting,2026-12-24,a4d835d,make release_hashes_2.1 ECO_HOLD_MARGIN=7: 2 FAILED; make release_hashes_2.1: 2 OK,,,,,,,
 ci_four_builds,2026-12-24,770fc87,.ci/run in a clean clone with an empty HOME: passed in 67 min 32 s beside a release sign-off run,,,,,,,
 lp1500_release_2.2,2026-12-24,cab701b,make GRADE=1500lp signoff in a clean clone: SIGNOFF PASS 30 checks; 18 of 18 project checks; package signed off; 131.4 mW; drop 1.72%,0.0,0,7.5,1 gcells,0,37777.0,89555
+lp_release_2.1_again,2026-12-24,1d7b43b,make GRADE=lp signoff in a clean clone after release 2.2's script changes: SIGNOFF PASS 30 checks (record unchanged); 17 of 17 project checks; package signed off; 122.9 mW; drop 1.99%,0.0,0,7.5,13 gcells,0,,85661

@@ -23,6 +23,12 @@ the package of 28 files was written marked signed off
 minutes, beside a CI run and another release run. The record had been written by ``make GRADE=1500lp signoff_record`` on
 the same layout and committed before the run.
 
+Release 2.1's ``make GRADE=lp signoff`` was run again at the same time in a
+clean clone of ``1d7b43b``, since scripts that its sign-off runs had gained
+settings of release 2.2. It gave SIGNOFF PASS with 30 checks, its record
+check among them, passed all 17 project checks with the same figures and
+wrote its package marked signed off, in 1 hour 37 minutes.
+
 The main figures are listed below against release 2.0.
 
 =====================================  ==============================  ==============================
