@@ -58,7 +58,8 @@ both grades, and the low-power versions patch a copy of it. Commits after
 `cab701b` add documents, run records and the tool notes, and change no
 layout or sign-off input. Release 2.1's `make signoff` was run again in a
 clean clone of `1d7b43b` after its shared scripts gained this grade's
-settings (see the release notes, section 1.2); releases 1.1 and 2.0 were
+settings, and gave SIGNOFF PASS with its recorded figures, 17 of 17
+project checks and a signed-off package (release notes, section 1.2); releases 1.1 and 2.0 were
 not signed off again, and their final netlists and DEFs still rebuild byte
 for byte (`make release_hashes`, in CI).
 
