@@ -18,6 +18,10 @@ cycles in which the SRAM is not accessed, so no port, register, cycle count
 or order of results differs in operation. Section 5 gives the one capture
 cycle in test in which the low-power 1.5 GHz grade differs.
 
+Section 3.3 applies to release 2.3 (level ``skipper_dcp_lp_eco2``,
+specification, section 15) only. In every earlier release, up to 2.2, STATUS
+bits 11:8 read 0, and everything else below holds for release 2.3 as well.
+
 2 Chains
 ========
 
@@ -123,6 +127,44 @@ copy                                        values; active copy unchanged
 
 In every case the active copy is either the old or the new configuration
 whole, and both handshakes end idle.
+
+3.3 Saturation status
+---------------------
+
+STATUS bit 8 + e is SATURATED[e]. It is set when any prediction of map entry
+e was clamped to 0x7FFF or 0x8000 by the saturation of the specification,
+section 4.6, and it stays set until it is cleared. Software can read it after
+a burst and lower GAIN for the next commit. The cases are listed below.
+
+==========================================  =============================================
+Case                                        Outcome
+==========================================  =============================================
+prediction of entry e clamped, I or Q,      SATURATED[e] set; the bit is in STATUS from
+any horizon                                 the third to the twelfth ``pclk`` edge after
+                                            the flag is set (specification, section 15.3)
+prediction equal to 0x7FFF or 0x8000        SATURATED unchanged
+without a clamp
+commit with CLEAR_OVERRUN                   every SATURATED bit and every OVERRUN bit
+                                            cleared
+commit that changes the enable or user      SATURATED[e] and OVERRUN[e] cleared; other
+of entry e                                  entries unchanged
+commit without CLEAR_OVERRUN that changes   SATURATED unchanged
+no entry
+clamp and clearing commit in one cycle      cannot happen (the copy is staged only with
+                                            the core idle); the clear would take
+                                            precedence
+``rst_n``                                   every bit cleared; bits 11:8 read 0 while
+                                            CORE_UP is 0 and after the reset until a
+                                            new clamp
+``presetn`` alone                           flags not cleared; the first read after the
+                                            reset shows the latest sample, which may
+                                            already be newer than the last read
+==========================================  =============================================
+
+A commit's clear reaches STATUS up to eight ``pclk`` cycles after
+COMMIT_PENDING has fallen, as for OVERRUN, when the status synchronizers
+each take a level one edge late. Software that checks the clear reads STATUS
+again at least eight ``pclk`` cycles after it has seen COMMIT_PENDING at 0.
 
 4 Resets
 ========

@@ -361,7 +361,8 @@ Address        Name             Access  Reset         Fields
                                                       with COMMIT, the commit also clears every overrun
                                                       bit. Reads 0.
 0x008          STATUS           RO      see text      bit 0 COMMIT_PENDING, bit 1 CORE_UP, bit 2 BUSY,
-                                                      bits 7:4 OVERRUN[3:0]
+                                                      bits 7:4 OVERRUN[3:0], bits 11:8 SATURATED[3:0]
+                                                      (release 2.3 only, section 15)
 0x00C          GAIN             RW      0x00000100    bits 15:0 G, unsigned Q4.12
 0x010          HORIZONS         RW      0x00004321    bits 4i+3:4i horizon i (0 to 15), i = 0 to 3
 0x014          USER_MAP         RW      0             byte e: bit 7 enable, bits 4:0 user, e = 0 to 3
@@ -378,10 +379,10 @@ phase, is dropped without an error, because the core reset ends every commit. Re
 Writes to them and to read-only registers are ignored without an error.
 
 BUSY is set while a transform is pending or running, a bin is in flight or the
-output queue is not empty. BUSY and OVERRUN are sampled from the core
-continuously through a handshake, so they follow the core a few ``pclk`` cycles
-late. They read 0 while CORE_UP is 0, and keep their last sample through a
-``presetn`` alone. OVERRUN[e] is set by a dropped sounding of entry e and stays set
+output queue is not empty. BUSY and OVERRUN, and SATURATED where it exists, are
+sampled from the core continuously through a handshake, so they follow the core
+a few ``pclk`` cycles late. They read 0 while CORE_UP is 0, and keep their last
+sample through a ``presetn`` alone. OVERRUN[e] is set by a dropped sounding of entry e and stays set
 until a commit with CLEAR_OVERRUN, a commit that changes entry e, or a core
 reset.
 
@@ -816,3 +817,126 @@ places each beside its SRAM's clock pin before the tree is built, and the
 tree is balanced through the gate. The limits of section 10.4 (380 ps and
 60 ps over every ``clk`` sink, SRAM clock pins included) hold unchanged.
 The enable's setup at SS and hold at FF are reported for each bank.
+
+15 Saturation status
+====================
+
+15.1 Scope
+----------
+
+This section applies to the level ``skipper_dcp_lp_eco2`` (release 2.3)
+only. In every earlier release, up to 2.2, STATUS bits 11:8 read 0.
+
+Each prediction is clamped to 16 bits (section 4.6), and a clamped
+prediction leaves on the chain with no mark. Release 2.3 is the low-power
+revision of section 13 with one sticky flag per map entry, SATURATED[e] in
+STATUS bit 8 + e, so that software can see that an entry's predictions were
+clamped and lower G. Ports, the sounding and prediction chains, cycle
+counts, every other register field and every clock gate with its enable are
+those of release 2.1. Every limit of section 13.1 holds for it.
+
+The RTL is release 2.1's with one more patch (``eco/saturation.patch``),
+which make applies to the copy of section 13.1, and the level's design file
+names that copy.
+
+15.2 Set and clear
+------------------
+
+SATURATED[e] is set when sat16 of section 4.6 clamps a prediction of entry
+e, that is when (V·G + 2^10) >> 11 is above 32767 or below −32768, for I or
+Q at any horizon. A prediction that rounds to exactly 32767 or −32768 is
+not clamped and does not set it. The flag stays set until one of the
+following clears it, exactly as OVERRUN[e] is cleared:
+
+* a commit with CLEAR_OVERRUN, which clears all four flags;
+* a commit that changes the enable or the user of entry e;
+* a core reset (``rst_n``).
+
+A commit clears the flag one ``clk`` edge after the edge that loads the
+active copy, on the same edge as OVERRUN[e]. A clamp cannot meet that clear
+in one cycle, because the copy is staged only while the core is idle and no
+transform starts before it is applied (section 7). The RTL gives the clear
+precedence all the same, which only a forced signal could show at the
+ports. A clamp under the new configuration sets the flag again. A testbench
+that follows the flag ahead of the handshake may watch
+``u_apb.saturated_reg``.
+
+15.3 Latency
+------------
+
+The flag reaches STATUS through the status handshake with BUSY and OVERRUN.
+The steps are listed below, with edge n the ``clk`` edge at which the
+clamped prediction is registered.
+
+=====================================================  ==========================================
+Step                                                   Edge
+=====================================================  ==========================================
+clamped prediction registered in the predictor         ``clk`` edge n
+sticky flag set                                        ``clk`` edge n + 1
+flag taken into the handshake's sample register        first later ``clk`` edge at which the core
+                                                       end of the handshake is idle
+STATUS bit set                                         third ``pclk`` edge after that sample
+STATUS read returns the bit                            read whose setup phase ends on a later
+                                                       ``pclk`` edge
+=====================================================  ==========================================
+
+The core end takes one sample per round of the handshake. The APB side
+captures the sample on the third ``pclk`` edge after the request rises, the
+core drops the request on the third ``clk`` edge after that, the APB side
+drops the acknowledge on the third ``pclk`` edge after that, and the core
+takes the next sample on the third ``clk`` edge after that. A round
+therefore takes at most six ``pclk`` and six ``clk`` periods (64.4 ns at
+1.35 GHz and 100 MHz). With these clocks the STATUS bit changes between the
+third and the ninth ``pclk`` edge after the sticky flag, when every
+synchronizer's first stage takes the new level on the first edge. A first
+stage that takes it one edge later adds one period of its clock. The
+request passes its synchronizer three times in a round, so the bit changes
+by the twelfth ``pclk`` edge at the latest.
+
+A clear reaches STATUS by the same rule, counted from the ``clk`` edge that
+clears the flag, so by the tenth ``pclk`` edge after the edge that loads the
+active copy with every first stage on time, and by the thirteenth with the
+late edges above. COMMIT_PENDING can fall on the fifth, so a flag that the
+commit cleared can still read 1 for up to eight ``pclk`` cycles after
+COMMIT_PENDING reads 0. OVERRUN behaves the same way.
+
+15.4 Resets
+-----------
+
+``rst_n`` alone clears every flag. While CORE_UP is 0 the APB side holds its
+copy at 0, so bits 11:8 read 0 in core reset and stay 0 after it until a
+new clamp. ``presetn`` alone does not clear the flags. The handshake goes
+on through the APB reset, so the first read after it shows the latest
+sample, which can be newer than the last read before it. The
+minimum reset lengths of section 8.2 are unchanged.
+
+15.5 Registers and clocks
+-------------------------
+
+The change adds 13 flip-flops, listed below.
+
+================================  ==================  ============================  ==========================================
+Register                          Clock               Reset                         Function
+================================  ==================  ============================  ==========================================
+``u_predictor.out_saturated``     predictor's gated   none                          clamp of the prediction in ``out_value``,
+                                  clock                                             loaded with it
+``u_apb.saturated_reg[3:0]``      ``clk``, free       ``rst_n``, synchronous        sticky flags
+``u_apb.status_hold_reg[8:5]``    ``clk``, free       none                          handshake sample (bits 4:0 hold OVERRUN
+                                                                                    and BUSY as before)
+``u_apb.status_saturated_reg``    ``pclk``            held at 0 while CORE_UP is    STATUS bits 11:8
+                                                      0, kept through ``presetn``
+================================  ==================  ============================  ==========================================
+
+The predictor gives the flag qualified by ``out_valid`` and the entry of the
+bin in prediction (``bin_entry``). That entry is loaded when the bin enters
+the predictor and holds until the bin's last prediction, since bins arrive
+at least 112 cycles apart and a bin's predictions end 41 cycles after it
+enters.
+
+The sticky flags are on the free clock beside the handshake's sample
+register. A flag on the predictor's gated clock would miss a clear given
+while the predictor is idle, and opening that gate at an apply would change
+the released gate enable. The predictor's gate cannot stop while
+``out_valid`` is 1, because ``out_valid`` is one of the terms of the
+predictor's clock request. Each clamped prediction therefore sets the flag
+in exactly one ``clk`` cycle and cannot set it again after a clear.
