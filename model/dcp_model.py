@@ -233,10 +233,18 @@ def rotate(x, p):
             x[0] * sine + x[1] * cosine)
 
 
-def predict(peaks, horizons, gain):
+def apply_gain(v, gain):
+    """O = sat16((V G + 2^10) >> 11), and whether sat16 clamped it."""
+    scaled = (v * gain + (1 << 10)) >> 11
+    value = sat16(scaled)
+    return value, value != scaled
+
+
+def predict_clamped(peaks, horizons, gain):
     if len(peaks) > 2:
         raise ValueError("at most two peaks")
     outputs = []
+    clamped = False
     for h in horizons:
         total_i = 0
         total_q = 0
@@ -244,21 +252,29 @@ def predict(peaks, horizons, gain):
             zi, zq = rotate(x, phase_index(k, d, h))
             total_i += zi
             total_q += zq
-        vi = (total_i + (1 << 14)) >> 15
-        vq = (total_q + (1 << 14)) >> 15
-        outputs.append((sat16((vi * gain + (1 << 10)) >> 11),
-                        sat16((vq * gain + (1 << 10)) >> 11)))
-    return outputs
+        oi, clamped_i = apply_gain((total_i + (1 << 14)) >> 15, gain)
+        oq, clamped_q = apply_gain((total_q + (1 << 14)) >> 15, gain)
+        outputs.append((oi, oq))
+        clamped = clamped or clamped_i or clamped_q
+    return outputs, clamped
 
 
-def predict_bin(samples, valid, cfg):
+def predict(peaks, horizons, gain):
+    return predict_clamped(peaks, horizons, gain)[0]
+
+
+def predict_bin_clamped(samples, valid, cfg):
     if len(samples) != TAPS or len(valid) != TAPS:
         raise ValueError("a bin has 16 samples and 16 valid flags")
     taps = []
     for sample, present, w in zip(samples, valid, cfg.window):
         _check_sample(sample, "sample")
         taps.append(windowed_tap(sample if present else (0, 0), w))
-    return predict(find_peaks(dft(taps)), cfg.horizons, cfg.gain)
+    return predict_clamped(find_peaks(dft(taps)), cfg.horizons, cfg.gain)
+
+
+def predict_bin(samples, valid, cfg):
+    return predict_bin_clamped(samples, valid, cfg)[0]
 
 
 # ------------------------------------------------------------------------------
@@ -330,6 +346,7 @@ class _Entry:
         self.pointer = 0
         self.valid = 0
         self.overrun = False
+        self.saturated = False
         self.pending = None
         self.running = None
 
@@ -362,6 +379,7 @@ class DcpCore:
                 entry.clear()
             if clear_overrun:
                 entry.overrun = False
+                entry.saturated = False
         self.config = cfg.copy()
 
     # --------------------------------------------------------------------------
@@ -463,7 +481,8 @@ class DcpCore:
         return entry
 
     def transform_bin(self, e, bin):
-        newest, mask = self._running_entry(e).running
+        entry = self._running_entry(e)
+        newest, mask = entry.running
         samples = []
         valid = []
         for t in range(TAPS):
@@ -474,7 +493,9 @@ class DcpCore:
                 raise DcpError(f"entry {e} slot {slot} bin {bin} read before written")
             samples.append(sample)
             valid.append(present)
-        return predict_bin(samples, valid, self.config)
+        outputs, clamped = predict_bin_clamped(samples, valid, self.config)
+        entry.saturated = entry.saturated or clamped
+        return outputs
 
     def transform_beats(self, e):
         self._running_entry(e)
@@ -494,6 +515,10 @@ class DcpCore:
     @property
     def overrun(self):
         return [entry.overrun for entry in self.entries]
+
+    @property
+    def saturated(self):
+        return [entry.saturated for entry in self.entries]
 
     def valid_mask(self, e):
         return self.entries[e].valid
