@@ -111,3 +111,42 @@ $(EQUIV_FINAL_INPUTS): $(EQUIV_FINAL_STAMP)
 
 $(EQUIV_FINAL_PASS): $(EQUIV_FINAL_INPUTS)
 	$(call equiv_proof,$(EQUIV_FINAL_DIR))
+
+# =============================================================================
+# ECO netlist against its start netlist
+# =============================================================================
+# An ECO's final netlist against the final netlist of the layout it started
+# from, both prepared as for equiv_final, with the pins that EQUIV_RELEASE_TIES
+# names held low in the ECO's copy so that its change drops out. Both are
+# netlists, so the job has no synthesis hints.
+
+EQUIV_RELEASE_REFERENCE ?=
+EQUIV_RELEASE_TIES      ?=
+EQUIV_RELEASE_DIR        = $(LAYOUT_DIR)/equiv_release
+EQUIV_RELEASE_PREPARE    = python3 tools/equiv_netlist.py --top $(DESIGN) \
+                           $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
+                           $(addprefix --transparent-latch ,'$(EQUIV_SCAN_LATCHES)') \
+                           $(addprefix --lib ,$(EQUIV_LIBS))
+
+.PHONY: equiv_release
+equiv_release: $(EQUIV_RELEASE_DIR)/equiv.pass
+
+$(EQUIV_RELEASE_DIR)/job.yaml: $(LAYOUT_DIR)/final.v $(EQUIV_RELEASE_REFERENCE) $(EQUIV_JOB) \
+                               tools/equiv.mk tools/equiv_netlist.py
+	@test -n "$(EQUIV_RELEASE_REFERENCE)" || { echo "equiv_release: no start netlist for GRADE=$(GRADE)"; exit 1; }
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)/in
+	$(EQUIV_RELEASE_PREPARE) $(EQUIV_RELEASE_REFERENCE) -o $(EQUIV_RELEASE_DIR)/in/ref.v
+	$(EQUIV_RELEASE_PREPARE) $(addprefix --tie-low ,$(EQUIV_RELEASE_TIES)) \
+	  $(LAYOUT_DIR)/final.v -o $(EQUIV_RELEASE_DIR)/in/net.v
+	echo '/* no boxes beyond the Liberty macros */' > $(EQUIV_RELEASE_DIR)/in/ref.v.boxes
+	sed -e 's|@TOP@|$(DESIGN)|' \
+	    -e "s|@LIBERTY@|$(call quoted_list,$(EQUIV_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(EQUIV_CLOCKS))|" \
+	    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET_S@|$(EQUIV_BUDGET_S)|' \
+	    -e '/^hints:/d' $(EQUIV_JOB) > $@.new
+	printf '%s\n' $(EQUIV_SCAN_HELD) >> $@.new
+	mv $@.new $@
+
+$(EQUIV_RELEASE_DIR)/equiv.pass: $(EQUIV_RELEASE_DIR)/job.yaml
+	$(call equiv_proof,$(EQUIV_RELEASE_DIR))

@@ -84,7 +84,15 @@ def main():
     parser.add_argument('--lib', action='append', default=[])
     parser.add_argument('--remove-port', action='append', default=[])
     parser.add_argument('--transparent-latch', action='append', default=[])
+    parser.add_argument('--tie-low', action='append', default=[], metavar='INSTANCE/PIN')
     args = parser.parse_args()
+    ties = {}
+    for entry in args.tie_low:
+        instance_name, _, pin = entry.rpartition('/')
+        if not instance_name or not pin:
+            sys.exit(f'equiv_netlist: --tie-low {entry} is not INSTANCE/PIN')
+        ties.setdefault(instance_name, set()).add(pin)
+    ties_found = set()
 
     known = liberty_cells(args.lib)
     if not known:
@@ -171,6 +179,16 @@ def main():
             latches_found.add(instance.group(2))
             continue
 
+        # pins held low for a comparison that leaves a change out
+        if instance and instance.group(2) in ties:
+            for pin in ties[instance.group(2)]:
+                tied, count = re.subn(r'(\.\s*' + pin + r'\s*\(\s*)' + IDENTIFIER + r'(\s*\))',
+                                      lambda match: match.group(1) + "1'b0" + match.group(2), piece)
+                if count != 1:
+                    sys.exit(f'equiv_netlist: {instance.group(2)} has no connected pin {pin}')
+                piece = tied
+                ties_found.add(f'{instance.group(2)}/{pin}')
+
         # physical-only cells
         if instance and instance.group(1) not in KEYWORDS:
             master = instance.group(1)
@@ -194,6 +212,10 @@ def main():
         if port not in ports_found:
             print(f'equiv_netlist: ERROR no port {port} on {args.top}', file=sys.stderr)
             status = 1
+    for entry in args.tie_low:
+        if entry not in ties_found:
+            print(f'equiv_netlist: ERROR no instance pin {entry} to tie low', file=sys.stderr)
+            status = 1
     for pattern in args.transparent_latch:
         if not any(fnmatch.fnmatchcase(name, pattern) for name in latches_found):
             print(f'equiv_netlist: ERROR no latch matches {pattern}', file=sys.stderr)
@@ -209,6 +231,8 @@ def main():
         print(f'equiv_netlist: port {port} made internal')
     for name in sorted(latches_found):
         print(f'equiv_netlist: latch {name} taken as transparent')
+    for entry in sorted(ties_found):
+        print(f'equiv_netlist: pin {entry} tied low')
 
 
 if __name__ == '__main__':
