@@ -94,9 +94,15 @@ set enable_count 0
 set missing  0
 set inverted 0
 set other    0
+set spares   0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(SDF[HL]|ICG)} $master]} {
+    continue
+  }
+  # Spare flops keep scan_en tied until a metal-only fix uses them.
+  if {[string match spare_* [$inst getName]] && [regexp {^SDF[HL]} $master]} {
+    incr spares
     continue
   }
   set name "[$inst getName]/SE"
@@ -112,6 +118,9 @@ foreach inst [$block getInsts] {
       puts "scan_enable: $name takes scan_en inverted"
     }
   }
+}
+if {$spares > 0} {
+  puts "scan_enable: $spares spare flops (spare_*) skipped, since their scan enable is tied until a fix uses them"
 }
 dict for {name entry} $reached {
   if {![regexp {/SE$} $name]} {

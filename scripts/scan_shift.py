@@ -16,6 +16,10 @@ CHAIN_COUNT = 8
 MODEL_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOUR = re.compile(r"_ASAP7_75t_(?:L|SL|R)$")
 FIRST_STAGE = re.compile(r"_sync\.stage1_reg")
+
+# Spare flops wait for a metal-only fix with clock, scan input and scan
+# enable tied, so they stand on no chain and scan_en does not reach them.
+SPARE_PREFIX = "spare_"
 CLOCK_TO_OUTPUT_NS = 0.05
 FAULTS = ("open", "swap", "lockup")
 
@@ -438,7 +442,7 @@ def check_rules(design, traced, findings):
     on_chains = [element.instance for elements in traced if elements is not None for element in elements
                  if element.kind.startswith("flop")]
     scan_flops = [name for name, (master, _) in design.netlist.instances.items()
-                  if family(master) in ("SDFH", "SDFL")]
+                  if family(master) in ("SDFH", "SDFL") and not name.startswith(SPARE_PREFIX)]
     if len(set(on_chains)) != len(on_chains):
         findings.error("a scan flop stands on two chains")
     missing = set(scan_flops) - set(on_chains)
@@ -450,7 +454,11 @@ def check_rules(design, traced, findings):
 def check_scan_enable(design, max_fanout, findings):
     tree = design.forward_tree(design.netlist.resolve("scan_en"))
     sinks = 0
+    spares = 0
     for name, (master, _) in design.netlist.instances.items():
+        if name.startswith(SPARE_PREFIX) and family(master) in ("SDFH", "SDFL"):
+            spares += 1
+            continue
         if family(master) in ("SDFH", "SDFL", "ICG"):
             sinks += 1
             net = design.pin_net(name, "SE")
@@ -458,6 +466,9 @@ def check_scan_enable(design, max_fanout, findings):
                 findings.error(f"scan_en does not reach {name}/SE")
             elif tree[net][0]:
                 findings.error(f"scan_en reaches {name}/SE inverted")
+    if spares:
+        print(f"scan_shift: {spares} spare flops ({SPARE_PREFIX}*) skipped, since they are on no chain "
+              f"and their clock, scan input and scan enable are tied until a fix uses them")
     fanouts = {net: len(design.loads.get(net, [])) for net in tree}
     worst = max(fanouts, key=fanouts.get)
     depth = max(depth for _, depth in tree.values())
