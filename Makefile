@@ -46,6 +46,12 @@ GRADE_1500_LP_SETTINGS := $(GRADE_1500_SETTINGS) BANK_GATE_CELL=ICGx4_ASAP7_75t_
                           ECO_HOLD_KEPT_MARGIN=15 ECO_SCAN_ENABLE_FANOUT=16
 BANK_ENABLE ?= register
 
+# GRADE=lpeco2 is functional ECO 2 on release 2.1's final database: the
+# saturation status from eco/saturation.patch, on top of release 2.1's
+# patch, added in place with spare cells, and repaired with release 2.1's
+# margins (eco/eco2.mk).
+GRADE_LP_ECO2_SETTINGS := $(GRADE_LP_SETTINGS)
+
 ifeq ($(GRADE),1350)
 GRADE_TAG      :=
 CORE_PERIOD_PS := 740.7
@@ -72,8 +78,15 @@ DESIGN_JSON    := design_1500_lp.json
 GRADE_SETTINGS := CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(GRADE_1500_LP_SETTINGS)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 8
+else ifeq ($(GRADE),lpeco2)
+GRADE_TAG      := _lp_eco2
+CORE_PERIOD_PS := 740.7
+DESIGN_JSON    := design_lp_eco2.json
+GRADE_SETTINGS := CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(GRADE_LP_ECO2_SETTINGS)
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 8
 else
-$(error GRADE is $(GRADE), not 1350, 1500, lp or 1500lp)
+$(error GRADE is $(GRADE), not 1350, 1500, lp, 1500lp or lpeco2)
 endif
 
 ifeq ($(BANK_ENABLE),register)
@@ -110,6 +123,11 @@ LAYOUT := 1500_lp
 LAYOUT_DIR := $(BUILD)
 LAYOUT_SIGNOFF_CONFIG := signoff/$(DESIGN)_1500_lp.toml
 LAYOUT_SIGNOFF_NAME   := $(DESIGN)_1500_lp
+else ifeq ($(GRADE),lpeco2)
+LAYOUT := lp_eco2
+LAYOUT_DIR := $(BUILD)
+LAYOUT_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_eco2.toml
+LAYOUT_SIGNOFF_NAME   := $(DESIGN)_lp_eco2
 else
 LAYOUT ?= eco1
 ifeq ($(LAYOUT),base)
@@ -150,6 +168,19 @@ REVISION_STATUS := $(shell scripts/revision_rtl.sh $(BUILD)/rtl_lp $(ENABLE_PATC
 endif
 ifneq ($(REVISION_STATUS),ok)
 $(error $(REVISION_PATCH) or $(ENABLE_PATCH) does not apply)
+endif
+endif
+
+# ECO 2 applies its patch to release 2.1's copy in the same way.
+ECO2_PATCH := eco/saturation.patch
+ifeq ($(GRADE),lpeco2)
+REVISION_RTL    := $(BUILD)/rtl
+REVISION_STATUS := $(shell scripts/revision_rtl.sh rtl $(REVISION_PATCH) $(BUILD)/rtl_lp >&2 && echo ok)
+ifeq ($(REVISION_STATUS),ok)
+REVISION_STATUS := $(shell scripts/revision_rtl.sh $(BUILD)/rtl_lp $(ECO2_PATCH) $(REVISION_RTL) >&2 && echo ok)
+endif
+ifneq ($(REVISION_STATUS),ok)
+$(error $(REVISION_PATCH) or $(ECO2_PATCH) does not apply)
 endif
 endif
 
@@ -229,6 +260,8 @@ PLACE_INPUTS     := flow/config.mk flow/place.tcl flow/lift_lane_fence.tcl flow/
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
 
+# ECO 2 takes these stages from release 2.1's build (eco/eco2.mk).
+ifneq ($(GRADE),lpeco2)
 $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),THREADS=$(THREADS) $(GRADE_SETTINGS))
 
@@ -252,9 +285,13 @@ $(PLACE_DEF): $(BUILD)/place.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/3_place.odb LAYOUT_OUT=$(abspath $@)
 	test -s $@
 
+endif
+
 # clock tree and repair
 CTS_DEF    := $(BUILD)/cts.def
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/cts.tcl $(FLOW_SDC) tools/tools.mk
+
+ifneq ($(GRADE),lpeco2)
 
 cts: $(CTS_DEF)
 
@@ -267,6 +304,7 @@ $(CTS_DEF): $(BUILD)/cts.stamp
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_cts_def \
 	  LAYOUT_IN=$(FLOW_RESULTS)/4_cts.odb LAYOUT_OUT=$(abspath $@)
 	test -s $@
+endif
 
 # insertion delay and skew over every clk sink, and timing after the tree
 CLOCK_TREE_MAX_INSERTION ?= 380
@@ -275,7 +313,7 @@ CLOCK_TREE_MAX_SKEW      ?= 60
 # With the enable from the channel register, the bank gates' enable setup at
 # SS and hold at FF follow the tree offset, so each is listed at both corners,
 # one session a corner, in the same report. $(call bank_gate_enable,RUN,DEF,SPEF_PREFIX,REPORT)
-ifeq ($(GRADE),1500lp)
+ifneq ($(filter 1500lp lpeco2,$(GRADE)),)
 BANK_GATE_CORNERS := slow fast
 bank_gate_enable = for corner in $(BANK_GATE_CORNERS); do \
 	  $(1) RUN_SCRIPT=$(CURDIR)/scripts/bank_gate_enable.tcl RUN_LOG_NAME_STEM=bank_gate_enable_$$corner \
@@ -287,6 +325,7 @@ bank_gate_enable = for corner in $(BANK_GATE_CORNERS); do \
 	done; grep '^bank_gate_enable' $(4)
 endif
 
+ifneq ($(GRADE),lpeco2)
 clock_tree: $(CTS_DEF)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
 	  LAYOUT_IN=$(abspath $(CTS_DEF)) TIMING_SDC=$(abspath $(FLOW_SDC)) \
@@ -295,6 +334,7 @@ clock_tree: $(CTS_DEF)
 	  $(if $(bank_gate_enable),$(call bank_gate_enable,$(FLOW_RUN),$(CTS_DEF),,$(BUILD)/clock_tree.rpt);) \
 	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
+endif
 
 # =============================================================================
 # Routing
@@ -317,6 +357,7 @@ GRT_SETTINGS   = MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
                  ECO_NET_LAYERS_HOOK=$(abspath $(ECO_NET_LAYERS_HOOK)) \
                  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl
 
+ifneq ($(GRADE),lpeco2)
 $(BUILD)/grt.stamp: $(CTS_DEF) FORCE
 	$(call write_stamp,$(CTS_DEF) $(GRT_INPUTS),THREADS=$(THREADS) $(GRT_SETTINGS) $(GRADE_SETTINGS))
 
@@ -340,6 +381,8 @@ congestion_picture: $(GRT_DEF)
 	convert $(BUILD)/congestion.png -resize 640x -colors 64 PNG8:doc/images/congestion.png
 	test $$(stat -c %s doc/images/congestion.png) -lt 204800
 
+endif
+
 # Detailed route along the global route's guides on the same layers, the
 # router's antenna repair, then filler cells. The flow saves a database after
 # each step (5_2_route, 5_3_fillcell). Violations that the router leaves are
@@ -351,6 +394,7 @@ DRT_SETTINGS   = DETAILED_ROUTE_ARGS="$(DRT_ARGS)" SKIP_REPORT_METRICS=1
 
 route: $(ROUTED_DEF)
 
+ifneq ($(GRADE),lpeco2)
 $(BUILD)/detail_route.stamp: $(GRT_DEF) FORCE
 	$(call write_stamp,$(GRT_DEF) $(DRT_INPUTS),THREADS=$(THREADS) $(DRT_SETTINGS) $(GRADE_SETTINGS))
 
@@ -362,6 +406,7 @@ $(ROUTED_DEF): $(BUILD)/detail_route.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb LAYOUT_OUT=$(abspath $@)
 	cat $(FLOW_LOGS)/5_2_route.log $(FLOW_LOGS)/5_3_fillcell.log > $(BUILD)/detail_route.rpt
 	@echo "route: $$(grep -c 'violation type' $(FLOW_REPORTS)/5_route_drc.rpt) violations left by the router"
+endif
 
 # =============================================================================
 # ECO and final views
@@ -383,6 +428,7 @@ ECO_SETTINGS      = $(DRT_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 
 eco: $(ECO_DEF)
 
+ifneq ($(GRADE),lpeco2)
 $(BUILD)/eco.stamp: $(ROUTED_DEF) FORCE
 	$(call write_stamp,$(ROUTED_DEF) $(ECO_INPUTS),THREADS=$(THREADS) $(ECO_SETTINGS) $(GRADE_SETTINGS))
 
@@ -394,6 +440,7 @@ $(ECO_DEF): $(BUILD)/eco.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/5_route.odb LAYOUT_OUT=$(abspath $@)
 	cp $(FLOW_LOGS)/5_4_eco.log $(BUILD)/eco.rpt
 	grep '^eco: ' $(BUILD)/eco.rpt
+endif
 
 # Final views from the flow's last steps: global connections, DEF, netlists,
 # extraction and the GDS merge. The flow's drop analysis is left out, since
@@ -405,6 +452,7 @@ FINAL_SETTINGS  = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
 
 final: $(FINAL_DEF)
 
+ifneq ($(GRADE),lpeco2)
 $(BUILD)/final.stamp: $(ECO_DEF) FORCE
 	$(call write_stamp,$(ECO_DEF) $(FINAL_INPUTS),THREADS=$(THREADS) $(FINAL_SETTINGS) $(GRADE_SETTINGS))
 
@@ -424,9 +472,15 @@ $(FINAL_DEF): $(BUILD)/final.stamp
 	cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(BUILD)/final_drc.rpt
 	cp $(FLOW_LOGS)/6_report.log $(BUILD)/final.rpt
 	cp $(FLOW_RESULTS)/6_final.def $@
+endif
 
 # metal-only ECOs on the final database
 include eco/eco1.mk
+
+# functional ECO 2 on release 2.1's final database
+ifeq ($(GRADE),lpeco2)
+include eco/eco2.mk
+endif
 
 # =============================================================================
 # Releases
@@ -435,7 +489,7 @@ include eco/eco1.mk
 # Each release is rebuilt from this checkout by its grade's goal, and its
 # final netlists and DEFs must equal the released files, whatever later grades
 # have added behind their settings.
-RELEASES := 1.1 2.0 2.1
+RELEASES := 1.1 2.0 2.1 2.2
 
 RELEASE_1.1_GRADE := 1350
 RELEASE_1.1_GOAL  := eco1
@@ -449,6 +503,10 @@ RELEASE_2.1_GRADE := lp
 RELEASE_2.1_GOAL  := final
 RELEASE_2.1_DIRS  := build/$(DESIGN)_lp-lanes10
 
+RELEASE_2.2_GRADE := 1500lp
+RELEASE_2.2_GOAL  := final
+RELEASE_2.2_DIRS  := build/$(DESIGN)_1500_lp-lanes10
+
 release_views = $(foreach dir,$(RELEASE_$(1)_DIRS),$(dir)/final.v $(dir)/final.def)
 release_file  = runs/release_$(1).sha256
 
@@ -458,7 +516,9 @@ release_file  = runs/release_$(1).sha256
 # of a clean clone of its release commit 52f5c9b. Release 2.1's were written
 # by make release_hashes_write RELEASE=2.1 GRADE=lp, and equal the netlist of
 # its hand-off package and the DEF of its sign-off record (release commit
-# 780e013).
+# 780e013). Release 2.2's were written by make release_hashes_write
+# RELEASE=2.2 GRADE=1500lp, and equal the final netlist and DEF of its
+# release run (release commit cab701b).
 RELEASE_HASHES := $(foreach release,$(RELEASES),$(call release_file,$(release)))
 RELEASE_CHECKS := $(addprefix release_hashes_,$(RELEASES))
 
@@ -599,9 +659,25 @@ check_routed: $(LAYOUT_DEF)
 SIGNOFF_CONFIG := signoff/$(DESIGN)$(GRADE_TAG).toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: test ci model_test bench early check_layout
+.PHONY: test ci model_test cases_check bench early check_layout
 model_test:
 	python3 -m pytest -q model/tests
+
+# The generator must still write every committed case byte for byte, the
+# locked ones among them.
+CASES_DIR := $(BUILD)/cases
+cases_check:
+	rm -rf $(CASES_DIR)
+	python3 tests/gen_cases.py --out $(CASES_DIR)
+	@failed=0; \
+	for case in tests/cases/*.hex; do \
+	  cmp -s $$case $(CASES_DIR)/$${case##*/} || { echo "cases_check: $$case differs"; failed=$$((failed + 1)); }; \
+	done; \
+	for case in $(CASES_DIR)/*.hex; do \
+	  test -e tests/cases/$${case##*/} || { echo "cases_check: $${case##*/} not committed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "cases_check: $$failed cases differ from the generator"; \
+	test $$failed -eq 0
 
 # testbench, mutants, coverage and the locked limits
 bench:
@@ -626,16 +702,21 @@ equiv_final: $(EQUIV_FINAL_PASS)
 vt_share_final: $(LAYOUT_DEF)
 	$(MAKE) --no-print-directory vt_share VT_SHARE_NETLIST=$(LAYOUT_DIR)/final.v
 
-CI_TARGETS := model_test bench xcheck place check_floorplan check_layout timing early cts clock_tree \
+CI_TARGETS := model_test cases_check bench xcheck place check_floorplan check_layout timing early cts clock_tree \
               route final check_routed clock_wire vt_share_final equiv equiv_final
+
+# ECO 2 takes its layout from release 2.1's, which the line before builds.
+CI_ECO2_TARGETS := bench xcheck synth final eco2_frozen_check check_routed clock_wire vt_share_final \
+                   equiv equiv_final equiv_release
 
 # One line a grade, then the check that every release still rebuilds to its
 # released netlists and DEFs, which by then has nothing left to build.
 test ci:
 	$(MAKE) --no-print-directory GRADE=1350 $(CI_TARGETS)
-	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test,$(CI_TARGETS))
-	$(MAKE) --no-print-directory GRADE=lp $(filter-out model_test,$(CI_TARGETS))
-	$(MAKE) --no-print-directory GRADE=1500lp $(filter-out model_test,$(CI_TARGETS))
+	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test cases_check,$(CI_TARGETS))
+	$(MAKE) --no-print-directory GRADE=lp $(filter-out model_test cases_check,$(CI_TARGETS))
+	$(MAKE) --no-print-directory GRADE=1500lp $(filter-out model_test cases_check,$(CI_TARGETS))
+	$(MAKE) --no-print-directory GRADE=lpeco2 $(CI_ECO2_TARGETS)
 	$(MAKE) --no-print-directory release_hashes
 
 # insertion delay and skew on the final layout with its extracted wires
@@ -700,9 +781,9 @@ HANDOFF_FILES = \
 PROJECT_CHECKS   := check_routed check_lef port_timing pair_timing handoff_sdc_check clock_tree \
                     clock_tree_routed clock_wire scan_enable vt_share_final equiv_final \
                     check_floorplan xcheck scan_shift idle_power \
-                    $(if $(filter 1500 lp 1500lp,$(GRADE)),abstract_compare) \
-                    $(if $(filter lp 1500lp,$(GRADE)),bank_clock_activity) \
-                    $(if $(filter 1500lp,$(GRADE)),bank_edges)
+                    $(if $(filter 1500 lp 1500lp lpeco2,$(GRADE)),abstract_compare) \
+                    $(if $(filter lp 1500lp lpeco2,$(GRADE)),bank_clock_activity) \
+                    $(if $(filter 1500lp lpeco2,$(GRADE)),bank_edges)
 CHECK_STATUS_DIR := $(LAYOUT_DIR)/check_status
 LAYOUT_CHECK_VARS = POWER_NETLIST=$(LAYOUT_DIR)/final.v POWER_SPEF=$(LAYOUT_DIR)/final_slow.spef \
                     SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_SHIFT_DIR=$(LAYOUT_DIR)/scan_shift
@@ -730,7 +811,7 @@ signoff_record: $(LAYOUT_DEF)
 SIGNOFF_MODE ?= --release
 
 .PHONY: signoff signoff_base signoff_run signoff_checks
-signoff: $(LAYOUT_DEF) views $(if $(filter 1500 lp 1500lp,$(GRADE)),release_layout)
+signoff: $(LAYOUT_DEF) views $(if $(filter 1500 lp 1500lp lpeco2,$(GRADE)),release_layout)
 	$(MAKE) --no-print-directory -j 2 signoff_run signoff_checks; \
 	  status=$$?; $(MAKE) --no-print-directory handoff && exit $$status
 

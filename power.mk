@@ -18,7 +18,7 @@ IDLE_POWER_MAX_PERCENT      := 15
 # Idle limit of the whole macro, SRAMs included, for the grades with bank
 # gates. The other grades clock every SRAM in idle, so their figure is only
 # reported.
-ifneq ($(filter lp 1500lp,$(GRADE)),)
+ifneq ($(filter lp 1500lp lpeco2,$(GRADE)),)
 IDLE_MACRO_MAX_MW ?= 10
 endif
 
