@@ -705,9 +705,6 @@ vt_share_final: $(LAYOUT_DEF)
 CI_TARGETS := model_test cases_check bench xcheck place check_floorplan check_layout timing early cts clock_tree \
               route final check_routed clock_wire vt_share_final equiv equiv_final
 
-# ECO 2 takes its layout from release 2.1's, which the line before builds.
-CI_ECO2_TARGETS := bench xcheck synth final eco2_frozen_check check_routed clock_wire vt_share_final \
-                   equiv equiv_final equiv_release
 
 # One line a grade, then the check that every release still rebuilds to its
 # released netlists and DEFs, which by then has nothing left to build.
@@ -716,7 +713,7 @@ test ci:
 	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=lp $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=1500lp $(filter-out model_test cases_check,$(CI_TARGETS))
-	$(MAKE) --no-print-directory GRADE=lpeco2 $(CI_ECO2_TARGETS)
+	$(MAKE) --no-print-directory GRADE=lpeco2 ci_eco2
 	$(MAKE) --no-print-directory release_hashes
 
 # insertion delay and skew on the final layout with its extracted wires

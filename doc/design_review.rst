@@ -30,6 +30,15 @@ cycles with back-to-back accesses, idle stretches, the history unit's gate
 stopping and starting and resets in mid-access, and the SRAM saw exactly one
 edge in each cycle with its chip enable set and none in any other, with the
 same access counts as release 2.1's bank.
+Rows E1 to E5 come from a review of the plan for functional ECO 2 (the
+saturation status), and rows N1 to N5 from a review of its RTL patch, the ECO
+script and the specification's new sections, given only the specification,
+the interface document, those files and release 2.1's and the ECO's final
+netlists. That review derived the function of each added cell from the
+start netlist's cells, proved with a SAT solver that the two start nets that
+the clamp select reads are the over-range and not-under-range selects for
+every value of the scaling registers, and compared each new flop's next
+state with the patched RTL exhaustively over its inputs, with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -480,3 +489,116 @@ same access counts as release 2.1's bank.
      - low
      - Scope names section 14, and section 5 gives the capture cycle.
      - Document review.
+   * - E1
+     - About thirteen new flops on the one or two chains nearest the APB
+       registers leave those chains up to thirteen flops longer, while the
+       shift check requires lengths within one. The four ``pclk`` copies must
+       stand behind chain 7's lockup latch, the ``scan_en`` leaves near them
+       are full, and the chain record would no longer match.
+     - high
+     - The ECO stitches each new ``clk`` flop where it adds the least wire,
+       puts the ``pclk`` flops among chain 7's ``pclk`` flops, and then
+       balances the chains along their strips, each long chain giving
+       rising-edge flops at its border to its neighbour (25 moved). Each new
+       ``scan_en`` pin takes the nearest leaf with fewer than 32 pins. The
+       ECO writes the chain record again, and the specification gives the
+       new lengths (sections 9 and 15.6).
+     - ``make GRADE=lpeco2 scan_shift`` and ``scan_enable`` on the ECO's
+       final netlist: chains of 2,309 and 2,310 flops trace as recorded, and
+       the largest leaf has 32 pins.
+   * - E2
+     - Forty spare scan flops with tied clock, scan input and enable stand on
+       no chain and out of reach of ``scan_en``, so both project scan checks
+       fail, and sign-off may take a flop with a tied clock as unclocked.
+     - high
+     - The spares carry the prefix ``spare_``, which both scan checks skip,
+       printing how many they skipped and why. Sign-off's structure,
+       constrained, equiv and rtl checks passed on the first ECO netlist
+       with the spare flops in it, so the groups keep their flop.
+     - Both scan checks on the ECO's netlist; a copy of the shift check
+       without the skip fails on the 40 spares. Sign-off's structure,
+       constrained, equiv and rtl checks.
+   * - E3
+     - The locked testbench reads only ``tests/cases/``, and a testbench
+       elsewhere counts at no release, so nothing at sign-off would
+       simulate SATURATED, and a mutant of the new logic would survive.
+     - medium
+     - The generator writes ``saturation.hex`` beside the nine locked cases,
+       which stay byte for byte (``make cases_check``), and the level's
+       design file runs it with the locked testbench. Each of 16 mutants of
+       the new logic is a sign-off fault planted in the patch.
+     - Sign-off bench, gatesim and faults on the level; the lock check.
+   * - E4
+     - Opening the predictor's gate at an apply would change its enable and
+       the next state of its registers, so the ECO's netlist would differ
+       from release 2.1's beyond the flag.
+     - medium
+     - The sticky flags are on the free clock beside the status sample, and
+       every unit gate stays as released.
+     - ``make GRADE=lpeco2 equiv_release``: release 2.1's final netlist
+       against the ECO's with the SATURATED read tied low, equivalent;
+       sign-off's equiv and rtl checks.
+   * - E5
+     - The released routed repair resizes cells, legalizes the rest and
+       removes and refills all fill, so start cells move and the frozen
+       placement check reports cells that no list can name beforehand.
+     - low
+     - The ECO places its cells on fill and removes only the fill under
+       them, and its repair keeps every cell, so it can only add buffers,
+       also placed on fill. The script fails if a start cell moved or
+       changed size. Sign-off's frozen placement check leaves fill out (it
+       rejected the 472 removed fill cells as exceptions that match no
+       change), so the removed fill is listed in
+       ``runs/eco2_removed_fill.txt``, written by ``make GRADE=lpeco2
+       eco2_removed`` and compared in CI.
+     - Sign-off's frozen check (placement, pins, pin order, outline against
+       release 2.1's final DEF).
+   * - N1
+     - Software was told to read STATUS again five ``pclk`` cycles after
+       COMMIT_PENDING reads 0 to see a clear. Each late first stage of the
+       status synchronizers adds a period, and the request passes its
+       synchronizer three times in a round, so the clear can reach STATUS
+       eight cycles after COMMIT_PENDING falls, and a set can take twelve
+       ``pclk`` edges. OVERRUN has the same bound.
+     - medium
+     - The specification (section 15.3) and the interface document (section
+       3.3) give eight cycles and twelve edges.
+     - Document review. The saturation case polls STATUS, so it does not
+       depend on the bound.
+   * - N2
+     - When a flop left its chain, the hold buffers that fed the next
+       element's scan input from it were left hanging on its output, three
+       buffers with no load, one of them on a functional net.
+     - low
+     - A flop that leaves a chain now passes its scan input on to those
+       buffers, so they stay in the path, and the ECO fails if a changed net
+       is left without a load.
+     - The ECO's own check; the three buffers have a load in the final
+       netlist.
+   * - N3
+     - The specification still gave chains of 2,307 or 2,308 flops, counted
+       13 added flops while the netlist has 53 new scan flops, and did not
+       mention the spare cells.
+     - low
+     - Sections 9 and 15.6 give the new chain lengths and describe the 40
+       spare groups, whose flops are on no chain. The integration notes
+       list the groups.
+     - Document review.
+   * - N4
+     - "``presetn`` alone: bits 11:8 keep their last value" cannot be
+       tested, since the handshake goes on through the APB reset and the
+       first read after it can show a newer sample.
+     - low
+     - Reworded in both documents: ``presetn`` does not clear the flags, and
+       the first read after it shows the latest sample.
+     - The saturation case reads STATUS right after an APB reset alone.
+   * - N5
+     - The clear's precedence over a clamp in the same cycle cannot happen at
+       the ports, and the latency was counted from an internal flag.
+     - low
+     - Section 15.2 says that only a forced signal could show the precedence
+       and names ``u_apb.saturated_reg`` for a testbench that follows the
+       flag ahead of the handshake.
+     - Document review. The review checked the precedence in the RTL and in
+       the ECO's gates.
+

@@ -478,7 +478,8 @@ The block has two modes. In ``func`` the clocks run at speed with
 from the tester, in phase, with ``scan_en`` and ``test_mode`` high.
 
 Scan uses eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``,
-stitched by location after placement, each of 2,307 or 2,308 scan flops. Negative-edge
+stitched by location after placement, each of 2,307 or 2,308 scan flops
+(2,309 or 2,310 in release 2.3, section 15.6). Negative-edge
 registers go at the head of a chain. A chain that starts on a negative-edge
 register takes ``scan_in`` through a latch that is open while ``clk`` is low,
 so the port is captured at the rising edge, as on the other chains. The ``pclk`` registers close
@@ -940,3 +941,44 @@ the released gate enable. The predictor's gate cannot stop while
 ``out_valid`` is 1, because ``out_valid`` is one of the terms of the
 predictor's clock request. Each clamped prediction therefore sets the flag
 in exactly one ``clk`` cycle and cannot set it again after a clear.
+
+15.6 ECO
+--------
+
+Release 2.3 is built as an ECO on release 2.1's final routed database, so
+that its placement, clock tree, power grid and pins are kept. A script adds
+the change in place (``eco/eco2.tcl``, run by ``make GRADE=lpeco2``). Each
+of its 62 cells is wired to nets of release 2.1's final netlist, and the
+script checks each such net's driver before it edits anything. Every added
+cell is placed on fill near its drivers and loads, and only the fill under
+it is removed. No start cell moves or changes its size. The new flops hang
+on the nearest leaf of the branch that the RTL gives them: the predictor's
+gated branch for ``out_saturated``, a free ``clk`` leaf for the sticky
+flags and hold bits, and a ``pclk`` leaf for the STATUS copy. Each takes
+``scan_en`` from the nearest leaf that has fewer than 32 pins.
+
+The new flops are scan flops. The chains are stitched over strips of the
+core from west to east. A new ``clk`` flop joins the chain where it adds
+the least wire, and the four ``pclk`` flops join chain 7's ``pclk`` flops
+behind its lockup latch. Chains that are then too long give flops at their
+border to the neighbouring chain, one rising-edge ``clk`` flop at a time,
+with the hold buffers of each moved link kept in the path. The chains of
+release 2.3 hold 18,473 scan flops, chain 2 has 2,310 and the others 2,309.
+The ECO writes the order of every chain to a record that the shift check
+compares with the netlist.
+
+The changed nets are routed again incrementally, and hold is repaired on
+the routed result with release 2.1's margins (5 ps setup, 8 ps hold) and
+order. Every cell is kept from that repair, so it can only add buffers,
+which are placed on fill in the same way.
+
+The ECO also places 40 groups of spare cells for a later fix in metal
+only, over the center band, the channels and the strips. Each group has two
+NAND2, two NOR2, two inverters, a buffer, an AO22 (ASAP7 has no 2:1
+multiplexer, so an AO22 with one of the inverters serves as one), a scan
+flop and a tie-low cell. Every input of the group, the flop's clock, scan
+input and scan enable included, is tied to the group's tie cell, and every
+output is open. The spare names start with ``spare_``. A spare flop is on
+no chain and no clock tree, so the shift and scan-enable checks skip that
+prefix. The integration notes list the groups.
+

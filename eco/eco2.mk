@@ -74,22 +74,23 @@ clock_tree: $(CTS_DEF)
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
 
 # =============================================================================
-# Frozen table
+# Removed fill
 # =============================================================================
 
-# The fill that the ECO removed under its cells, as sign-off's [frozen]
-# exceptions. The committed table must equal the one that the build gives.
-ECO2_FROZEN := signoff/$(DESIGN)_lp_eco2.frozen.toml
+# Sign-off's frozen placement check leaves fill out, so the fill that the
+# ECO removed under its cells is recorded here. The committed record must
+# equal the one that the build gives.
+ECO2_REMOVED := runs/eco2_removed_fill.txt
 
-.PHONY: eco2_frozen eco2_frozen_check
-eco2_frozen: $(FINAL_DEF)
-	python3 scripts/eco_frozen.py --removed $(FLOW_REPORTS)/eco2_removed.txt \
-	  --start $(START_DEF) --out $(ECO2_FROZEN)
+.PHONY: eco2_removed eco2_removed_check
+eco2_removed: $(FINAL_DEF)
+	python3 scripts/eco_removed.py --removed $(FLOW_REPORTS)/eco2_removed.txt \
+	  --start $(START_DEF) --out $(ECO2_REMOVED)
 
-eco2_frozen_check: $(FINAL_DEF)
-	python3 scripts/eco_frozen.py --removed $(FLOW_REPORTS)/eco2_removed.txt \
-	  --start $(START_DEF) --out $(BUILD)/frozen.toml
-	cmp $(BUILD)/frozen.toml $(ECO2_FROZEN)
+eco2_removed_check: $(FINAL_DEF)
+	python3 scripts/eco_removed.py --removed $(FLOW_REPORTS)/eco2_removed.txt \
+	  --start $(START_DEF) --out $(BUILD)/removed_fill.txt
+	cmp $(BUILD)/removed_fill.txt $(ECO2_REMOVED)
 
 # =============================================================================
 # Comparison with release 2.1
@@ -106,3 +107,8 @@ $(START_BUILD)/final.v: $(START_DEF)
 .PHONY: rtl
 rtl:
 	@echo "rtl: $(REVISION_RTL) from $(REVISION_PATCH) and $(ECO2_PATCH)"
+
+# CI of the level, after release 2.1's line has built its layout
+.PHONY: ci_eco2
+ci_eco2: bench xcheck synth final eco2_removed_check check_routed clock_wire vt_share_final \
+         equiv equiv_final equiv_release

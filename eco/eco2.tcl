@@ -1036,7 +1036,7 @@ proc hold_slack {pin_name} {
 # the predictor's worst setup endpoints at the slow corner
 proc report_predictor {label} {
   set paths [sta::find_timing_paths -path_delay max -corner [sta::find_corner slow] \
-               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.060]
+               -group_path_count 100000 -endpoint_path_count 1 -slack_max 60]
   set count 0
   foreach path [lsort -real -index 1 [lmap path $paths {list [get_full_name [$path pin]] [$path slack]}]] {
     lassign $path pin slack

@@ -2,8 +2,7 @@
 # skipper_dcp_lp_eco2.toml: sign-off of functional ECO 2
 # =============================================================================
 
-include = ["signoff/skipper_dcp_lp_eco2.limits.toml", "signoff/skipper_dcp.common.toml",
-           "signoff/skipper_dcp_lp_eco2.frozen.toml"]
+include = ["signoff/skipper_dcp_lp_eco2.limits.toml", "signoff/skipper_dcp.common.toml"]
 
 # sources: release 2.1's RTL with the saturation patch, copied by make
 design = "design_lp_eco2.json"
@@ -28,6 +27,18 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Start layout
+# =============================================================================
+
+# The ECO keeps release 2.1's placement, pins, pin order and outline. The
+# check leaves fill out, so the fill that the ECO removed under its cells is
+# listed in runs/eco2_removed_fill.txt instead.
+[frozen]
+start  = "build/skipper_dcp_lp-lanes10/final.def"
+keep   = ["placement", "pins", "pin_order", "outline"]
+reason = "functional ECO 2 keeps the placement, pins, pin order and outline of release 2.1, and removes only fill under the cells that it adds"
 
 # =============================================================================
 # Faults

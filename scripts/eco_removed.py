@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# eco_frozen.py: frozen table of an ECO from its removed fill
+# eco_removed.py: record of the fill that an ECO removed
 # =============================================================================
 
 import argparse
@@ -24,7 +24,7 @@ def start_cells(path):
                 if match:
                     cells[match.group(1)] = match.group(2)
     if not cells:
-        sys.exit(f"eco_frozen: {path} has no components")
+        sys.exit(f"eco_removed: {path} has no components")
     return cells
 
 
@@ -43,40 +43,28 @@ def main():
                 continue
             words = line.split()
             if len(words) != 2:
-                sys.exit(f"eco_frozen: {args.removed} line {number}: unreadable '{line.rstrip()}'")
+                sys.exit(f"eco_removed: {args.removed} line {number}: unreadable '{line.rstrip()}'")
             name, added = words
             if name not in cells:
-                sys.exit(f"eco_frozen: {name} is not in {args.start}")
+                sys.exit(f"eco_removed: {name} is not in {args.start}")
             if not FILL.match(cells[name]):
-                sys.exit(f"eco_frozen: {name} is a {cells[name]}, not fill")
+                sys.exit(f"eco_removed: {name} is a {cells[name]}, not fill")
             removed.append((name, added))
     if not removed:
-        sys.exit(f"eco_frozen: {args.removed} lists no removed cell")
+        sys.exit(f"eco_removed: {args.removed} lists no removed cell")
 
     lines = [
-        "# " + "=" * 77,
-        "# skipper_dcp_lp_eco2.frozen.toml: frozen table of functional ECO 2",
-        "# " + "=" * 77,
-        "",
-        "# Written by scripts/eco_frozen.py (make GRADE=lpeco2 eco2_frozen) from the",
-        "# fill cells that the ECO removed, each under the added cell named beside it.",
-        "",
-        "[frozen]",
-        f'start  = "{args.start}"',
-        'keep   = ["placement", "pins", "pin_order", "outline"]',
-        "except = [",
+        "# Fill cells of release 2.1's final layout that functional ECO 2 removed,",
+        "# each because the added cell named beside it was placed over it. Written by",
+        "# scripts/eco_removed.py (make GRADE=lpeco2 eco2_removed) from the ECO's list.",
+        "# fill_cell added_cell",
     ]
     for name, added in sorted(removed):
-        lines.append(f'  "{name}",  # fill under {added.replace(chr(92), "")}')
-    lines += [
-        "]",
-        'reason = "functional ECO 2 keeps the placement, pins, pin order and outline of release 2.1; '
-        'it removes only fill under the cells that it adds"',
-        "",
-    ]
+        lines.append(f"{name} {added.replace(chr(92), '')}")
+    lines.append("")
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines))
-    print(f"eco_frozen: {len(removed)} removed fill cells written to {args.out}")
+    print(f"eco_removed: {len(removed)} removed fill cells listed in {args.out}")
 
 
 if __name__ == "__main__":
