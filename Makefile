@@ -607,6 +607,21 @@ routed_picture: $(LAYOUT_DEF)
 	convert $(LAYOUT_DIR)/routed.png -resize 640x -colors 64 PNG8:doc/images/routed$(GRADE_TAG).png
 	test $$(stat -c %s doc/images/routed$(GRADE_TAG).png) -lt 204800
 
+# ECO 2's routed layout with the cells that it added marked: the change in
+# red, the spares in blue, new fill in yellow, kept under 200 KB.
+MARKED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: marked_picture
+marked_picture: $(LAYOUT_DEF)
+	@test "$(GRADE)" = lpeco2 || { echo "marked_picture: only GRADE=lpeco2 has added cells"; exit 1; }
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/marked_picture.py --def $(LAYOUT_DEF) --start-def $(START_DEF) \
+	  $(addprefix --lef ,$(MARKED_LEFS)) --out $(LAYOUT_DIR)/marked.png
+	convert $(LAYOUT_DIR)/marked.png -resize 640x -colors 64 PNG8:doc/images/routed_lp_eco2_added.png
+	test $$(stat -c %s doc/images/routed_lp_eco2_added.png) -lt 204800
+
 # Endpoints at or below PATH_SLACK_MAX ps on the layout under check, by path
 # class, at one mode and corner, with the worst paths split into cell and
 # wire delay. CORE_PERIOD_PS=666.6 on the command line times a 1.35 GHz

@@ -318,6 +318,17 @@ def main():
                     in_list = False
             warnings_seen = [line for line in setup_check if re.match(r"^\s*(Warning|\[WARNING)", line)
                              and "unconstrained endpoint" not in line]
+            spares = re.search(r"^check_routed: spare_clock_pins (\d+)$", text, re.M)
+            if spares is None:
+                failures.append(f"constrained:setup/{mode}/{name}: spare clock pins not counted")
+                continue
+            spares = int(spares.group(1))
+            for line in list(warnings_seen):
+                match = re.search(r"There (?:are|is) (\d+) unclocked register/latch pins?", line)
+                if match and spares and int(match.group(1)) == spares:
+                    warnings_seen.remove(line)
+                    print(f"check_routed: {session}: {spares} unclocked register pins are the clock "
+                          f"pins of spare flops (spare_*), tied until a fix uses them, not judged here")
             judge("constrained", f"listed/{mode}/{name}", warned != len(listed),
                   f"check_setup counts {warned} unconstrained endpoints and lists {len(listed)}")
             unloaded = set(re.findall(r"^check_routed: unloaded_input (\S+)$", text, re.M))

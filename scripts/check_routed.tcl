@@ -168,6 +168,17 @@ proc check_timing {} {
   check_setup -verbose
   puts "check_routed: setup check end"
 
+  # Spare flops keep their clock pin tied until a metal-only fix uses them,
+  # so the timer counts them as unclocked. They are counted here by their
+  # prefix, so that exactly that many are excused.
+  set spare_clocks 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      incr spare_clocks
+    }
+  }
+  puts "check_routed: spare_clock_pins $spare_clocks"
+
   # The layout tool's timer lists an input port that drives nothing as an
   # unconstrained endpoint, where sign-off's timer does not. Such ports are
   # named here, so that they are reported apart.
