@@ -27,7 +27,9 @@ $(BUILD)/eco2.stamp: $(START_DEF) FORCE
 	$(call write_stamp,$(START_DEF) $(ECO2_INPUTS),THREADS=$(THREADS) $(ECO2_SETTINGS) $(GRADE_SETTINGS))
 
 # The ECO, then the flow's final report and GDS merge on its own results.
-$(FINAL_DEF): $(BUILD)/eco2.stamp
+# The level's own synthesis does not feed the ECO, but sign-off compares
+# the final netlist with it, so it is made first.
+$(FINAL_DEF): $(BUILD)/eco2.stamp | $(SYNTH_NETLIST)
 	rm -rf $(FLOW_WORK)
 	rm -f $(FINAL_DEF) $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final_physical.v \
 	  $(BUILD)/final.sdc $(BUILD)/final_*.spef $(BUILD)/final_drc.rpt $(BUILD)/final.rpt

@@ -99,3 +99,23 @@ skipper_dcp_lp,setup_slack_ns,0
 skipper_dcp_lp,synth_cells,85661
 skipper_dcp_lp,timed_endpoints,99459
 skipper_dcp_lp,wire_length_um,680042
+skipper_dcp_lp_eco2,bench_burst_cycles,114916
+skipper_dcp_lp_eco2,bench_burst_end_ns,88049
+skipper_dcp_lp_eco2,bench_burst_start_ns,3012
+skipper_dcp_lp_eco2,bench_chain_latency_cycles,3
+skipper_dcp_lp_eco2,bench_cycles,119027
+skipper_dcp_lp_eco2,bench_idle_end_ns,3010
+skipper_dcp_lp_eco2,bench_idle_start_ns,1012
+skipper_dcp_lp_eco2,cell_area_um2,14765.7
+skipper_dcp_lp_eco2,core_area_um2,58797.2
+skipper_dcp_lp_eco2,die_area_um2,60971.1
+skipper_dcp_lp_eco2,excepted_endpoints,676
+skipper_dcp_lp_eco2,exceptions,9
+skipper_dcp_lp_eco2,hold_slack_ns,0.007369
+skipper_dcp_lp_eco2,max_delays_ns,0.7407
+skipper_dcp_lp_eco2,period_ns,0.7407
+skipper_dcp_lp_eco2,power_mw,122.902
+skipper_dcp_lp_eco2,setup_slack_ns,0
+skipper_dcp_lp_eco2,synth_cells,86800
+skipper_dcp_lp_eco2,timed_endpoints,99524
+skipper_dcp_lp_eco2,wire_length_um,681097
