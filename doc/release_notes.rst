@@ -2,10 +2,70 @@
 Skipper-DCP release notes
 =========================
 
-1 Release 2.2
+1 Release 2.3
 =============
 
 1.1 Contents
+------------
+
+Release 2.3 is functional ECO 2 (level ``skipper_dcp_lp_eco2``,
+specification, section 15): release 2.1 with a sticky SATURATED flag per map
+entry in STATUS bits 11:8, set when a prediction of the entry is clamped to
+16 bits and cleared as OVERRUN is. It was made as an ECO on release 2.1's
+routed database, so its period, outline, pins, pin order, M9 straps, feed
+points, placement and clock tree are release 2.1's, and a copy takes the
+same place in the row. It is built with ``make GRADE=lpeco2`` in a build
+folder of its own and signed off by ``signoff/skipper_dcp_lp_eco2.toml`` on
+release 2.1's limits. Releases 1.1 to 2.2 are unchanged and rebuild byte for
+byte. The package holds the items of release 1.1 (section 5.1), from the
+ECO's layout. The changes are listed below.
+
+* The RTL is release 2.1's with one more patch (``eco/saturation.patch``),
+  which make applies to a copy. Software reads the flags as the interface
+  document, section 3.3, says. A clear reaches STATUS up to eight ``pclk``
+  cycles after COMMIT_PENDING reads 0.
+* ``eco/eco2.tcl`` adds 62 cells and 13 scan flops to release 2.1's final
+  database on fill, with no start cell moved or resized, restitches and
+  rebalances the scan chains (2,309 or 2,310 flops, 25 flops moved between
+  chains), places 40 groups of spare cells for a fix in metal only, and
+  repairs hold with release 2.1's margins by two buffers
+  (runs/eco2.rst).
+* Test patterns must be generated again from the level's netlist, since the
+  chains changed.
+* The reference model, the vector generator (a new case beside the nine
+  locked ones), sign-off faults for 16 mutants of the new logic, an
+  equivalence check of the ECO's netlist against release 2.1's, and the
+  spare-cell rules of the scan and routed-layout checks are new.
+
+1.2 What was run
+----------------
+
+The release rests on ``make GRADE=lpeco2 signoff`` in a clean clone of
+commit 6439000 with an empty build folder and an empty ``HOME``, with a copy
+of the locked limits beside the clone. It built release 2.1's layout, the
+level's synthesis and the ECO, and ran the whole sign-off at the release
+bars beside every project check. Sign-off gave SIGNOFF PASS with 31 checks,
+frozen against release 2.1's final DEF and the 16 faults among them.
+All project checks but one passed on the same layout (17 of 18: routed layout, abstract, port timing within 0.80 ps, two-copy timing, hand-off SDC, clock tree as built and routed, clock wire, ``scan_en`` tree, Vt share, floorplan, four-state, scan shift, idle power, abstract comparison, bank clock activity and the per-bank edge check on all nine runs of both netlists); the equivalence of the final netlist with the RTL in the project's own job ended without an answer, so the package of 28 files was written marked not signed off (runs/reports/handoff_manifest_lp_eco2.txt, runs/reports/signoff_summary_lp_eco2.txt). The whole make took 1 hour 59 minutes, and its final DEF and netlist equal the main build folder's byte for byte. Releases 1.1 and 2.1 were signed off again in clean clones
+after this job's script changes (SIGNOFF PASS, all project checks, packages
+signed off); releases 2.0 and 2.2 were not (README, known weaknesses). All
+four still rebuild byte for byte (``make release_hashes``, which now checks
+release 2.2 too; its comparison failed on both files with
+``ECO_HOLD_MARGIN=7`` and passed again).
+
+1.3 What was not checked
+------------------------
+
+The items of release 2.1 (section 3.3) stand. The equivalence checks hold
+``scan_en`` at 0, so the restitched chains rest on the shift simulation
+alone. No metal-only fix was tried on the spare cells. The SRAM figures are
+typical-only estimates, as before.
+
+
+2 Release 2.2
+=============
+
+2.1 Contents
 ------------
 
 Release 2.2 is the low-power 1.5 GHz grade (level ``skipper_dcp_1500_lp``,
@@ -19,7 +79,7 @@ build folder of its own and signed off by
 ``signoff/skipper_dcp_1500_lp.toml`` on its locked limits, which add a goal
 of at most 140 mW on sign-off's power. Releases 1.1, 2.0 and 2.1 are
 unchanged and rebuild byte for byte from the same commit. The package holds
-the items of release 1.1 (section 4.1), from the grade's layout. The changes
+the items of release 1.1 (section 5.1), from the grade's layout. The changes
 are listed below.
 
 * The RTL is release 1.1's with release 2.1's patch and one more
@@ -42,7 +102,7 @@ are listed below.
   equal the enabled edges.
 * Release 2.1's final netlist and DEF hashes join the release check in CI.
 
-1.2 What was run
+2.2 What was run
 ----------------
 
 The release rests on ``make GRADE=1500lp signoff`` in a clean clone of
@@ -65,10 +125,10 @@ passed in 67 minutes 32 seconds in a clean clone of 770fc87, with this
 release's sign-off sharing the machine, and ``make release_hashes`` found
 every release's netlist and DEF unchanged.
 
-1.3 What was not checked
+2.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 4.3) and those of releases 2.0 and 2.1
+The items of release 1.1 (section 5.3) and those of releases 2.0 and 2.1
 (sections 3.3 and 2.3) stand. Releases 1.1 and 2.0 were not signed off
 again, although the simulation command of their idle-power check now builds
 on one thread and the flow's settings file and routed repair script gained
@@ -82,10 +142,10 @@ two latches ahead of the gate's clock and not on a buffered one. The
 testbench passed on that copy, although 1,024 accesses of bank 3 were
 lost, so a lost SRAM access is not seen by the bench.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.1 is the low-power revision of the 1.35 GHz macro (level
@@ -98,7 +158,7 @@ supply straps, macro placement, grid and feed points are those of release
 commit 780e013 with ``make GRADE=lp`` in a build folder of its own and signed
 off by ``signoff/skipper_dcp_lp.toml`` on its locked limits. Releases 1.1 and
 2.0 are unchanged and rebuild byte for byte from the same commit. The package
-holds the items of release 1.1 (section 4.1), from the revision's layout. The
+holds the items of release 1.1 (section 5.1), from the revision's layout. The
 changes are listed below.
 
 * The RTL is release 1.1's with one patch (``revision/bank_gates.patch``),
@@ -116,7 +176,7 @@ changes are listed below.
   window and burst, and the idle check also judges the whole macro's idle
   power, SRAMs included.
 
-2.2 What was run
+3.2 What was run
 ----------------
 
 The release rests on ``make GRADE=lp signoff`` in a clean clone of commit
@@ -138,10 +198,10 @@ compares their final netlists and DEFs with the released hashes, and
 ``make test``, which now builds all three, passed in 33 minutes 35 seconds
 in a clean clone of e42d177.
 
-2.3 What was not checked
+3.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 4.3) stand. The SRAMs' clock pin power
+The items of release 1.1 (section 5.3) stand. The SRAMs' clock pin power
 rests on their typical-only Liberty view, and the 4 mW a macro that sign-off
 adds is the specification's figure, so the power and the drop are
 estimates. A bank gate that stayed open would change only power, so the
@@ -149,10 +209,10 @@ bench and the mutants cannot see it; the bank clock activity check covers
 the steady run alone. The flat pair check's figures inside a copy carry the
 router's joint-switching adder (runs/views.rst, section 6).
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 2.0 is the 1.5 GHz grade: ``clk`` at 666.6 ps, on the RTL, outline,
@@ -161,7 +221,7 @@ grade takes the same place in the row. It is built from commit 52f5c9b
 with ``make GRADE=1500`` in a build folder of its own, and signed off by
 ``signoff/skipper_dcp_1500.toml`` on the grade's locked limits. Release 1.1
 is unchanged and still rebuilds byte for byte from the same commit. The
-package holds the items of release 1.1 (section 4.1), from the grade's
+package holds the items of release 1.1 (section 5.1), from the grade's
 layout. The changes are listed below.
 
 * The constraints take the core period from one setting and derive the
@@ -180,7 +240,7 @@ layout. The changes are listed below.
 * The grade's ``scan_en`` tree has a third enable latch, and its ``scan_en``
   hold requirement at the pin is longer (integration notes, section 9).
 
-3.2 What was run
+4.2 What was run
 ----------------
 
 The release rests on ``make GRADE=1500 signoff`` in a clean clone of commit
@@ -198,19 +258,19 @@ record check, because the record was committed while it was going
 clone of a6cf9e1, and ``make test``, which now builds both grades, passed in
 23 minutes 44 seconds at f258473.
 
-3.3 What was not checked
+4.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 4.3) stand. In addition, a row that mixes
+The items of release 1.1 (section 5.3) stand. In addition, a row that mixes
 the grades was not timed, the whole-core straps that gave 0.5 points more
 margin on the drop were not signed off, and the SRAM's derate is not applied
 to its setup and hold checks. The SRAM figures, power and drop are estimates
 on the typical-only SRAM view.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 1.1 is ECO 1 on the release 1.0 database: the clock nets that feed
@@ -219,7 +279,7 @@ removed, resized or moved. It is built from commit 2b3e933. The RTL,
 constraints and flow scripts of release 1.0 are unchanged, so ``make``
 rebuilds that database byte for byte, and ``make eco1`` applies the ECO to
 it in a build folder of its own. The package holds the items of release 1.0
-(section 5.1), from the ECO layout, with the changes below.
+(section 6.1), from the ECO layout, with the changes below.
 
 * Every clock net above the leaves lies on M5 to M7 but for pin access.
   ``make clock_wire`` passes with nothing listed (97.4 um of 9,605.7 um of
@@ -237,7 +297,7 @@ it in a build folder of its own. The package holds the items of release 1.0
 * The interface document gives the rules for ``test_mode``, capture cycles
   and the tester's clock alignment, from a review of the ``scan_en`` tree.
 
-4.2 What was run
+5.2 What was run
 ----------------
 
 The release rests on ``make signoff`` in a clean clone of commit 664a70e
@@ -256,18 +316,18 @@ fast-forwards while the run was going; neither changed an input of the run.
 The figures are in the README and in runs/signoff.rst, the ECO's own in
 runs/clock_trunk_eco.rst.
 
-4.3 What was not checked
+5.3 What was not checked
 ------------------------
 
-The items of release 1.0 (section 5.3) stand, except the clock net below M5.
+The items of release 1.0 (section 6.3) stand, except the clock net below M5.
 In addition, the tree step of the release flow still gives the gate-feeding
 nets no layer range, so a new layout would repeat the miss until that step
 sets it, and no bench run moves ``test_mode``.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.0 is the hard macro of the Doppler channel predictor at 10 lanes,
@@ -304,7 +364,7 @@ Changes against the layout of commit 04ec047 are listed below.
   63 of every bank from the other entries, and the history unit asserts that
   its gate closes only with no access in flight.
 
-5.2 What was run
+6.2 What was run
 ----------------
 
 The release rests on ``make signoff`` in a clean clone of commit
@@ -319,7 +379,7 @@ record check. Every project check passed but ``make clock_wire``, whose miss
 is listed.
 The figures of that run are in the README and in runs/signoff.rst.
 
-5.3 What was not checked
+6.3 What was not checked
 ------------------------
 
 The items below were not checked, or rest on estimates.

@@ -120,3 +120,14 @@ release_2.1_hash_changed_setting,2026-12-24,a4d835d,make release_hashes_2.1 ECO_
 ci_four_builds,2026-12-24,770fc87,.ci/run in a clean clone with an empty HOME: passed in 67 min 32 s beside a release sign-off run,,,,,,,
 lp1500_release_2.2,2026-12-24,cab701b,make GRADE=1500lp signoff in a clean clone: SIGNOFF PASS 30 checks; 18 of 18 project checks; package signed off; 131.4 mW; drop 1.72%,0.0,0,7.5,1 gcells,0,37777.0,89555
 lp_release_2.1_again,2026-12-24,1d7b43b,make GRADE=lp signoff in a clean clone after release 2.2's script changes: SIGNOFF PASS 30 checks (record unchanged); 17 of 17 project checks; package signed off; 122.9 mW; drop 1.99%,0.0,0,7.5,13 gcells,0,,85661
+eco2_dev_chains_greedy,2026-12-24,(working tree),ECO on release 2.1's final database with chain balance by cost: 1 flop moved across half the core; 4 slew misses (322.9 ps of 320),0.0,0,9.1,,0,,
+eco2_build,2026-12-24,9c957bf,ECO 2: 62 change cells and 13 flops; 25 flops moved between chains; 40 spare groups; 1192 cells added and 472 fill removed; 0 moved or resized; 240 nets routed again; 2 hold buffers,0.0,0,9.1,,0,,97081
+eco2_signoff_first,2026-12-24,9c957bf,signoff run without release bars: 26 passed; frozen failed on 472 fill exceptions that match no change; coverage and drc failed on inputs rewritten during the run,0.0,0,7.4,,0,14765.7,86800
+eco2_equiv_release,2026-12-24,804f2ac,equivalence of the ECO's final netlist with release 2.1's with SATURATED's read tied low: equivalent; without the ties: not equivalent at apb_prdata[10],,,,,,,
+release_2.2_hash_changed_setting,2026-12-24,9c957bf,make release_hashes_2.2 ECO_HOLD_MARGIN=7: 2 FAILED; make release_hashes_2.2: 2 OK,,,,,,,
+release_1.1_again_eco2,2026-12-24,9c957bf,make signoff in a clean clone after ECO 2's script changes: SIGNOFF PASS 30 checks (record unchanged); 15 of 15 project checks; package signed off; 94 min,,,,,,,
+eco2_record,2026-12-25,b07ed91,make GRADE=lpeco2 signoff_record: 9 checks passed; power 122.90 mW; hold 7.4 ps,0.0,0,7.4,,,14765.7,86800
+eco2_equiv_final_jobs,2026-12-25,6439000,equiv_final of the ECO netlist against the patched RTL: no answer (exit 2) with the level's hints; without hints; with release 2.1's hints; with the resets held; with unset registers chosen after reset,,,,,,,
+release_2.1_again_eco2,2026-12-25,18fb9ec,make GRADE=lp signoff in a clean clone after ECO 2's script changes: SIGNOFF PASS 30 checks (record unchanged); 17 of 17 project checks; package signed off; 128 min,,,,,,,
+release_2.0_again_eco2,2026-12-25,b07ed91,make GRADE=1500 signoff in a clean clone: sign-off run killed when the machine ran out of memory beside two other sign-off runs; not repeated,,,,,,,
+eco2_release_2.3,2026-12-25,6439000,make GRADE=lpeco2 signoff in a clean clone: SIGNOFF PASS 31 checks (frozen and 16 faults among them); 17 of 18 project checks (equiv_final no answer); package NOT signed off; 122.9 mW; drop 1.99%; 119 min,0.0,0,7.4,,0,14765.7,86800

@@ -2,6 +2,56 @@
 Full sign-off of the final layout
 =====================================
 
+Release 2.3
+===========
+
+Release 2.3, functional ECO 2, rests on ``make GRADE=lpeco2 signoff`` in a
+clean clone of commit ``6439000``, with an empty build folder and an empty
+``HOME``, and a copy of the locked limits beside the clone. It built ECO 1
+and its abstract, release 2.1's layout from its first synthesis, the level's
+own synthesis, the ECO on release 2.1's final database and the final views,
+and ran the whole sign-off at the release bars (``signoff run
+signoff/skipper_dcp_lp_eco2.toml --release -j 8``) beside every project
+check. The verdict was SIGNOFF PASS with 31 checks passed, lock, frozen
+(placement, pins, pin order and outline against release 2.1's final DEF:
+465 cells added, 0 removed, moved or resized, 268 nets routed again) and
+the 16 faults of the new logic among them; antenna, rebuilt and levels were
+not applicable. All project checks but one passed on the same layout (17 of 18: routed layout, abstract, port timing within 0.80 ps, two-copy timing, hand-off SDC, clock tree as built and routed, clock wire, ``scan_en`` tree, Vt share, floorplan, four-state, scan shift, idle power, abstract comparison, bank clock activity and the per-bank edge check on all nine runs of both netlists); the equivalence of the final netlist with the RTL in the project's own job ended without an answer, so the package of 28 files was written marked not signed off (reports/handoff_manifest_lp_eco2.txt, reports/signoff_summary_lp_eco2.txt). The whole make took 1 hour 59 minutes, and its final DEF and netlist equal the main build folder's byte for byte. The record had been written by ``make
+GRADE=lpeco2 signoff_record`` on the same layout and committed before the
+run.
+
+A first release run, in a clean clone of ``b07ed91``, failed the size and
+equiv checks because make had not built the level's synthesized netlist,
+and its sign-off was stopped when the machine ran out of memory with three
+sign-off runs side by side. Commit ``6439000`` makes the synthesis ahead of
+the ECO.
+
+Releases 1.1 (clean clone of ``9c957bf``) and 2.1 (clean clone of
+``18fb9ec``) were signed off again, since this job changed scripts that
+their sign-off runs: SIGNOFF PASS with 30 checks each, their record checks
+passing, all project checks (15 and 17) and packages marked signed off, in
+94 and 128 minutes. Release 2.0's run was stopped by the memory shortage and
+release 2.2's was not run.
+
+The main figures are listed below against release 2.1.
+
+=====================================  ==============================  ==============================
+Figure                                 Release 2.1                     Release 2.3
+=====================================  ==============================  ==============================
+Setup, registers, func SS              +8.4 ps                         +8.0 ps (``make path_classes``)
+Hold, both modes SS / TT / FF          +22.8 / +15.5 / +7.5 ps         +22.0 / +15.5 / +7.4 ps
+Power of the steady burst at TT        122.9 mW                        122.9 mW (56.3 standard cells)
+Static drop, VDD / VSS                 1.99% / 1.99%                   1.99% / 1.99%
+Signal wire, vias                      680,042 um                      681,097 um, 937,375
+Clock slew at TT                       34.9 ps                         34.9 ps
+DRC                                    0 violations, 113,242 stock     0 violations, 113,402 stock
+Synthesized cells, placed cells        85,661, 96,616                  86,800, 97,081
+Coverage, lines / branches             99.675% / 99.490%               99.679% / 99.497%
+Mutants, all / control                 29 of 30 / 18 of 20             29 of 30 / 18 of 20
+Faults of the change                   none                            16 of 16
+=====================================  ==============================  ==============================
+
+
 Release 2.2
 ===========
 
@@ -34,7 +84,7 @@ The main figures are listed below against release 2.0.
 =====================================  ==============================  ==============================
 Figure                                 Release 2.0 (1.5 GHz)           Release 2.2 (low-power 1.5 GHz)
 =====================================  ==============================  ==============================
-Setup, registers, func SS              +5.1 ps (``make path_classes``) +3.7 ps (``make path_classes``)
+Setup, registers, func SS              +5.1 ps (path classes)          +3.7 ps (path classes)
 Setup, worst, both modes               0.0 ps (borrowing latches)      0.0 ps (borrowing latches)
 Hold, both modes SS / TT / FF          +20.4 / +9.8 / +2.1 ps          +26.3 / +15.3 / +7.5 ps
 Static drop, VDD / VSS                 2.52% / 2.55%                   1.72% (12.1 mV) / 1.69%

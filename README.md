@@ -4,7 +4,8 @@ Skipper-DCP is a Doppler channel predictor macro for a massive-MIMO baseband
 SoC, in ASAP7, in two grades: 1.35 GHz (release 1.1) and 1.5 GHz (release
 2.0), on one RTL, outline and set of pins, and a low-power version of each
 grade that gates each SRAM's clock (release 2.1 at 1.35 GHz, release 2.2 at
-1.5 GHz), on the same outline and pins. Each copy keeps the last sixteen
+1.5 GHz), on the same outline and pins. Release 2.3 adds a saturation status
+to release 2.1 as an ECO on its routed database. Each copy keeps the last sixteen
 soundings of four users in sixteen `fakeram_256x128` SRAMs, applies a 16-tap
 window and a zero-padded 64-point DFT to each of their 256 angle-delay bins,
 finds the two dominant Doppler peaks, advances them to four horizons and
@@ -19,6 +20,15 @@ layouts of releases 1.1, 2.0 and 2.1 are doc/images/routed.png,
 doc/images/routed_1500.png and doc/images/routed_lp.png.
 
 **Status:**
+
+* Release 2.3, functional ECO 2 (`GRADE=lpeco2`, level `skipper_dcp_lp_eco2`):
+  `make GRADE=lpeco2 signoff` in a clean clone of `6439000` gave SIGNOFF
+  PASS on `skipper_dcp_lp_eco2` at the release bars (31 checks, lock,
+  frozen against release 2.1 and 16 faults among them; runs/signoff.rst).
+  Every project check but one passed on its layout (17 of 18); the project's equivalence job of the final netlist against the RTL ended without an answer in five jobs (runs/eco2.rst, section 6). The level is therefore not fully signed off: its package
+  is written marked not signed off. Its RTL is release 2.1's with one more
+  patch (`eco/saturation.patch`), and its layout is an ECO on release 2.1's
+  routed database (runs/eco2.rst).
 
 * Release 2.2, the low-power 1.5 GHz grade (`GRADE=1500lp`), from commit
   `cab701b`: `make GRADE=1500lp signoff` in a clean clone gave SIGNOFF PASS on
@@ -54,14 +64,66 @@ doc/images/routed_1500.png and doc/images/routed_lp.png.
   (96 minutes).
 
 signoff/pending is empty. The RTL is frozen at commit `bd9b251` and serves
-both grades, and the low-power versions patch a copy of it. Commits after
-`cab701b` add documents, run records and the tool notes, and change no
-layout or sign-off input. Release 2.1's `make signoff` was run again in a
-clean clone of `1d7b43b` after its shared scripts gained this grade's
-settings, and gave SIGNOFF PASS with its recorded figures, 17 of 17
-project checks and a signed-off package (release notes, section 1.2); releases 1.1 and 2.0 were
-not signed off again, and their final netlists and DEFs still rebuild byte
-for byte (`make release_hashes`, in CI).
+both grades, and the low-power versions patch a copy of it. This job changed
+scripts that the released levels' sign-off runs too (the scan checks, the
+routed-layout check, the equivalence netlist preparation, the Makefile, the
+model and the cases folder). `make signoff` was run again in clean clones:
+release 1.1 at `9c957bf` gave SIGNOFF PASS (30 checks, record unchanged),
+15 of 15 project checks and a signed-off package in 94 minutes; release 2.1
+at `18fb9ec` gave SIGNOFF PASS (30 checks, record unchanged), 17 of 17
+project checks and a signed-off package in 128 minutes. Release 2.0's run
+was stopped by the machine running out of memory with three sign-off runs
+side by side, and release 2.2's was not run again, so neither is signed off
+after this job's changes. After `9c957bf` the Makefile gained only lines for
+the ECO level, its picture and CI, and the routed-layout check its rule for
+spare flops, which does nothing on a layout without them; release 2.1's run
+at `18fb9ec` had every later input of its own. The final netlists and DEFs of all
+four releases still rebuild byte for byte (`make release_hashes`, in CI).
+Figures in this file come from the runs named in each table, at the commits
+named there; the document commits after `6439000` change no build input of
+release 2.3.
+
+## Targets and results: saturation status (release 2.3)
+
+Figures come from the ECO's layout, which `make GRADE=lpeco2 final` builds
+on release 2.1's final database (8 threads, clean build folder), and from
+the release run of `make GRADE=lpeco2 signoff` on it in a clean clone of
+`6439000`, unless a row names another run. The limits are release 2.1's.
+Release 2.1's figure is given where it differs; runs/eco2.rst lists them
+all.
+
+<img src="doc/images/routed_lp_eco2_added.png" alt="Release 2.3 with the cells that the ECO added marked" width="420">
+
+The ECO's layout with the cells that it added marked: the change in red,
+the 40 spare groups in blue, new fill in yellow.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Standard cells | about 80,000, ceiling 160,000 | 86,816 synthesized by the synthesizer's count (86,800 by sign-off's) for the level's own synthesis; 97,081 in the final netlist (release 2.1 96,616), of which 62 for the change, 2 hold buffers and 400 spares | level's synthesis; `make GRADE=lpeco2 vt_share_final` |
+| ECO | no start cell moved or resized, fill removed only under added cells | 1,192 cells added (62 of the change, 2 hold buffers, 400 spares, 727 fill), 472 fill cells removed, 0 moved, 0 resized, 240 nets routed again (sign-off's count 268, 0.26% of signal nets); placement, pins, pin order and outline kept | `eco2.log`; sign-off frozen; `runs/eco2_removed_fill.txt` |
+| Four-user burst | at most 135,000 cycles | 114,916 cycles | bench, nine runs with the saturation case, sign-off goal |
+| Chain pass-through | exactly 3 cycles | 3 cycles | bench, every run |
+| Saturation status | set, hold and every clear as specified | the saturation case passes on the patched RTL and on both netlists; 16 of 16 mutants of the new logic caught as sign-off faults | sign-off bench, gatesim, faults |
+| Steady-burst power | at most 135 mW by sign-off | 122.90 mW at TT (release 2.1 122.88 mW): 56.3 mW standard cells, 64 mW added for the SRAMs, 2.6 mW SRAM Liberty | sign-off power, goal `power_mw` |
+| Whole-macro idle power at TT | at most 10 mW | 6.68 mW (standard cells 4.62, SRAM leakage 2.06, SRAM clock pins 0; release 2.1 6.66 mW) | `make GRADE=lpeco2 idle_power` |
+| Idle standard-cell power at TT | at most 15% of the burst | 8.03% (4.62 mW against 57.55 mW; release 2.1 7.99%) | `make GRADE=lpeco2 idle_power` |
+| SRAM clock edges | none in idle, at most the enabled edges in the burst; one edge in each enabled cycle in the bench runs | 0 in idle on every bank; 16,640 in the burst, equal to the enabled edges; the edge check passes on all nine runs of the synthesized and final netlists (45,760 edges = enabled cycles in the saturation run) | `make GRADE=lpeco2 bank_clock_activity`, `bank_edges` |
+| Setup at SS, 5% OCV, 22 ps | no negative slack | +8.0 ps on the registers in `func` (predictor `scale_high[24]`, release 2.1 8.4 ps); the scan head latches borrow and read 0.0 ps | `make GRADE=lpeco2 path_classes`; sign-off slack |
+| Hold at SS and FF, 8 ps, 5 ps margin | no negative slack, 5 ps by sign-off | +22.0 ps at SS, +15.5 ps at TT, +7.4 ps at FF, both modes (release 2.1: 22.8, 15.5, 7.5) | sign-off slack |
+| Bank gate enable | no negative slack, listed per bank | setup 34.7 ps at SS (bank 14), hold 435.9 ps at FF, routed, as release 2.1 | `make GRADE=lpeco2 clock_tree_routed` |
+| Outline, pins, placement | those of release 2.1 | kept; die, signal pins and order equal release 1.1's | sign-off frozen; `make GRADE=lpeco2 abstract_compare` |
+| Insertion delay and skew at SS | 380 ps, 60 ps, SRAM pins and new flops included | 285.2 ps latest, 35.4 ps skew routed over 18,137 sinks (release 2.1 18,128), unchanged | `make GRADE=lpeco2 clock_tree_routed` |
+| Clock slew at TT | sign-off's limit, 60 ps | 34.9 ps | sign-off clocks |
+| Clock trunk on M5 to M7 | trunk nets on M5 to M7 but for pin access | 37.8 um below M5 on 169 trunk nets, within the allowance | `make GRADE=lpeco2 clock_wire` |
+| Static IR drop | 3% per rail | 1.99% on VDD (14.0 mV) and on VSS, at 122.9 mW, at the 44 feed points of release 1.1, as release 2.1 | sign-off ir |
+| SLVT share | at most 32% | 7.94% of the final netlist | `make GRADE=lpeco2 vt_share_final` |
+| Routing and layout | signals on M2 to M7, clean | 0 router violations, 0 unrouted nets, 681,097 um of signal wire, 937,375 vias; DRC deck 0 violations on 128 of 640 windows (113,402 markers in rules that stock blocks break too, not judged); LVS passed | `make GRADE=lpeco2 check_routed`; sign-off routing, drc, lvs |
+| Scan | eight chains differing by at most one flop | 2,309 flops on seven chains, 2,310 on chain 2, 25 flops moved; shift test passes at both `pclk` offsets; largest `scan_en` leaf 32 pins, depth 4; 40 spare flops skipped by prefix | `make GRADE=lpeco2 scan_shift`, `scan_enable` |
+| Final netlist against the RTL | equivalent | sign-off's equiv and rtl pass; the project's `equiv_final` ends without an answer in five jobs (open, runs/eco2.rst section 6); against release 2.1's netlist with SATURATED's read tied low: equivalent | sign-off equiv, rtl; `make GRADE=lpeco2 equiv_final`, `equiv_release` |
+| Gate-level bench, coverage, mutants | every run; 90%; 85% and 70% | all nine runs on the synthesized and the final netlist from three random starts and from all ones; 99.679% of lines, 99.497% of branches; 29 of 30 mutants, 18 of 20 in control | sign-off gatesim, coverage, mutants |
+| Unknown control outputs after reset | none | none over three seeds | `make GRADE=lpeco2 xcheck` |
+| Liberty port timing | within 5 ps of flat STA | largest difference 0.80 ps | `make GRADE=lpeco2 port_timing` |
+| Two abutted copies | setup and hold met at SS and FF | across the abutment: setup 251.3 ps (views) and 257.0 ps (flat) at SS, hold 87.1 and 87.4 ps at FF; inside: setup 8.0 ps at SS, hold 9.6 ps at FF | `make GRADE=lpeco2 pair_timing` |
 
 ## Targets and results: low-power 1.5 GHz grade (release 2.2)
 
@@ -241,10 +303,21 @@ latch and split of the center `scan_en` region buffer; the per-bank edge
 check in the testbench's netlist runs and the exact bank clock activity
 check; the whole sign-off at the release bars, its project checks and its
 hand-off package; release 2.1's hashes in CI beside those of releases 1.1
-and 2.0.
+and 2.0. For the saturation status (release 2.3): the specification
+(section 15), interface document and integration notes; the RTL patch, the
+model, the generator's new case beside the nine locked ones (checked byte
+for byte in CI) and 16 sign-off faults for the new logic; a review of the
+plan (design review, E1 to E5) and of the patch, the ECO script and the new
+sections (N1 to N5); the ECO on release 2.1's routed database with no start
+cell moved, the chains rebalanced and 40 spare groups; the comparison with
+release 2.1's netlist; the whole sign-off at the release bars; release 2.2's
+hashes in CI beside the others.
 
-Open: nothing in sign-off or the project's checks of either grade or of the
-low-power versions. The weaknesses below are known and not worked off.
+Open: the project's `equiv_final` on release 2.3 ends without an answer in
+five different jobs (runs/eco2.rst, section 6), so release 2.3's package is
+not marked signed off although sign-off passed. Releases 2.0 and 2.2 were
+not signed off again after this job's changes to shared scripts. The
+weaknesses below are known and not worked off.
 
 ## Known weaknesses
 
@@ -308,12 +381,28 @@ low-power versions. The weaknesses below are known and not worked off.
 * The idle-power check runs the steady run, whose fill takes about 1.3 ms of
   simulated time, so it takes one to two hours on a netlist (about one in
   the release 1.1 and 2.2 runs) and is not in CI, for any build.
-* Releases 1.1 and 2.0 were not signed off again after release 2.2, although
-  the simulation command of their idle-power check now builds on one thread
-  and the flow's settings file and routed repair script gained settings of
-  release 2.2 whose defaults keep the old behaviour. Their final netlists
-  and DEFs are unchanged (`make release_hashes`), and release 2.1, whose
-  bank clock activity script changed too, was signed off again.
+* Releases 2.0 and 2.2 were not signed off again after release 2.3's
+  changes to shared scripts (scan checks and the routed-layout check now
+  skip spare cells by prefix, the equivalence netlist preparation gained
+  pin ties, the Makefile gained the ECO level); release 2.0's run ran out of
+  memory beside two others. Their final netlists and DEFs are unchanged
+  (`make release_hashes`). Releases 1.1 and 2.1 were signed off again.
+* Release 2.3's final netlist is proved equal to its RTL only by sign-off's
+  equiv and rtl checks; the project's own equivalence job found no relation
+  between the registers of the hand-made ECO netlist and the reference in
+  five jobs. Its comparison with release 2.1, the synthesized netlist's
+  proof, the faults and the netlist runs of the saturation case stand
+  beside sign-off's checks.
+* The equivalence checks hold `scan_en` at 0, so release 2.3's restitched
+  chains (25 flops moved, 13 new) rest on the shift simulation and the
+  static chain rules alone. The spare cells are checked for placement,
+  routing and ties, and no metal-only fix was tried on them.
+* The CI line of release 2.3 (bench, synthesis, the ECO, its checks and the
+  comparison with release 2.1) was not timed in a clean clone; CI as a whole
+  took 67.5 minutes with four builds under load, and the fifth line adds
+  about 15 minutes by the runs of this job (bench 1.5 minutes, synthesis
+  about 3, the ECO and final views about 2, equivalence about 5, the checks
+  about 3).
 * A second Doppler path weaker than about 0.35 of the main one in amplitude is
   dropped by the dominance rule for peak 2 (specification, section 4.5).
 * The five latches at the heads of the scan chains borrow, so timing reports
@@ -380,8 +469,8 @@ low-power versions. The weaknesses below are known and not worked off.
 | `tests/` | generator of the testbench's vectors, the vectors, the four-state bench, the idle-power bench |
 | `constraints/` | SDC for the `func` and `shift` modes, the views of both modes and the two-copy pair |
 | `flow/` | floorplan, pin, grid, scan, placement, clock-tree, route, routed repair, final and view scripts and settings |
-| `eco/` | metal-only ECOs on the released database, each a script with its make rules |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.5 GHz grade and both low-power versions, their shared settings, the locked limits of each and the open items |
+| `eco/` | ECOs on released databases, each a script with its make rules: ECO 1 (metal only) and ECO 2 (the saturation status, with its RTL patch) |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.5 GHz grade, both low-power versions and ECO 2, their shared settings, the locked limits of each and the open items |
 | `revision/` | the patches of the low-power versions to the RTL (bank gates, and the 1.5 GHz grade's enable), which make applies to a copy |
 | `scripts/` | the project's own checks: floorplan targets, layout, clock tree and bank gate enables, Vt share, routed layout, scan shift, port and two-copy timing, hand-off SDC, idle power, SRAM clock edges, hand-off package |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -399,8 +488,14 @@ The test command, which CI runs, is
     make test
 
 It builds both grades and both low-power versions, one after the other
-(`make GRADE=1350`, `GRADE=1500`, `GRADE=lp`, `GRADE=1500lp`), then checks
-the released hashes. On a clean clone of commit `770fc87` with an empty
+(`make GRADE=1350`, `GRADE=1500`, `GRADE=lp`, `GRADE=1500lp`), then ECO 2 on
+release 2.1's database (`make GRADE=lpeco2 ci_eco2`: sign-off's bench
+checks, the four-state check, the level's synthesis, the ECO and its final
+views, the removed-fill record, the routed-layout and clock-wire checks, the
+Vt share, the equivalence of both netlists with the RTL and the comparison
+with release 2.1), then checks the released hashes of releases 1.1 to 2.2.
+The case generator's output is compared with every committed case first
+(`make cases_check`). The timings below are from before the fifth line. On a clean clone of commit `770fc87` with an empty
 `HOME` it took 67 minutes 32 seconds at 8 threads, over the aim of 60, with
 the release sign-off run of the low-power 1.5 GHz grade (8 jobs) and an
 idle-power simulation sharing the 15 cores throughout. The builds took 15,
@@ -444,6 +539,14 @@ check. It is refused unless the sign-off of the same files passed, and it is
 marked signed off only when every project check passed too. `make
 signoff_base` does the same for the release 1.0 layout, and `LAYOUT=base`
 points any routed check at it.
+
+`make GRADE=lpeco2 signoff` does the same for release 2.3 in
+`build/skipper_dcp_lp_eco2-lanes10`, with `signoff/skipper_dcp_lp_eco2.toml`.
+It builds release 2.1's layout first (`make GRADE=lp final`), the level's
+own synthesis, and the ECO (`eco/eco2.tcl`), and adds the bank edge check and
+the abstract comparison. `make GRADE=lpeco2 marked_picture` draws the layout
+with its added cells marked, and `make GRADE=lpeco2 eco2_removed` writes the
+record of the removed fill.
 
 `make GRADE=1500 signoff` does the same for the 1.5 GHz grade in
 `build/skipper_dcp_1500-lanes10`, with `signoff/skipper_dcp_1500.toml`. It
