@@ -722,14 +722,16 @@ CI_TARGETS := model_test cases_check bench xcheck place check_floorplan check_la
 
 
 # One line a grade, then the check that every release still rebuilds to its
-# released netlists and DEFs, which by then has nothing left to build.
+# released netlists and DEFs, which by then has nothing left to build, then
+# ECO 2, whose equivalence with the RTL in the project's own job has no
+# answer yet (README), so every other check of its line runs all the same.
 test ci:
 	$(MAKE) --no-print-directory GRADE=1350 $(CI_TARGETS)
 	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=lp $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=1500lp $(filter-out model_test cases_check,$(CI_TARGETS))
-	$(MAKE) --no-print-directory GRADE=lpeco2 ci_eco2
 	$(MAKE) --no-print-directory release_hashes
+	$(MAKE) --no-print-directory -k GRADE=lpeco2 ci_eco2
 
 # insertion delay and skew on the final layout with its extracted wires
 .PHONY: clock_tree_routed
