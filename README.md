@@ -488,12 +488,15 @@ The test command, which CI runs, is
     make test
 
 It builds both grades and both low-power versions, one after the other
-(`make GRADE=1350`, `GRADE=1500`, `GRADE=lp`, `GRADE=1500lp`), then ECO 2 on
-release 2.1's database (`make GRADE=lpeco2 ci_eco2`: sign-off's bench
-checks, the four-state check, the level's synthesis, the ECO and its final
-views, the removed-fill record, the routed-layout and clock-wire checks, the
-Vt share, the equivalence of both netlists with the RTL and the comparison
-with release 2.1), then checks the released hashes of releases 1.1 to 2.2.
+(`make GRADE=1350`, `GRADE=1500`, `GRADE=lp`, `GRADE=1500lp`), checks the
+released hashes of releases 1.1 to 2.2, then builds ECO 2 on release 2.1's
+database (`make -k GRADE=lpeco2 ci_eco2`: sign-off's bench checks, the
+four-state check, the level's synthesis, the ECO and its final views, the
+removed-fill record, the routed-layout and clock-wire checks, the Vt share,
+the equivalence of both netlists with the RTL and the comparison with
+release 2.1). The equivalence of ECO 2's final netlist with the RTL has no
+answer yet, so the test command fails on it, after every other check has
+run.
 The case generator's output is compared with every committed case first
 (`make cases_check`). The timings below are from before the fifth line. On a clean clone of commit `770fc87` with an empty
 `HOME` it took 67 minutes 32 seconds at 8 threads, over the aim of 60, with
