@@ -105,6 +105,11 @@ EQUIV_RELEASE_TIES      := eco2_read0_cell/A1 eco2_read1_cell/A1 eco2_read2_cell
 
 $(START_BUILD)/final.v: $(START_DEF)
 
+# The final netlist against the patched RTL, taken in two steps through the
+# level's synthesized netlist, since the hints of a synthesis run do not
+# describe a netlist that the ECO built (tools/equiv_eco.mk).
+include tools/equiv_eco.mk
+
 # the level's sources, which make writes at every call
 .PHONY: rtl
 rtl:
