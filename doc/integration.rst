@@ -490,7 +490,7 @@ for it but for the points below.
 
 The figures that a top level reads from release 2.3 are listed below, from
 the project checks and sign-off of its release run (``make GRADE=lpeco2
-signoff`` in a clean clone of commit 6439000).
+signoff`` in a clean clone of commit 1d2f856).
 
 ============================================  ==============================
 Figure                                        Release 2.3

@@ -161,19 +161,62 @@ as above, registers without a reset chosen after it        budget used up at 966
 
 The hints describe how a synthesis run built its netlist, and the ECO's
 netlist was built by neither run: it is release 2.1's netlist with the
-change added by hand, and the APB read path in particular is structured
-differently from either synthesis. The check stays failed, and the level's
-hand-off package is therefore not marked signed off (section 7). The
-function of the change is covered by sign-off's equiv and rtl checks, the
-comparison with release 2.1, the 16 faults and the saturation run on the
-final netlist, and the design review compared each new flop's next state
-with the RTL exhaustively (design review, introduction to rows N1 to N5).
+change added by script, and the APB read path in particular is structured
+differently from either synthesis. Two more one-job variants were then run,
+each with 4 threads: the level's hints with its synthesized
+netlist added as a last middle step of the hints' ladder, and with the
+synthesized netlist in place of the ladder's mapped netlist. The first
+ended with exit status 2 after 650 s (the ladder ran out of its budget with
+76,542 compare points undecided); the second was stopped by hand after
+about 4 minutes, once the two-step proof below had passed, and gave no
+answer.
+
+The final netlist was then compared with the level's synthesized
+netlist directly, both prepared as for ``equiv_final``, with no hints: the
+checker proved them equivalent (mode replace, registers free, ``scan_en``
+at 0) in 11 s. The level's ``equiv_final`` is now taken in two steps
+(``tools/equiv_eco.mk``):
+
+=====  ===========================================  ===================  ==========
+Step   Golden, candidate                            Job                  Outcome
+=====  ===========================================  ===================  ==========
+1      patched RTL, level's synthesized netlist     ``make equiv``, the  EQUIVALENT,
+                                                    level's hints        19 s
+2      level's synthesized netlist, final netlist   no hints,            EQUIVALENT,
+                                                    ``scan_en`` at 0     11 s
+=====  ===========================================  ===================  ==========
+
+Both are mode replace, in which every power-up of the candidate acts as a
+power-up of the golden. The relation is transitive, so the two passes give
+it for the final netlist against the patched RTL, under step 2's
+assumptions (``scan_en`` at 0, scan output left out, the two ``scan_en``
+latches taken as buffers, clock gates as enables, no control rule), which
+are those of every level's ``equiv_final``. The checker accepted both
+certificates. Step 2's pass asks for step 1's, so ``make GRADE=lpeco2
+equiv_final`` fails if either fails.
+
+Seen failing: with ``EQUIV_ECO_TIES=eco2_read0_cell/A1`` (entry 0's
+SATURATED read held low in step 2's copy of the final netlist) step 2 ended
+with exit status 2 and the target failed; without the tie it passed again.
+The failing run named no trace: the checker found no register relation
+rather than a difference, which fails all the same.
 
 7 Against release 2.1
 =====================
 
 The release run (``make GRADE=lpeco2 signoff`` in a clean clone of
-``6439000``) gave SIGNOFF PASS with 31 checks. All project checks but one passed on the same layout (17 of 18: routed layout, abstract, port timing within 0.80 ps, two-copy timing, hand-off SDC, clock tree as built and routed, clock wire, ``scan_en`` tree, Vt share, floorplan, four-state, scan shift, idle power, abstract comparison, bank clock activity and the per-bank edge check on all nine runs of both netlists); the equivalence of the final netlist with the RTL in the project's own job ended without an answer, so the package of 28 files was written marked not signed off (reports/handoff_manifest_lp_eco2.txt, reports/signoff_summary_lp_eco2.txt). The whole make took 1 hour 59 minutes, and its final DEF and netlist equal the main build folder's byte for byte. Its main
+``1d2f856``) gave SIGNOFF PASS with 31 checks, and all 18 project checks
+passed on the same layout (routed layout, abstract, port timing within
+0.80 ps, two-copy timing, hand-off SDC, clock tree as built and routed,
+clock wire, ``scan_en`` tree, Vt share, the two-step final equivalence,
+floorplan, four-state, scan shift, idle power, abstract comparison, bank
+clock activity and the per-bank edge check on all nine runs of both
+netlists), so the package of 28 files was written marked signed off
+(reports/handoff_manifest_lp_eco2.txt, reports/signoff_summary_lp_eco2.txt).
+The whole make took 1 hour 25 minutes, and its final DEF and netlist equal
+the main build folder's byte for byte, and those of the earlier release
+run at ``6439000``, whose package was marked not signed off because the
+one-job ``equiv_final`` had no answer. Its main
 figures are listed below against release 2.1's release run.
 
 =====================================  ===================  ===================

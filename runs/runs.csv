@@ -131,3 +131,7 @@ eco2_equiv_final_jobs,2026-12-25,6439000,equiv_final of the ECO netlist against 
 release_2.1_again_eco2,2026-12-25,18fb9ec,make GRADE=lp signoff in a clean clone after ECO 2's script changes: SIGNOFF PASS 30 checks (record unchanged); 17 of 17 project checks; package signed off; 128 min,,,,,,,
 release_2.0_again_eco2,2026-12-25,b07ed91,make GRADE=1500 signoff in a clean clone: sign-off run killed when the machine ran out of memory beside two other sign-off runs; not repeated,,,,,,,
 eco2_release_2.3,2026-12-25,6439000,make GRADE=lpeco2 signoff in a clean clone: SIGNOFF PASS 31 checks (frozen and 16 faults among them); 17 of 18 project checks (equiv_final no answer); package NOT signed off; 122.9 mW; drop 1.99%; 119 min,0.0,0,7.4,,0,14765.7,86800
+eco2_equiv_ladder_jobs,2026-12-25,4672127,equiv_final in one job with the level's synthesized netlist added to the hints' ladder (as a last middle): no answer (exit 2) in 650 s; in place of mapped: stopped by hand after 4 min without an answer,,,,,,,
+eco2_equiv_two_step,2026-12-25,b615fb1,equiv_final in two steps: synthesized netlist vs patched RTL EQUIVALENT 19 s; final netlist vs synthesized netlist EQUIVALENT 11 s; with EQUIV_ECO_TIES=eco2_read0_cell/A1 step 2 exit 2 (fails),,,,,,,
+release_2.0_again_eco2b,2026-12-25,4672127,make GRADE=1500 signoff in a clean clone: SIGNOFF PASS 30 checks (record unchanged); 16 of 16 project checks; package signed off; hashes equal; 92 min,,,,,,,
+eco2_release_2.3_b,2026-12-25,1d2f856,make GRADE=lpeco2 signoff in a clean clone: SIGNOFF PASS 31 checks (frozen and 16 faults among them); 18 of 18 project checks (equiv_final in two steps); package signed off; 122.9 mW; drop 1.99%; 85 min,0.0,0,7.4,,,,
