@@ -34,31 +34,54 @@ ECO's layout. The changes are listed below.
   chains changed.
 * The reference model, the vector generator (a new case beside the nine
   locked ones), sign-off faults for 16 mutants of the new logic, an
-  equivalence check of the ECO's netlist against release 2.1's, and the
+  equivalence check of the ECO's netlist against release 2.1's, the final
+  netlist's equivalence with the RTL in two steps through the level's
+  synthesized netlist, and the
   spare-cell rules of the scan and routed-layout checks are new.
 
 1.2 What was run
 ----------------
 
 The release rests on ``make GRADE=lpeco2 signoff`` in a clean clone of
-commit 6439000 with an empty build folder and an empty ``HOME``, with a copy
+commit 1d2f856 with an empty build folder and an empty ``HOME``, with a copy
 of the locked limits beside the clone. It built release 2.1's layout, the
 level's synthesis and the ECO, and ran the whole sign-off at the release
 bars beside every project check. Sign-off gave SIGNOFF PASS with 31 checks,
-frozen against release 2.1's final DEF and the 16 faults among them.
-All project checks but one passed on the same layout (17 of 18: routed layout, abstract, port timing within 0.80 ps, two-copy timing, hand-off SDC, clock tree as built and routed, clock wire, ``scan_en`` tree, Vt share, floorplan, four-state, scan shift, idle power, abstract comparison, bank clock activity and the per-bank edge check on all nine runs of both netlists); the equivalence of the final netlist with the RTL in the project's own job ended without an answer, so the package of 28 files was written marked not signed off (runs/reports/handoff_manifest_lp_eco2.txt, runs/reports/signoff_summary_lp_eco2.txt). The whole make took 1 hour 59 minutes, and its final DEF and netlist equal the main build folder's byte for byte. Releases 1.1 and 2.1 were signed off again in clean clones
-after this job's script changes (SIGNOFF PASS, all project checks, packages
-signed off); releases 2.0 and 2.2 were not (README, known weaknesses). All
-four still rebuild byte for byte (``make release_hashes``, which now checks
-release 2.2 too; its comparison failed on both files with
-``ECO_HOLD_MARGIN=7`` and passed again).
+frozen against release 2.1's final DEF and the 16 faults among them. All 18
+project checks passed on the same layout (routed layout, abstract, port
+timing within 0.80 ps, two-copy timing, hand-off SDC, clock tree as built
+and routed, clock wire, ``scan_en`` tree, Vt share, final equivalence,
+floorplan, four-state, scan shift, idle power, abstract comparison, bank
+clock activity and the per-bank edge check on all nine runs of both
+netlists), and the package of 28 files was written marked signed off
+(runs/reports/handoff_manifest_lp_eco2.txt,
+runs/reports/signoff_summary_lp_eco2.txt). The whole make took 1 hour 25
+minutes, and its final DEF and netlist equal the main build folder's byte
+for byte.
+
+The final netlist's equivalence with the patched RTL is taken in two steps
+through the level's synthesized netlist, since the one-job check found no
+relation between the registers of a netlist that no synthesis run built:
+the synthesized netlist against the RTL, then the final netlist against the
+synthesized netlist, each proved by the equivalence checker (runs/eco2.rst,
+section 6). An earlier release run at commit 6439000, with the one-job
+check, gave the same sign-off and layout and a package marked not signed
+off.
+
+Releases 1.1 and 2.1 were signed off again in clean clones after this job's
+script changes, and release 2.0 in a clean clone of 4672127 (SIGNOFF PASS,
+all project checks, packages signed off). Release 2.2 was signed off again in a clean clone of 1d2f856 too. All four still
+rebuild byte for byte (``make release_hashes``, which now checks release
+2.2 too; its comparison failed on both files with ``ECO_HOLD_MARGIN=7`` and
+passed again).
 
 1.3 What was not checked
 ------------------------
 
 The items of release 2.1 (section 3.3) stand. The equivalence checks hold
 ``scan_en`` at 0, so the restitched chains rest on the shift simulation
-alone. No metal-only fix was tried on the spare cells. The SRAM figures are
+alone. The final netlist's equivalence with the RTL rests on two proofs
+joined by transitivity, not on one job. No metal-only fix was tried on the spare cells. The SRAM figures are
 typical-only estimates, as before.
 
 

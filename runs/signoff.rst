@@ -6,7 +6,7 @@ Release 2.3
 ===========
 
 Release 2.3, functional ECO 2, rests on ``make GRADE=lpeco2 signoff`` in a
-clean clone of commit ``6439000``, with an empty build folder and an empty
+clean clone of commit ``1d2f856``, with an empty build folder and an empty
 ``HOME``, and a copy of the locked limits beside the clone. It built ECO 1
 and its abstract, release 2.1's layout from its first synthesis, the level's
 own synthesis, the ECO on release 2.1's final database and the final views,
@@ -16,22 +16,41 @@ check. The verdict was SIGNOFF PASS with 31 checks passed, lock, frozen
 (placement, pins, pin order and outline against release 2.1's final DEF:
 465 cells added, 0 removed, moved or resized, 268 nets routed again) and
 the 16 faults of the new logic among them; antenna, rebuilt and levels were
-not applicable. All project checks but one passed on the same layout (17 of 18: routed layout, abstract, port timing within 0.80 ps, two-copy timing, hand-off SDC, clock tree as built and routed, clock wire, ``scan_en`` tree, Vt share, floorplan, four-state, scan shift, idle power, abstract comparison, bank clock activity and the per-bank edge check on all nine runs of both netlists); the equivalence of the final netlist with the RTL in the project's own job ended without an answer, so the package of 28 files was written marked not signed off (reports/handoff_manifest_lp_eco2.txt, reports/signoff_summary_lp_eco2.txt). The whole make took 1 hour 59 minutes, and its final DEF and netlist equal the main build folder's byte for byte. The record had been written by ``make
-GRADE=lpeco2 signoff_record`` on the same layout and committed before the
-run.
+not applicable. All 18 project checks passed on the same layout (routed
+layout, abstract, port timing, two-copy timing, hand-off SDC, clock tree as
+built and routed, clock wire, ``scan_en`` tree, Vt share, final
+equivalence, floorplan, four-state, scan shift, idle power, abstract
+comparison, bank clock activity and the per-bank edge check on all nine
+runs of both netlists), and the package of 28 files was written marked
+signed off (reports/handoff_manifest_lp_eco2.txt,
+reports/signoff_summary_lp_eco2.txt). The final equivalence is taken in two
+steps through the level's synthesized netlist (runs/eco2.rst, section 6):
+17.7 s and 11.9 s in this run, both EQUIVALENT. The whole make took 1 hour
+25 minutes, and its final DEF and netlist equal the main build folder's
+byte for byte. The record had been written by ``make GRADE=lpeco2
+signoff_record`` on the same layout and committed before the run.
 
-A first release run, in a clean clone of ``b07ed91``, failed the size and
-equiv checks because make had not built the level's synthesized netlist,
-and its sign-off was stopped when the machine ran out of memory with three
-sign-off runs side by side. Commit ``6439000`` makes the synthesis ahead of
-the ECO.
+An earlier release run, in a clean clone of ``6439000``, gave the same
+SIGNOFF PASS and 17 of 18 project checks: ``equiv_final``, then one job of
+the final netlist against the patched RTL, ended without an answer, so that
+package was marked not signed off. A run before it, in a clean clone of
+``b07ed91``, failed the size and equiv checks because make had not built the
+level's synthesized netlist, and its sign-off was stopped when the machine
+ran out of memory with three sign-off runs side by side. A first attempt of
+the run at ``1d2f856`` was stopped by hand when two sign-off runs at 8 jobs
+overlapped and left 4 GB of memory free; it was started again after the
+other had finished.
 
 Releases 1.1 (clean clone of ``9c957bf``) and 2.1 (clean clone of
 ``18fb9ec``) were signed off again, since this job changed scripts that
 their sign-off runs: SIGNOFF PASS with 30 checks each, their record checks
 passing, all project checks (15 and 17) and packages marked signed off, in
-94 and 128 minutes. Release 2.0's run was stopped by the memory shortage and
-release 2.2's was not run.
+94 and 128 minutes. Release 2.0 was signed off again in a clean clone of
+``4672127``: SIGNOFF PASS with 30 checks (record check passing, figures
+unchanged), 16 of 16 project checks, package of 28 files marked signed
+off, final DEF and netlist equal to its released hashes, 1 hour 32 minutes.
+Release 2.2 was signed off again in a clean clone of ``1d2f856``, whose
+inputs for that level equal ``4672127``'s: SIGNOFF PASS (30 checks, record unchanged), 18 of 18 project checks, package of 28 files signed off, final DEF and netlist equal to its released hashes, 1 hour 23 minutes.
 
 The main figures are listed below against release 2.1.
 

@@ -22,11 +22,13 @@ doc/images/routed_1500.png and doc/images/routed_lp.png.
 **Status:**
 
 * Release 2.3, functional ECO 2 (`GRADE=lpeco2`, level `skipper_dcp_lp_eco2`):
-  `make GRADE=lpeco2 signoff` in a clean clone of `6439000` gave SIGNOFF
+  `make GRADE=lpeco2 signoff` in a clean clone of `1d2f856` gave SIGNOFF
   PASS on `skipper_dcp_lp_eco2` at the release bars (31 checks, lock,
-  frozen against release 2.1 and 16 faults among them; runs/signoff.rst).
-  Every project check but one passed on its layout (17 of 18); the project's equivalence job of the final netlist against the RTL ended without an answer in five jobs (runs/eco2.rst, section 6). The level is therefore not fully signed off: its package
-  is written marked not signed off. Its RTL is release 2.1's with one more
+  frozen against release 2.1 and 16 faults among them; runs/signoff.rst),
+  every project check passed on its layout (18, with the final netlist's
+  equivalence with the RTL taken in two steps through the level's
+  synthesized netlist, runs/eco2.rst section 6), and its package was marked
+  signed off (1 hour 25 minutes). Its RTL is release 2.1's with one more
   patch (`eco/saturation.patch`), and its layout is an ECO on release 2.1's
   routed database (runs/eco2.rst).
 
@@ -38,7 +40,9 @@ doc/images/routed_1500.png and doc/images/routed_lp.png.
   check and the per-bank edge check), and its package was marked signed off
   (1 hour 57 minutes). Its RTL is release 1.1's with release 2.1's patch and
   a second patch for the gate enable (`revision/`), which make applies to a
-  copy.
+  copy. Signed off again after release 2.3's script changes, in a clean clone of
+  `1d2f856`: SIGNOFF PASS (30 checks, record unchanged), 18 of 18 project
+  checks, package signed off (1 hour 23 minutes).
 * Release 2.1, the low-power revision (`GRADE=lp`), from commit `780e013`:
   `make GRADE=lp signoff` in a clean clone gave SIGNOFF PASS on
   `skipper_dcp_lp` at the release bars (29 checks, with lock passing on its
@@ -54,7 +58,9 @@ doc/images/routed_1500.png and doc/images/routed_lp.png.
   comparison against release 1.1), and the grade's package was marked signed
   off (1 hour 47 minutes). The RTL is release 1.1's. Its final netlist and
   DEF rebuild byte for byte from this checkout (`make release_hashes`, in
-  CI).
+  CI). Signed off again after release 2.3's script changes, in a clean clone
+  of `4672127`: SIGNOFF PASS (30 checks, record unchanged), 16 of 16 project
+  checks, package signed off (1 hour 32 minutes).
 * Release 1.1, the 1.35 GHz grade, from commit `2b3e933`: ECO 1, a metal-only
   reroute of the clock nets that feed the clock gates, on the release 1.0
   database of commit `f370fc1`. It still rebuilds byte for byte from this
@@ -67,28 +73,28 @@ signoff/pending is empty. The RTL is frozen at commit `bd9b251` and serves
 both grades, and the low-power versions patch a copy of it. This job changed
 scripts that the released levels' sign-off runs too (the scan checks, the
 routed-layout check, the equivalence netlist preparation, the Makefile, the
-model and the cases folder). `make signoff` was run again in clean clones:
-release 1.1 at `9c957bf` gave SIGNOFF PASS (30 checks, record unchanged),
-15 of 15 project checks and a signed-off package in 94 minutes; release 2.1
-at `18fb9ec` gave SIGNOFF PASS (30 checks, record unchanged), 17 of 17
-project checks and a signed-off package in 128 minutes. Release 2.0's run
-was stopped by the machine running out of memory with three sign-off runs
-side by side, and release 2.2's was not run again, so neither is signed off
-after this job's changes. After `9c957bf` the Makefile gained only lines for
-the ECO level, its picture and CI, and the routed-layout check its rule for
-spare flops, which does nothing on a layout without them; release 2.1's run
-at `18fb9ec` had every later input of its own. The final netlists and DEFs of all
-four releases still rebuild byte for byte (`make release_hashes`, in CI).
-Figures in this file come from the runs named in each table, at the commits
-named there; the document commits after `6439000` change no build input of
-release 2.3.
+model and the cases folder), so `make signoff` was run again in clean
+clones of every released level: release 1.1 at `9c957bf` (SIGNOFF PASS, 30
+checks, record unchanged, 15 of 15 project checks, package signed off, 94
+minutes), release 2.1 at `18fb9ec` (30 checks, 17 of 17, 128 minutes),
+release 2.0 at `4672127` (30 checks, 16 of 16, 92 minutes) and release 2.2
+at `1d2f856` (30 checks, 18 of 18, 83 minutes). The runs of 1.1 and 2.1 came before the last
+Makefile changes of this job (lines for the ECO level, its picture and CI)
+and the routed-layout check's rule for spare flops, which does nothing on a
+layout without them; the runs of 2.0 and 2.2 had every input of their own as
+it stands now, but for one comment of the Makefile above the test command,
+changed after them. The final netlists and DEFs of all four releases still
+rebuild byte for byte (`make release_hashes`, in CI). Figures in this file
+come from the runs named in each table, at the commits named there; the
+commits after `1d2f856` change documents, run records and that comment, and
+no build input.
 
 ## Targets and results: saturation status (release 2.3)
 
 Figures come from the ECO's layout, which `make GRADE=lpeco2 final` builds
 on release 2.1's final database (8 threads, clean build folder), and from
 the release run of `make GRADE=lpeco2 signoff` on it in a clean clone of
-`6439000`, unless a row names another run. The limits are release 2.1's.
+`1d2f856`, unless a row names another run. The limits are release 2.1's.
 Release 2.1's figure is given where it differs; runs/eco2.rst lists them
 all.
 
@@ -119,7 +125,7 @@ the 40 spare groups in blue, new fill in yellow.
 | SLVT share | at most 32% | 7.94% of the final netlist | `make GRADE=lpeco2 vt_share_final` |
 | Routing and layout | signals on M2 to M7, clean | 0 router violations, 0 unrouted nets, 681,097 um of signal wire, 937,375 vias; DRC deck 0 violations on 128 of 640 windows (113,402 markers in rules that stock blocks break too, not judged); LVS passed | `make GRADE=lpeco2 check_routed`; sign-off routing, drc, lvs |
 | Scan | eight chains differing by at most one flop | 2,309 flops on seven chains, 2,310 on chain 2, 25 flops moved; shift test passes at both `pclk` offsets; largest `scan_en` leaf 32 pins, depth 4; 40 spare flops skipped by prefix | `make GRADE=lpeco2 scan_shift`, `scan_enable` |
-| Final netlist against the RTL | equivalent | sign-off's equiv and rtl pass; the project's `equiv_final` ends without an answer in five jobs (open, runs/eco2.rst section 6); against release 2.1's netlist with SATURATED's read tied low: equivalent | sign-off equiv, rtl; `make GRADE=lpeco2 equiv_final`, `equiv_release` |
+| Final netlist against the RTL | equivalent | equivalent in two steps: the synthesized netlist against the patched RTL (17.7 s), the final netlist against the synthesized netlist with `scan_en` at 0 (11.9 s); the one-job check has no answer (runs/eco2.rst section 6); sign-off's equiv and rtl pass; against release 2.1's netlist with SATURATED's read tied low: equivalent | sign-off equiv, rtl; `make GRADE=lpeco2 equiv_final`, `equiv_release` |
 | Gate-level bench, coverage, mutants | every run; 90%; 85% and 70% | all nine runs on the synthesized and the final netlist from three random starts and from all ones; 99.679% of lines, 99.497% of branches; 29 of 30 mutants, 18 of 20 in control | sign-off gatesim, coverage, mutants |
 | Unknown control outputs after reset | none | none over three seeds | `make GRADE=lpeco2 xcheck` |
 | Liberty port timing | within 5 ps of flat STA | largest difference 0.80 ps | `make GRADE=lpeco2 port_timing` |
@@ -310,14 +316,16 @@ for byte in CI) and 16 sign-off faults for the new logic; a review of the
 plan (design review, E1 to E5) and of the patch, the ECO script and the new
 sections (N1 to N5); the ECO on release 2.1's routed database with no start
 cell moved, the chains rebalanced and 40 spare groups; the comparison with
-release 2.1's netlist; the whole sign-off at the release bars; release 2.2's
-hashes in CI beside the others.
+release 2.1's netlist; the final netlist's equivalence with the RTL in two
+steps through the level's synthesized netlist; the whole sign-off at the
+release bars, all 18 project checks and the signed-off package; release
+2.2's hashes in CI beside the others; every released level signed off again
+after this job's changes to shared scripts.
 
-Open: the project's `equiv_final` on release 2.3 ends without an answer in
-five different jobs (runs/eco2.rst, section 6), so release 2.3's package is
-not marked signed off although sign-off passed. Releases 2.0 and 2.2 were
-not signed off again after this job's changes to shared scripts. The
-weaknesses below are known and not worked off.
+Open: nothing that a target names. The one-job equivalence of release
+2.3's final netlist with the RTL still has no answer, and the level's check
+rests on two jobs instead (known weaknesses). The weaknesses below are known
+and not worked off.
 
 ## Known weaknesses
 
@@ -381,28 +389,22 @@ weaknesses below are known and not worked off.
 * The idle-power check runs the steady run, whose fill takes about 1.3 ms of
   simulated time, so it takes one to two hours on a netlist (about one in
   the release 1.1 and 2.2 runs) and is not in CI, for any build.
-* Releases 2.0 and 2.2 were not signed off again after release 2.3's
-  changes to shared scripts (scan checks and the routed-layout check now
-  skip spare cells by prefix, the equivalence netlist preparation gained
-  pin ties, the Makefile gained the ECO level); release 2.0's run ran out of
-  memory beside two others. Their final netlists and DEFs are unchanged
-  (`make release_hashes`). Releases 1.1 and 2.1 were signed off again.
-* Release 2.3's final netlist is proved equal to its RTL only by sign-off's
-  equiv and rtl checks; the project's own equivalence job found no relation
-  between the registers of the hand-made ECO netlist and the reference in
-  five jobs. Its comparison with release 2.1, the synthesized netlist's
-  proof, the faults and the netlist runs of the saturation case stand
-  beside sign-off's checks.
+* Release 2.3's final netlist is proved equal to its RTL in two jobs
+  joined by transitivity (the synthesized netlist against the RTL, the
+  final netlist against the synthesized netlist, both mode replace), not in
+  one: the one-job check found no relation between the registers of the
+  ECO's netlist and the reference in six variants (a seventh was stopped). The second step was
+  seen failing on a copy with one SATURATED read pin tied low, but as "no
+  answer" (exit 2), not as a difference with a trace.
 * The equivalence checks hold `scan_en` at 0, so release 2.3's restitched
   chains (25 flops moved, 13 new) rest on the shift simulation and the
   static chain rules alone. The spare cells are checked for placement,
   routing and ties, and no metal-only fix was tried on them.
-* The CI line of release 2.3 (bench, synthesis, the ECO, its checks and the
-  comparison with release 2.1) was not timed in a clean clone; CI as a whole
-  took 67.5 minutes with four builds under load, and the fifth line adds
-  about 15 minutes by the runs of this job (bench 1.5 minutes, synthesis
-  about 3, the ECO and final views about 2, equivalence about 5, the checks
-  about 3).
+* CI with the fifth line was timed once, on the submission of `4672127`:
+  69.6 minutes (4,178 s), of which the one-job equivalence check of release
+  2.3 spent its whole budget of 20 minutes before failing. That check is
+  now two jobs of about 30 s, so about 50 minutes are expected; the run of
+  this commit was not timed here.
 * A second Doppler path weaker than about 0.35 of the main one in amplitude is
   dropped by the dominance rule for peak 2 (specification, section 4.5).
 * The five latches at the heads of the scan chains borrow, so timing reports
@@ -494,11 +496,12 @@ database (`make -k GRADE=lpeco2 ci_eco2`: sign-off's bench checks, the
 four-state check, the level's synthesis, the ECO and its final views, the
 removed-fill record, the routed-layout and clock-wire checks, the Vt share,
 the equivalence of both netlists with the RTL and the comparison with
-release 2.1). The equivalence of ECO 2's final netlist with the RTL has no
-answer yet, so the test command fails on it, after every other check has
-run.
+release 2.1). ECO 2's line runs with `-k`, so that every check of the
+line runs even when one fails; the test command still fails then.
 The case generator's output is compared with every committed case first
-(`make cases_check`). The timings below are from before the fifth line. On a clean clone of commit `770fc87` with an empty
+(`make cases_check`). The timings below are from before the fifth line; with it, CI of
+`4672127` took 69.6 minutes, 20 of them in an equivalence job that has since
+been replaced by two short ones (known weaknesses). On a clean clone of commit `770fc87` with an empty
 `HOME` it took 67 minutes 32 seconds at 8 threads, over the aim of 60, with
 the release sign-off run of the low-power 1.5 GHz grade (8 jobs) and an
 idle-power simulation sharing the 15 cores throughout. The builds took 15,
