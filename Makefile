@@ -723,8 +723,8 @@ CI_TARGETS := model_test cases_check bench xcheck place check_floorplan check_la
 
 # One line a grade, then the check that every release still rebuilds to its
 # released netlists and DEFs, which by then has nothing left to build, then
-# ECO 2, whose equivalence with the RTL in the project's own job has no
-# answer yet (README), so every other check of its line runs all the same.
+# ECO 2, whose line runs with -k, so that every check of the line runs even
+# when one fails.
 test ci:
 	$(MAKE) --no-print-directory GRADE=1350 $(CI_TARGETS)
 	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test cases_check,$(CI_TARGETS))
