@@ -136,3 +136,4 @@ eco2_equiv_two_step,2026-12-25,b615fb1,equiv_final in two steps: synthesized net
 release_2.0_again_eco2b,2026-12-25,4672127,make GRADE=1500 signoff in a clean clone: SIGNOFF PASS 30 checks (record unchanged); 16 of 16 project checks; package signed off; hashes equal; 92 min,,,,,,,
 eco2_release_2.3_b,2026-12-25,1d2f856,make GRADE=lpeco2 signoff in a clean clone: SIGNOFF PASS 31 checks (frozen and 16 faults among them); 18 of 18 project checks (equiv_final in two steps); package signed off; 122.9 mW; drop 1.99%; 85 min,0.0,0,7.4,,,,
 release_2.2_again_eco2,2026-12-25,1d2f856,make GRADE=1500lp signoff in a clean clone: SIGNOFF PASS 30 checks (record unchanged); 18 of 18 project checks; package signed off; hashes equal; 83 min,,,,,,,
+ci_clean_clone_eco2,2026-12-25,da83332,.ci/run in a clean clone with an empty HOME: passed in 3108 s (about 11 min a build; ECO 2 line about 7.5 min); all 10 release hashes OK,,,,,,,

@@ -400,11 +400,12 @@ and not worked off.
   chains (25 flops moved, 13 new) rest on the shift simulation and the
   static chain rules alone. The spare cells are checked for placement,
   routing and ties, and no metal-only fix was tried on them.
-* CI with the fifth line was timed once, on the submission of `4672127`:
-  69.6 minutes (4,178 s), of which the one-job equivalence check of release
-  2.3 spent its whole budget of 20 minutes before failing. That check is
-  now two jobs of about 30 s, so about 50 minutes are expected; the run of
-  this commit was not timed here.
+* CI with the fifth line took 69.6 minutes (4,178 s) on the submission of
+  `4672127`, 20 of them in the one-job equivalence check of release 2.3,
+  which then failed. `.ci/run` in a clean clone of `da83332` with an empty
+  `HOME`, on an otherwise idle machine, passed in 51.8 minutes (3,108 s):
+  about 11 minutes for each of the four builds, the hash check with nothing
+  to build, and about 7.5 minutes for ECO 2's line.
 * A second Doppler path weaker than about 0.35 of the main one in amplitude is
   dropped by the dominance rule for peak 2 (specification, section 4.5).
 * The five latches at the heads of the scan chains borrow, so timing reports
@@ -499,9 +500,10 @@ the equivalence of both netlists with the RTL and the comparison with
 release 2.1). ECO 2's line runs with `-k`, so that every check of the
 line runs even when one fails; the test command still fails then.
 The case generator's output is compared with every committed case first
-(`make cases_check`). The timings below are from before the fifth line; with it, CI of
-`4672127` took 69.6 minutes, 20 of them in an equivalence job that has since
-been replaced by two short ones (known weaknesses). On a clean clone of commit `770fc87` with an empty
+(`make cases_check`). With the fifth line, `.ci/run` in a clean clone of `da83332` with an empty
+`HOME` passed in 51 minutes 48 seconds on an otherwise idle machine (about
+11 minutes a build and 7.5 for ECO 2's line). The timings below are from
+before the fifth line. On a clean clone of commit `770fc87` with an empty
 `HOME` it took 67 minutes 32 seconds at 8 threads, over the aim of 60, with
 the release sign-off run of the low-power 1.5 GHz grade (8 jobs) and an
 idle-power simulation sharing the 15 cores throughout. The builds took 15,
