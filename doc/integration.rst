@@ -140,7 +140,11 @@ Reset         Minimum length  Effect at the ports
 ============  ==============  =================================================
 ``rst_n``     40 ns           chain outputs drive ``valid`` low and the chain
                               inputs are ignored; the first beat taken is the
-                              one on the third ``clk`` edge after release.
+                              one sampled on the third rising ``clk`` edge
+                              after the release, or on the fourth when the
+                              synchronizer's first stage takes the release
+                              one edge late; a source starts sending on the
+                              fourth edge.
                               The APB side refuses commits and configuration
                               writes (``apb_pslverr``) until CORE_UP is 1
 ``presetn``   40 ns           programmed registers at their reset values, a

@@ -30,15 +30,17 @@ bits 11:8 read 0, and everything else below holds for release 2.3 as well.
 
 The chain timing is given below. Every figure holds in every configuration.
 
-==========================================  ==================================
+==========================================  ========================================
 Event                                       Outcome
-==========================================  ==================================
-beat at ``*_in`` pins on edge n             same beat at ``*_out`` after n+3
+==========================================  ========================================
+beat at ``*_in`` pins on edge n             same beat at ``*_out`` after edge n+2
+                                            (the next copy samples it on n+3)
 sounding beat of this instance's user       forwarded as any other beat
 upstream prediction beat                    forwarded, never delayed
-own prediction beat                         inserted at the center stage into
-                                            an idle cycle; out 2 edges later
-==========================================  ==================================
+own prediction beat                         loaded into the center stage on an
+                                            edge m with the west stage idle; at
+                                            ``prediction_out`` after edge m+1
+==========================================  ========================================
 
 The chains have no back pressure. Every input beat is taken.
 
@@ -68,12 +70,14 @@ two enabled map entries with one user       the lower entry takes the beats
 ------------------------
 
 Each user's predictions leave in bin order, beat 0 then beat 1 of each bin.
-Transforms run one at a time. Between users the order is round robin over
-the map entries with pending transforms, starting after the entry that
-started last (entry 0 first after reset). A transform starts as soon as the
-core is idle and a sounding is complete, so users whose soundings complete
-while another transform runs follow in round-robin order, not in arrival
-order.
+Transforms run one at a time. Between users the order is round robin over the
+map entries with pending transforms, starting after the entry that started
+last (entry 0 first after reset). A transform starts as soon as the core is
+idle and a sounding is complete. With the core idle and the prediction chain
+free, the next copy samples the first prediction beat of a transform 215
+edges (8 lanes) or 195 edges (10 lanes) after this copy sampled the last beat
+of its sounding. Users whose soundings complete while another transform runs
+follow in round-robin order, not in arrival order.
 
 3 APB
 =====
@@ -105,10 +109,11 @@ transfer before the APB side leaves reset   ``pready`` held low until it has lef
 
 A commit is seen at the registers as follows. COMMIT_PENDING rises in the
 access phase of the COMMIT write. The active copy changes only when the core
-is idle, and COMMIT_PENDING falls some ``pclk`` cycles after that. While the
-core runs a transform the commit waits until every transform and every queued
-beat has finished, so COMMIT_PENDING can stay high for up to four transforms
-(114,688 cycles at 10 lanes: 85 µs at 1.35 GHz, 76 µs at 1.5 GHz).
+is idle. With the core idle, COMMIT_PENDING falls on the fifth ``pclk`` edge
+after the edge that completes the COMMIT write. While the core runs a
+transform the commit waits until every transform and every queued beat has
+finished, so COMMIT_PENDING can stay high for up to four transforms (114,688
+cycles at 10 lanes: 85 µs at 1.35 GHz, 76 µs at 1.5 GHz).
 
 The outcome of each reset against a commit transfer is given below.
 
@@ -178,7 +183,10 @@ Check                                       Value
 ``presetn`` minimum length                  40 ns
 chain outputs while the core is in reset    ``valid`` 0
 first chain beat taken after ``rst_n``      the beat sampled on the third rising ``clk``
-rises                                       edge after the release
+rises                                       edge after the release, or on the fourth
+                                            when the synchronizer's first stage takes
+                                            the release one edge late; a source starts
+                                            sending on the fourth edge
 first APB transfer after ``presetn`` rises  completes once the APB side leaves reset
                                             (``pready`` low until then)
 ==========================================  =============================================

@@ -112,13 +112,17 @@ Field                Meaning
 ``data[63:32]``      prediction at horizon 2·beat+1
 ===================  ==============================================
 
+Each prediction holds I in its upper and Q in its lower 16 bits, both Q1.15,
+as a sounding sample does.
+
 3.2 Pass-through and merging
 ----------------------------
 
 Each chain has three register stages: one at the west pins, one in the center
 band and one at the east pins. A beat sampled at the ``_in_`` pins on rising
-edge n is driven on the ``_out_`` pins after edge n+3. This holds for every
-beat, in every configuration and with or without merging.
+edge n is driven on the ``_out_`` pins after edge n+2, so that the next copy
+samples it on edge n+3. This holds for every beat, in every configuration and
+with or without merging.
 
 Every sounding beat is forwarded unchanged, this instance's own users'
 beats included. The ingest unit sees each sounding beat as it enters the
@@ -332,8 +336,9 @@ outputs does not divide 64. At 8 lanes a user's sounding takes 32,768 cycles
 beat for this instance is at the ``sounding_in`` pins to the cycle in which
 the burst's last prediction beat is at the ``prediction_out`` pins. At 8 lanes
 it is 4 · 32,768 = 131,072 cycles, plus the first sounding's 128 beats and the
-pipeline's latency, against a limit of 135,000 cycles (100 µs at 1.35 GHz,
-90 µs at 1.5 GHz).
+pipeline's latency from the last sounding beat to the first prediction beat
+(interface document, section 2.3), against a limit of 135,000 cycles (100 µs
+at 1.35 GHz, 90 µs at 1.5 GHz).
 
 5.3 Lane count
 --------------
@@ -437,6 +442,10 @@ Clock      Period                   Contents
 ``pclk``   10 ns                    APB slave, programmed registers, handshake ends
 =========  =======================  ==================================================
 
+``pclk`` runs through the minimum length of either reset and while an APB
+transfer or a commit is under way. At other times it may stop, and the core
+runs on without it.
+
 8.2 Resets
 ----------
 
@@ -447,12 +456,17 @@ synchronizer. In ``test_mode`` the synchronizers are bypassed.
 the reset values of section 6, every valid mask clear, pointers at 0,
 overrun clear, queue empty and acknowledge low. CORE_UP falls with ``rst_n``,
 the APB side then ends a pending commit with no transfer, and commits and
-configuration writes are refused until CORE_UP is 1 again. The programmed
-registers keep their values, so software commits again after a core reset.
-While the core is in reset both chain outputs drive ``valid`` low and the chain
-inputs are ignored. The first beat taken after ``rst_n`` rises is the one
-sampled on the third rising ``clk`` edge after the release. Beats sampled on
-the first two edges are dropped and not forwarded.
+configuration writes are refused until CORE_UP is 1 again. CORE_UP falls
+at once, and COMMIT_PENDING by the third ``pclk`` edge after the assertion.
+CORE_UP rises by the third ``pclk`` edge after ``rst_n`` rises. A read shows a
+change made on a ``pclk`` edge when its setup phase ends on a later edge. The
+programmed registers keep their values, so software commits again after a
+core reset. While the core is in reset both chain outputs drive ``valid`` low
+and the chain inputs are ignored. The first beat taken after ``rst_n`` rises
+is the one sampled on the third rising ``clk`` edge after the release, or on
+the fourth when the synchronizer's first stage takes the release one edge
+late. A source starts sending on the fourth edge. Beats sampled before the
+first beat taken are dropped and not forwarded.
 
 ``presetn`` alone returns the programmed registers to their reset values and
 drops the request on the first ``pclk`` edge of the reset. A staged copy whose request is then seen low is discarded,
