@@ -2,7 +2,7 @@ diff -ru a/rtl/dcp_apb_regs.sv b/rtl/dcp_apb_regs.sv
 --- a/rtl/dcp_apb_regs.sv
 +++ b/rtl/dcp_apb_regs.sv
 @@ -25,6 +25,8 @@
-   input  logic         core_idle,
+   input  logic         core_quiet,
    input  logic         core_busy,
    input  logic [3:0]   overrun,
 +  input  logic         clamped,
@@ -18,16 +18,29 @@ diff -ru a/rtl/dcp_apb_regs.sv b/rtl/dcp_apb_regs.sv
    logic        status_busy_reg;
  
    // --------------------------------------------------------------------------
-@@ -107,7 +110,7 @@
-   end
+@@ -101,6 +104,7 @@
+   logic [31:0] status_word;
+   logic        status_busy;
+   logic [3:0]  status_overrun;
++  logic [3:0]  status_saturated;
  
-   assign commit_pending = commit_req_reg | commit_ack_sync;
--  assign status_word    = {24'd0, status_overrun_reg, 1'b0, status_busy_reg, core_up, commit_pending};
-+  assign status_word    = {20'd0, status_saturated_reg, status_overrun_reg, 1'b0, status_busy_reg, core_up, commit_pending};
+   always_comb begin
+     for (int e = 0; e < ENTRIES; e++) begin
+@@ -112,9 +116,10 @@
+ 
+   // The status flags clear on the pclk edge after CORE_UP falls, while CORE_UP
+   // falls at once, so they are gated with it to keep a read consistent.
+-  assign status_busy    = status_busy_reg & core_up;
+-  assign status_overrun = status_overrun_reg & {4{core_up}};
+-  assign status_word    = {24'd0, status_overrun, 1'b0, status_busy, core_up, commit_pending};
++  assign status_busy      = status_busy_reg & core_up;
++  assign status_overrun   = status_overrun_reg & {4{core_up}};
++  assign status_saturated = status_saturated_reg & {4{core_up}};
++  assign status_word      = {20'd0, status_saturated, status_overrun, 1'b0, status_busy, core_up, commit_pending};
  
    always_comb begin
      read_data = '0;
-@@ -249,7 +252,7 @@
+@@ -257,7 +262,7 @@
    // Status capture
    // --------------------------------------------------------------------------
  
@@ -36,7 +49,7 @@ diff -ru a/rtl/dcp_apb_regs.sv b/rtl/dcp_apb_regs.sv
  
    logic status_capture;
  
-@@ -277,6 +280,14 @@
+@@ -287,6 +292,14 @@
      end
    end
  
@@ -51,7 +64,7 @@ diff -ru a/rtl/dcp_apb_regs.sv b/rtl/dcp_apb_regs.sv
    // ==========================================================================
    // Clock domain crossings
    // ==========================================================================
-@@ -517,14 +528,28 @@
+@@ -555,14 +568,28 @@
    // Status source
    // --------------------------------------------------------------------------
  
@@ -137,8 +150,8 @@ diff -ru a/rtl/dcp_predictor.sv b/rtl/dcp_predictor.sv
 diff -ru a/rtl/skipper_dcp.sv b/rtl/skipper_dcp.sv
 --- a/rtl/skipper_dcp.sv
 +++ b/rtl/skipper_dcp.sv
-@@ -156,6 +156,8 @@
-   logic         core_idle;
+@@ -161,6 +161,8 @@
+   logic         core_quiet;
    logic         core_busy;
    logic [3:0]   overrun;
 +  logic         clamped;
@@ -146,8 +159,8 @@ diff -ru a/rtl/skipper_dcp.sv b/rtl/skipper_dcp.sv
  
    dcp_apb_regs u_apb (
      .pclk          (pclk),
-@@ -175,6 +177,8 @@
-     .core_idle     (core_idle),
+@@ -180,6 +182,8 @@
+     .core_quiet    (core_quiet),
      .core_busy     (core_busy),
      .overrun       (overrun),
 +    .clamped       (clamped),
@@ -155,7 +168,7 @@ diff -ru a/rtl/skipper_dcp.sv b/rtl/skipper_dcp.sv
      .cfg_window    (cfg_window),
      .cfg_gain      (cfg_gain),
      .cfg_horizons  (cfg_horizons),
-@@ -500,6 +504,8 @@
+@@ -505,6 +509,8 @@
      .bin_done       (bin_done),
      .bin_done_last  (bin_done_last),
      .bin_done_entry (bin_done_entry),

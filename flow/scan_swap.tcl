@@ -18,7 +18,7 @@ set twins {
   {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} {SDFHx\1_ASAP7_75t_\2}
   {^DFFLQNx([123])_ASAP7_75t_(L|R|SL)$} {SDFLx\1_ASAP7_75t_\2}
 }
-# Only the reset synchronizers may keep a flop without a twin.
+# Only the registers with an asynchronous clear may keep a flop without a twin.
 set non_scan_allowed {^DFFASRHQNx1_ASAP7_75t_}
 
 # =============================================================================

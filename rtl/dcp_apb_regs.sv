@@ -22,7 +22,7 @@ module dcp_apb_regs
   input  logic         cfg_clk,
   input  logic         rst_n,
   input  logic         rst_n_raw,
-  input  logic         core_idle,
+  input  logic         core_quiet,
   input  logic         core_busy,
   input  logic [3:0]   overrun,
 
@@ -99,6 +99,8 @@ module dcp_apb_regs
   logic [31:0] read_data;
   logic [31:0] user_map_word;
   logic [31:0] status_word;
+  logic        status_busy;
+  logic [3:0]  status_overrun;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -107,7 +109,12 @@ module dcp_apb_regs
   end
 
   assign commit_pending = commit_req_reg | commit_ack_sync;
-  assign status_word    = {24'd0, status_overrun_reg, 1'b0, status_busy_reg, core_up, commit_pending};
+
+  // The status flags clear on the pclk edge after CORE_UP falls, while CORE_UP
+  // falls at once, so they are gated with it to keep a read consistent.
+  assign status_busy    = status_busy_reg & core_up;
+  assign status_overrun = status_overrun_reg & {4{core_up}};
+  assign status_word    = {24'd0, status_overrun, 1'b0, status_busy, core_up, commit_pending};
 
   always_comb begin
     read_data = '0;
@@ -155,9 +162,10 @@ module dcp_apb_regs
   assign write_accept = apb_complete & apb_pwrite & ~apb_error_reg;
   assign commit_start = write_accept & select_control & apb_pwdata[0];
 
-  // Ready one edge after the reset release, so that a transfer held in its
-  // access phase through the reset is sampled again before it completes.
-  always_ff @(posedge pclk) begin
+  // Ready falls as the reset asserts and rises one edge after its release, so
+  // that a transfer held in its access phase through the reset is sampled
+  // again before it completes.
+  always_ff @(posedge pclk or negedge presetn_sync) begin
     if (!presetn_sync) begin
       apb_ready_reg <= 1'b0;
     end else begin
@@ -255,8 +263,10 @@ module dcp_apb_regs
 
   assign status_capture = status_req_sync & ~status_ack_reg & core_up;
 
+  // The handshake runs through an APB reset, so the first read after it
+  // shows the latest sample.
   always_ff @(posedge pclk) begin
-    if (!presetn_sync || !core_up) begin
+    if (!core_up) begin
       status_ack_reg <= 1'b0;
     end else if (status_capture) begin
       status_ack_reg <= 1'b1;
@@ -355,13 +365,17 @@ module dcp_apb_regs
   logic [3:0]    entry_changed_reg;
   logic          clear_overrun_reg;
 
+  logic          request_seen;
   logic          stage_load;
   logic          stage_done;
   logic          stage_apply;
 
-  assign stage_load  = (commit_state_reg == COMMIT_IDLE) & commit_req_sync & core_idle;
-  assign stage_done  = (commit_state_reg == COMMIT_STAGE) & (stage_count_reg == 2'd2);
-  assign stage_apply = stage_done & commit_req_sync;
+  // A transform still pending at the copy runs after the apply, under the new
+  // configuration, unless the apply clears its entry.
+  assign request_seen = (commit_state_reg == COMMIT_IDLE) & commit_req_sync;
+  assign stage_load   = request_seen & start_block_reg & core_quiet;
+  assign stage_done   = (commit_state_reg == COMMIT_STAGE) & (stage_count_reg == 2'd2);
+  assign stage_apply  = stage_done & commit_req_sync;
 
   // The request is sampled again three edges after the copy. A request that
   // fell before or during the copy is then seen low, and the copy is dropped.
@@ -399,13 +413,16 @@ module dcp_apb_regs
     end
   end
 
-  // Starts stay blocked through the cycle of the apply pulse, so a transform
-  // cannot start for an entry whose pending flag the apply is clearing.
+  // Starts are blocked from the edge after the request is seen, and the copy
+  // waits for the block, so no transform starts in the cycle of the copy. They
+  // stay blocked through the cycle of the apply pulse, so a transform cannot
+  // start for an entry whose pending flag the apply is clearing. A request
+  // that falls before the copy releases the block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_block_reg <= 1'b0;
-    end else if (stage_load) begin
-      start_block_reg <= 1'b1;
+    end else if (commit_state_reg == COMMIT_IDLE) begin
+      start_block_reg <= commit_req_sync;
     end else if (stage_done) begin
       start_block_reg <= commit_req_sync;
     end else if (apply_reg) begin
@@ -444,12 +461,33 @@ module dcp_apb_regs
   logic [3:0]  active_map_en_reg;
   logic [19:0] active_map_user_reg;
   logic [15:0] active_window_reg [TAPS];
+  logic [3:0]  stage_owner;
+  logic [3:0]  active_owner;
   logic [3:0]  map_changed;
+
+  // An entry owns its user's beats when no lower enabled entry holds the same
+  // user. An entry that a commit shadows or uncovers counts as changed, so it
+  // never closes up the soundings that it missed.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      stage_owner[e]  = stage_map_en_reg[e];
+      active_owner[e] = active_map_en_reg[e];
+      for (int j = 0; j < e; j++) begin
+        if (stage_map_en_reg[j] && stage_map_user_reg[5*j +: 5] == stage_map_user_reg[5*e +: 5]) begin
+          stage_owner[e] = 1'b0;
+        end
+        if (active_map_en_reg[j] && active_map_user_reg[5*j +: 5] == active_map_user_reg[5*e +: 5]) begin
+          active_owner[e] = 1'b0;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       map_changed[e] = (stage_map_en_reg[e] != active_map_en_reg[e]) |
-                       (stage_map_user_reg[5*e +: 5] != active_map_user_reg[5*e +: 5]);
+                       (stage_map_user_reg[5*e +: 5] != active_map_user_reg[5*e +: 5]) |
+                       (stage_owner[e] != active_owner[e]);
     end
   end
 

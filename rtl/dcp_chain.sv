@@ -102,21 +102,29 @@ module dcp_chain (
   // --------------------------------------------------------------------------
   // East stage
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // The output valids clear as the reset asserts, not at the next edge, so
+  // the next copy takes no beat from a copy that is already in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sounding_out_valid   <= 1'b0;
-      sounding_out_tag     <= '0;
-      sounding_out_data    <= '0;
       prediction_out_valid <= 1'b0;
-      prediction_out_tag   <= '0;
-      prediction_out_data  <= '0;
     end else begin
       sounding_out_valid   <= center_sounding_valid;
-      sounding_out_tag     <= center_sounding_tag;
-      sounding_out_data    <= center_sounding_data;
       prediction_out_valid <= center_prediction_valid;
-      prediction_out_tag   <= center_prediction_tag;
-      prediction_out_data  <= center_prediction_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sounding_out_tag    <= '0;
+      sounding_out_data   <= '0;
+      prediction_out_tag  <= '0;
+      prediction_out_data <= '0;
+    end else begin
+      sounding_out_tag    <= center_sounding_tag;
+      sounding_out_data   <= center_sounding_data;
+      prediction_out_tag  <= center_prediction_tag;
+      prediction_out_data <= center_prediction_data;
     end
   end
 

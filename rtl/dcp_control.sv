@@ -35,7 +35,7 @@ module dcp_control
   input  logic [4:0]  q_count,
 
   // State
-  output logic        core_idle,
+  output logic        quiet,
   output logic        busy,
   output logic        active
 );
@@ -183,8 +183,11 @@ module dcp_control
   assign job_newest = xfm_newest_reg;
   assign job_mask   = xfm_mask_reg;
 
-  // Combinational, so the commit logic never sees idle in the cycle after a start
-  assign core_idle = ~(|pending) & ~(|running_reg) & (in_flight_reg == 4'd0) & (q_count == 5'd0);
+  logic core_idle;
+
+  // Combinational, so the commit logic never sees quiet in the cycle after a start
+  assign quiet     = ~(|running_reg) & (in_flight_reg == 4'd0) & (q_count == 5'd0);
+  assign core_idle = ~(|pending) & quiet;
   assign busy      = ~core_idle;
 
   assign active = (|pending) | (|running_reg) | xfm_valid_reg | job_valid_reg | xfm_start_reg |

@@ -52,8 +52,13 @@ module skipper_dcp
   // --------------------------------------------------------------------------
   // Reset synchronizers
   // --------------------------------------------------------------------------
+  // The chain valids and apb_pready take these as asynchronous clears, so that
+  // they fall as the reset asserts. Every other register on them clears on
+  // its clock.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   logic apb_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   dcp_reset_sync u_rst_core_sync (
     .clk       (clk),
@@ -152,7 +157,7 @@ module skipper_dcp
   logic         apply;
   logic [3:0]   entry_changed;
   logic         clear_overrun;
-  logic         core_idle;
+  logic         core_quiet;
   logic         core_busy;
   logic [3:0]   overrun;
 
@@ -171,7 +176,7 @@ module skipper_dcp
     .cfg_clk       (cfg_clk),
     .rst_n         (core_rst_n),
     .rst_n_raw     (rst_n),
-    .core_idle     (core_idle),
+    .core_quiet    (core_quiet),
     .core_busy     (core_busy),
     .overrun       (overrun),
     .cfg_window    (cfg_window),
@@ -325,7 +330,7 @@ module skipper_dcp
     .job_newest     (job_newest),
     .job_mask       (job_mask),
     .job_last       (job_last),
-    .core_idle      (core_idle),
+    .quiet          (core_quiet),
     .busy           (core_busy),
     .active         (control_active)
   );
