@@ -41,7 +41,8 @@ read_liberty {*}$macro_libs
 # Every flop must have a scan twin of the same polarity (DFFHQN to SDFH,
 # DFFLQN to SDFL), so the Q-output flops are barred. The set-reset flop stays
 # usable because nothing else holds an asynchronous clear. Those registers
-# (reset synchronizers) stay off the chains. Scan flops come in after the
+# (the synchronizers of the resets and of CORE_UP, the chain output valids
+# and apb_pready) stay off the chains. Scan flops come in after the
 # floorplan, and the weak xp cells crowd pins.
 set_dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
