@@ -46,10 +46,9 @@ GRADE_1500_LP_SETTINGS := $(GRADE_1500_SETTINGS) BANK_GATE_CELL=ICGx4_ASAP7_75t_
                           ECO_HOLD_KEPT_MARGIN=15 ECO_SCAN_ENABLE_FANOUT=16
 BANK_ENABLE ?= register
 
-# GRADE=lpeco2 is functional ECO 2 on release 2.1's final database: the
-# saturation status from eco/saturation.patch, on top of release 2.1's
-# patch, added in place with spare cells, and repaired with release 2.1's
-# margins (eco/eco2.mk).
+# GRADE=lpeco2 is release 2.1 with the saturation status of
+# eco/saturation.patch on top of release 2.1's patch, laid out by a full run
+# with release 2.1's settings and margins in a build folder of its own.
 GRADE_LP_ECO2_SETTINGS := $(GRADE_LP_SETTINGS)
 
 ifeq ($(GRADE),1350)
@@ -260,8 +259,6 @@ PLACE_INPUTS     := flow/config.mk flow/place.tcl flow/lift_lane_fence.tcl flow/
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
 
-# ECO 2 takes these stages from release 2.1's build (eco/eco2.mk).
-ifneq ($(GRADE),lpeco2)
 $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS),THREADS=$(THREADS) $(GRADE_SETTINGS))
 
@@ -285,13 +282,10 @@ $(PLACE_DEF): $(BUILD)/place.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/3_place.odb LAYOUT_OUT=$(abspath $@)
 	test -s $@
 
-endif
-
 # clock tree and repair
 CTS_DEF    := $(BUILD)/cts.def
 CTS_INPUTS := flow/config.mk flow/pre_cts.tcl flow/cts.tcl $(FLOW_SDC) tools/tools.mk
 
-ifneq ($(GRADE),lpeco2)
 
 cts: $(CTS_DEF)
 
@@ -304,7 +298,6 @@ $(CTS_DEF): $(BUILD)/cts.stamp
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=write_cts_def \
 	  LAYOUT_IN=$(FLOW_RESULTS)/4_cts.odb LAYOUT_OUT=$(abspath $@)
 	test -s $@
-endif
 
 # insertion delay and skew over every clk sink, and timing after the tree
 CLOCK_TREE_MAX_INSERTION ?= 380
@@ -325,7 +318,6 @@ bank_gate_enable = for corner in $(BANK_GATE_CORNERS); do \
 	done; grep '^bank_gate_enable' $(4)
 endif
 
-ifneq ($(GRADE),lpeco2)
 clock_tree: $(CTS_DEF)
 	$(FLOW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
 	  LAYOUT_IN=$(abspath $(CTS_DEF)) TIMING_SDC=$(abspath $(FLOW_SDC)) \
@@ -334,7 +326,6 @@ clock_tree: $(CTS_DEF)
 	  $(if $(bank_gate_enable),$(call bank_gate_enable,$(FLOW_RUN),$(CTS_DEF),,$(BUILD)/clock_tree.rpt);) \
 	  grep '^clock_tree' $(BUILD)/clock_tree.rpt; \
 	  test $$status -eq 0 && grep -q '^clock_tree: PASS' $(BUILD)/clock_tree.rpt
-endif
 
 # =============================================================================
 # Routing
@@ -357,7 +348,6 @@ GRT_SETTINGS   = MIN_CLK_ROUTING_LAYER=M5 MAX_ROUTING_LAYER=M7 \
                  ECO_NET_LAYERS_HOOK=$(abspath $(ECO_NET_LAYERS_HOOK)) \
                  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl
 
-ifneq ($(GRADE),lpeco2)
 $(BUILD)/grt.stamp: $(CTS_DEF) FORCE
 	$(call write_stamp,$(CTS_DEF) $(GRT_INPUTS),THREADS=$(THREADS) $(GRT_SETTINGS) $(GRADE_SETTINGS))
 
@@ -381,7 +371,6 @@ congestion_picture: $(GRT_DEF)
 	convert $(BUILD)/congestion.png -resize 640x -colors 64 PNG8:doc/images/congestion.png
 	test $$(stat -c %s doc/images/congestion.png) -lt 204800
 
-endif
 
 # Detailed route along the global route's guides on the same layers, the
 # router's antenna repair, then filler cells. The flow saves a database after
@@ -394,7 +383,6 @@ DRT_SETTINGS   = DETAILED_ROUTE_ARGS="$(DRT_ARGS)" SKIP_REPORT_METRICS=1
 
 route: $(ROUTED_DEF)
 
-ifneq ($(GRADE),lpeco2)
 $(BUILD)/detail_route.stamp: $(GRT_DEF) FORCE
 	$(call write_stamp,$(GRT_DEF) $(DRT_INPUTS),THREADS=$(THREADS) $(DRT_SETTINGS) $(GRADE_SETTINGS))
 
@@ -406,7 +394,6 @@ $(ROUTED_DEF): $(BUILD)/detail_route.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/5_3_fillcell.odb LAYOUT_OUT=$(abspath $@)
 	cat $(FLOW_LOGS)/5_2_route.log $(FLOW_LOGS)/5_3_fillcell.log > $(BUILD)/detail_route.rpt
 	@echo "route: $$(grep -c 'violation type' $(FLOW_REPORTS)/5_route_drc.rpt) violations left by the router"
-endif
 
 # =============================================================================
 # ECO and final views
@@ -428,7 +415,6 @@ ECO_SETTINGS      = $(DRT_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 
 eco: $(ECO_DEF)
 
-ifneq ($(GRADE),lpeco2)
 $(BUILD)/eco.stamp: $(ROUTED_DEF) FORCE
 	$(call write_stamp,$(ROUTED_DEF) $(ECO_INPUTS),THREADS=$(THREADS) $(ECO_SETTINGS) $(GRADE_SETTINGS))
 
@@ -440,7 +426,6 @@ $(ECO_DEF): $(BUILD)/eco.stamp
 	  LAYOUT_IN=$(FLOW_RESULTS)/5_route.odb LAYOUT_OUT=$(abspath $@)
 	cp $(FLOW_LOGS)/5_4_eco.log $(BUILD)/eco.rpt
 	grep '^eco: ' $(BUILD)/eco.rpt
-endif
 
 # Final views from the flow's last steps: global connections, DEF, netlists,
 # extraction and the GDS merge. The flow's drop analysis is left out, since
@@ -452,7 +437,6 @@ FINAL_SETTINGS  = SKIP_REPORT_METRICS=1 PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= \
 
 final: $(FINAL_DEF)
 
-ifneq ($(GRADE),lpeco2)
 $(BUILD)/final.stamp: $(ECO_DEF) FORCE
 	$(call write_stamp,$(ECO_DEF) $(FINAL_INPUTS),THREADS=$(THREADS) $(FINAL_SETTINGS) $(GRADE_SETTINGS))
 
@@ -472,15 +456,15 @@ $(FINAL_DEF): $(BUILD)/final.stamp
 	cp $(FLOW_REPORTS)/5_4_eco_drc.rpt $(BUILD)/final_drc.rpt
 	cp $(FLOW_LOGS)/6_report.log $(BUILD)/final.rpt
 	cp $(FLOW_RESULTS)/6_final.def $@
-endif
 
 # metal-only ECOs on the final database
 include eco/eco1.mk
 
-# functional ECO 2 on release 2.1's final database
-ifeq ($(GRADE),lpeco2)
-include eco/eco2.mk
-endif
+# The sources of a patched grade, which make writes at every call.
+.PHONY: rtl
+rtl:
+	@test -n "$(REVISION_RTL)" || { echo "rtl: GRADE=$(GRADE) builds from rtl/ itself"; exit 1; }
+	@echo "rtl: $(REVISION_RTL)"
 
 # =============================================================================
 # Releases
@@ -607,21 +591,6 @@ routed_picture: $(LAYOUT_DEF)
 	convert $(LAYOUT_DIR)/routed.png -resize 640x -colors 64 PNG8:doc/images/routed$(GRADE_TAG).png
 	test $$(stat -c %s doc/images/routed$(GRADE_TAG).png) -lt 204800
 
-# ECO 2's routed layout with the cells that it added marked: the change in
-# red, the spares in blue, new fill in yellow, kept under 200 KB.
-MARKED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-              $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-
-.PHONY: marked_picture
-marked_picture: $(LAYOUT_DEF)
-	@test "$(GRADE)" = lpeco2 || { echo "marked_picture: only GRADE=lpeco2 has added cells"; exit 1; }
-	mkdir -p doc/images
-	$(PYTHON_EXE) scripts/marked_picture.py --def $(LAYOUT_DEF) --start-def $(START_DEF) \
-	  $(addprefix --lef ,$(MARKED_LEFS)) --out $(LAYOUT_DIR)/marked.png
-	convert $(LAYOUT_DIR)/marked.png -resize 640x -colors 64 PNG8:doc/images/routed_lp_eco2_added.png
-	test $$(stat -c %s doc/images/routed_lp_eco2_added.png) -lt 204800
-
 # Endpoints at or below PATH_SLACK_MAX ps on the layout under check, by path
 # class, at one mode and corner, with the worst paths split into cell and
 # wire delay. CORE_PERIOD_PS=666.6 on the command line times a 1.35 GHz
@@ -722,16 +691,14 @@ CI_TARGETS := model_test cases_check bench xcheck place check_floorplan check_la
 
 
 # One line a grade, then the check that every release still rebuilds to its
-# released netlists and DEFs, which by then has nothing left to build, then
-# ECO 2, whose line runs with -k, so that every check of the line runs even
-# when one fails.
+# released netlists and DEFs, which by then has nothing left to build.
 test ci:
 	$(MAKE) --no-print-directory GRADE=1350 $(CI_TARGETS)
 	$(MAKE) --no-print-directory GRADE=1500 $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=lp $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory GRADE=1500lp $(filter-out model_test cases_check,$(CI_TARGETS))
+	$(MAKE) --no-print-directory GRADE=lpeco2 $(filter-out model_test cases_check,$(CI_TARGETS))
 	$(MAKE) --no-print-directory release_hashes
-	$(MAKE) --no-print-directory -k GRADE=lpeco2 ci_eco2
 
 # insertion delay and skew on the final layout with its extracted wires
 .PHONY: clock_tree_routed

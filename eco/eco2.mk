@@ -2,6 +2,10 @@
 # eco2.mk: saturation status on release 2.1's final database
 # =============================================================================
 
+# Release 2.3's layout, built with GRADE=lpeco2 at commit 1d2f856, where the
+# Makefile includes this file. The Makefile no longer includes it, since the
+# level is now laid out by a full run.
+
 # The ECO starts from the final database of release 2.1, which make builds
 # with GRADE=lp from committed files, and writes everything after it into
 # the level's own build folder. Release 2.1's floorplan, placement and tree
@@ -119,3 +123,18 @@ rtl:
 .PHONY: ci_eco2
 ci_eco2: bench xcheck synth final eco2_removed_check check_routed clock_wire vt_share_final \
          equiv equiv_final equiv_release
+
+# ECO 2's routed layout with the cells that it added marked: the change in
+# red, the spares in blue, new fill in yellow, kept under 200 KB.
+MARKED_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+              $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: marked_picture
+marked_picture: $(LAYOUT_DEF)
+	@test "$(GRADE)" = lpeco2 || { echo "marked_picture: only GRADE=lpeco2 has added cells"; exit 1; }
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/marked_picture.py --def $(LAYOUT_DEF) --start-def $(START_DEF) \
+	  $(addprefix --lef ,$(MARKED_LEFS)) --out $(LAYOUT_DIR)/marked.png
+	convert $(LAYOUT_DIR)/marked.png -resize 640x -colors 64 PNG8:doc/images/routed_lp_eco2_added.png
+	test $$(stat -c %s doc/images/routed_lp_eco2_added.png) -lt 204800

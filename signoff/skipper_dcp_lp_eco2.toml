@@ -1,5 +1,5 @@
 # =============================================================================
-# skipper_dcp_lp_eco2.toml: sign-off of functional ECO 2
+# skipper_dcp_lp_eco2.toml: sign-off of the saturation status level
 # =============================================================================
 
 include = ["signoff/skipper_dcp_lp_eco2.limits.toml", "signoff/skipper_dcp.common.toml"]
@@ -27,18 +27,6 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# =============================================================================
-# Start layout
-# =============================================================================
-
-# The ECO keeps release 2.1's placement, pins, pin order and outline. The
-# check leaves fill out, so the fill that the ECO removed under its cells is
-# listed in runs/eco2_removed_fill.txt instead.
-[frozen]
-start  = "build/skipper_dcp_lp-lanes10/final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "functional ECO 2 keeps the placement, pins, pin order and outline of release 2.1, and removes only fill under the cells that it adds"
 
 # =============================================================================
 # Faults
