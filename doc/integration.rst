@@ -138,19 +138,21 @@ lengths and what each one alone does at the ports are listed below.
 ============  ==============  =================================================
 Reset         Minimum length  Effect at the ports
 ============  ==============  =================================================
-``rst_n``     40 ns           chain outputs drive ``valid`` low and the chain
-                              inputs are ignored; the first beat taken is the
-                              one sampled on the third rising ``clk`` edge
-                              after the release, or on the fourth when the
-                              synchronizer's first stage takes the release
-                              one edge late; a source starts sending on the
-                              fourth edge.
+``rst_n``     40 ns           chain outputs drive ``valid`` low from the
+                              assertion, and from power-up before the first
+                              ``clk`` edge, and the chain inputs are ignored;
+                              the first beat taken is the one sampled on the
+                              third rising ``clk`` edge after the release, or
+                              on the fourth when the synchronizer's first
+                              stage takes the release one edge late; a source
+                              starts sending on the fourth edge.
                               The APB side refuses commits and configuration
                               writes (``apb_pslverr``) until CORE_UP is 1
 ``presetn``   40 ns           programmed registers at their reset values, a
                               staged commit discarded, the core keeps running;
-                              a transfer waits with ``apb_pready`` low until
-                              the APB side has left reset
+                              ``apb_pready`` is low from the assertion, and a
+                              transfer, one that the reset cuts included,
+                              waits until the APB side has left reset
 ============  ==============  =================================================
 
 In the timing views the resets are held to the functional mode's bound of one

@@ -63,7 +63,9 @@ pending or running                          used up as a zero tap
 sounding write and transform read on one    write first; the read waits while its bank
 bank in the same cycle                      has a write
 sounding write and read on one address      cannot happen (drop rule above)
-two enabled map entries with one user       the lower entry takes the beats
+two enabled map entries with one user       the lower entry takes the beats; a commit
+                                            that shadows or uncovers the higher entry
+                                            changes it (section 3.2)
 ==========================================  =============================================
 
 2.3 Order of predictions
@@ -73,11 +75,12 @@ Each user's predictions leave in bin order, beat 0 then beat 1 of each bin.
 Transforms run one at a time. Between users the order is round robin over the
 map entries with pending transforms, starting after the entry that started
 last (entry 0 first after reset). A transform starts as soon as the core is
-idle and a sounding is complete. With the core idle and the prediction chain
-free, the next copy samples the first prediction beat of a transform 215
-edges (8 lanes) or 195 edges (10 lanes) after this copy sampled the last beat
-of its sounding. Users whose soundings complete while another transform runs
-follow in round-robin order, not in arrival order.
+idle and a sounding is complete, unless the core has seen a commit request
+(section 3.2). With the core idle and the prediction chain free, the next copy
+samples the first prediction beat of a transform 215 edges (8 lanes) or 195
+edges (10 lanes) after this copy sampled the last beat of its sounding. Users
+whose soundings complete while another transform runs follow in round-robin
+order, not in arrival order.
 
 3 APB
 =====
@@ -102,18 +105,32 @@ COMMIT write while COMMIT_PENDING or        refused: ``pslverr`` 1, no commit
 CORE_UP is 0
 CONTROL write with COMMIT clear             no effect, no error
 transfer before the APB side leaves reset   ``pready`` held low until it has left reset
+transfer whose access phase ``presetn``     waits with ``pready`` low from the
+cuts                                        assertion, then completes as a transfer
+                                            whose setup phase came at the release
 ==========================================  =============================================
 
 3.2 Commit
 ----------
 
 A commit is seen at the registers as follows. COMMIT_PENDING rises in the
-access phase of the COMMIT write. The active copy changes only when the core
-is idle. With the core idle, COMMIT_PENDING falls on the fifth ``pclk`` edge
-after the edge that completes the COMMIT write. While the core runs a
-transform the commit waits until every transform and every queued beat has
-finished, so COMMIT_PENDING can stay high for up to four transforms (114,688
-cycles at 10 lanes: 85 µs at 1.35 GHz, 76 µs at 1.5 GHz).
+access phase of the COMMIT write. The active copy changes only when no
+transform is running, no bin is in flight and the output queue is empty.
+With the core idle, COMMIT_PENDING falls on the fifth ``pclk`` edge after
+the edge that completes the COMMIT write.
+
+Once the core has seen the request it starts no transform, and it applies the
+copy when the bins of the running transform have left the queue. A transform
+that is pending then runs under the new copy, or is cleared if the commit
+changes its entry. An entry changes when its enable or user changes, or when a
+lower enabled entry with the same user starts or stops shadowing it, and it
+then starts again with an empty history (specification, section 7).
+COMMIT_PENDING therefore stays high for at most one transform, the pipeline
+latency of section 2.3 and eight ``pclk`` periods, whatever soundings arrive.
+That is 28,867 cycles and 80 ns at 10 lanes (21.5 µs at 1.35 GHz, 19.3 µs at
+1.5 GHz) and 32,983 cycles and 80 ns at 8 lanes (24.5 µs and 22.1 µs). The
+bound holds with the prediction chain free, and each upstream prediction beat
+can lengthen it by one cycle.
 
 The outcome of each reset against a commit transfer is given below.
 
@@ -146,24 +163,26 @@ Case                                        Outcome
 ==========================================  =============================================
 prediction of entry e clamped, I or Q,      SATURATED[e] set; the bit is in STATUS from
 any horizon                                 the third to the twelfth ``pclk`` edge after
-                                            the flag is set (specification, section 15.3)
+                                            the flag is set, with or without a
+                                            ``presetn`` (specification, section 15.3)
 prediction equal to 0x7FFF or 0x8000        SATURATED unchanged
 without a clamp
 commit with CLEAR_OVERRUN                   every SATURATED bit and every OVERRUN bit
                                             cleared
-commit that changes the enable or user      SATURATED[e] and OVERRUN[e] cleared; other
-of entry e                                  entries unchanged
+commit that changes entry e (section 3.2)   SATURATED[e] and OVERRUN[e] cleared; other
+                                            entries unchanged
 commit without CLEAR_OVERRUN that changes   SATURATED unchanged
 no entry
 clamp and clearing commit in one cycle      cannot happen (the copy is staged only with
-                                            the core idle); the clear would take
-                                            precedence
-``rst_n``                                   every bit cleared; bits 11:8 read 0 while
-                                            CORE_UP is 0 and after the reset until a
-                                            new clamp
-``presetn`` alone                           flags not cleared; the first read after the
-                                            reset shows the latest sample, which may
-                                            already be newer than the last read
+                                            no transform running and no bin in
+                                            flight); the clear would take precedence
+``rst_n``                                   every bit cleared; bits 11:8 read 0 in any
+                                            read that shows CORE_UP 0, and after the
+                                            reset until a new clamp
+``presetn`` alone                           flags not cleared; the handshake goes on,
+                                            so the first read after the reset shows the
+                                            latest sample, which may already be newer
+                                            than the last read
 ==========================================  =============================================
 
 A commit's clear reaches STATUS up to eight ``pclk`` cycles after
@@ -181,14 +200,21 @@ Check                                       Value
 ==========================================  =============================================
 ``rst_n`` minimum length                    40 ns
 ``presetn`` minimum length                  40 ns
-chain outputs while the core is in reset    ``valid`` 0
+chain outputs while the core is in reset    ``valid`` 0 from the assertion of
+                                            ``rst_n``, and from power-up before the
+                                            first ``clk`` edge
 first chain beat taken after ``rst_n``      the beat sampled on the third rising ``clk``
 rises                                       edge after the release, or on the fourth
                                             when the synchronizer's first stage takes
                                             the release one edge late; a source starts
                                             sending on the fourth edge
+``apb_pready`` while the APB side is in     0 from the assertion of ``presetn``
+reset
 first APB transfer after ``presetn`` rises  completes once the APB side leaves reset
                                             (``pready`` low until then)
+STATUS read that shows CORE_UP 0            BUSY, OVERRUN and SATURATED 0
+first STATUS read after ``presetn``         the latest sample of BUSY, OVERRUN and
+                                            SATURATED, taken through the reset
 ==========================================  =============================================
 
 5 Test ports

@@ -375,21 +375,25 @@ Address        Name             Access  Reset         Fields
 =============  ===============  ======  ============  ===================================================
 
 ``apb_pready`` is high, with no wait states, except while the APB side is in
-reset, when it is low. It rises on the first ``pclk`` edge after the
-synchronized release of ``presetn``. The response of a transfer (``apb_pslverr``
-and ``apb_prdata``) is decided from the setup phase and registered, so that no
-path runs from an APB input to an APB output. A COMMIT write whose setup phase
-is accepted while the core is still up, with ``rst_n`` falling before its access
-phase, is dropped without an error, because the core reset ends every commit. Reads never give an error. Undefined addresses read 0.
-Writes to them and to read-only registers are ignored without an error.
+reset, when it is low. It falls at the assertion of ``presetn`` and rises on
+the first ``pclk`` edge after the synchronized release. The response of a
+transfer (``apb_pslverr`` and ``apb_prdata``) is decided from the setup phase
+and registered, so that no path runs from an APB input to an APB output. A
+COMMIT write whose setup phase is accepted while the core is still up, with
+``rst_n`` falling before its access phase, is dropped without an error,
+because the core reset ends every commit. Reads never give an error. Undefined
+addresses read 0. Writes to them and to read-only registers are ignored
+without an error.
 
 BUSY is set while a transform is pending or running, a bin is in flight or the
 output queue is not empty. BUSY and OVERRUN, and SATURATED where it exists, are
 sampled from the core continuously through a handshake, so they follow the core
-a few ``pclk`` cycles late. They read 0 while CORE_UP is 0, and keep their last
-sample through a ``presetn`` alone. OVERRUN[e] is set by a dropped sounding of entry e and stays set
-until a commit with CLEAR_OVERRUN, a commit that changes entry e, or a core
-reset.
+a few ``pclk`` cycles late. They are gated with CORE_UP in the read data, so
+a read that shows CORE_UP 0 shows them 0. The handshake goes on through a
+``presetn`` alone, so the first read after it shows the latest sample.
+OVERRUN[e] is set by a dropped sounding of entry e and stays set until a
+commit with CLEAR_OVERRUN, a commit that changes entry e (section 7), or a
+core reset.
 
 7 Configuration commit
 ======================
@@ -400,10 +404,11 @@ programmed registers are copied into the active copy as a whole, through a
 four-phase request and acknowledge handshake with two-stage synchronizers.
 
 1. Writing COMMIT raises the request. COMMIT_PENDING is then 1.
-2. The core sees the request. It takes the copy into a staging register only
-   when no transform is running or pending, no bin is in flight and the
-   output queue is empty. It does not wait for an open sounding. From then on
-   no transform starts.
+2. The core sees the request. From then on no transform starts. The core
+   takes the copy into a staging register when no transform is running, no
+   bin is in flight and the output queue is empty. It does not wait for a
+   pending transform or an open sounding. If the request falls before the
+   copy is staged (section 8.2), transforms start again.
 3. Three core cycles later (a full synchronizer delay) the core samples the
    request again. If it is still high, the staged copy is applied. Otherwise
    it is discarded. Transforms may start again after this step.
@@ -411,14 +416,20 @@ four-phase request and acknowledge handshake with two-stage synchronizers.
    sees it, the core drops the acknowledge when it sees the request low, and
    COMMIT_PENDING clears when the APB side sees the acknowledge low.
 
-When the copy is applied, every entry whose enable or user changes loses its
-open sounding, dropping state, valid mask (all clear), slot pointer (0),
-pending transform and overrun bit. A new user therefore never inherits an old
-user's history. A sounding that completes while the copy is staged stays
-pending, and its transform is cleared if its entry changes.
+When the copy is applied, an entry changes if its enable or user changes, or
+if a lower enabled entry with the same user starts or stops shadowing it
+(section 4.1), that is if whether it takes its user's beats differs between
+the old and the new copy. Every entry that changes loses its open sounding,
+dropping state, valid mask (all clear), slot pointer (0), pending transform
+and overrun bit. A new user therefore never inherits an old user's history,
+and an entry that a lower entry uncovers never resumes a history with the
+soundings that it missed. A transform that is pending at the apply, or whose
+sounding completes while the request waits or the copy is staged, runs after
+the apply under the new copy, or is cleared if its entry changes.
 
-Because the copy is taken only when the core is idle, and no transform starts
-while a copy is staged, no transform or bin ever sees a mix of two
+Because the copy is taken only when no transform is running and no bin is in
+flight, and no transform starts from the time the core sees the request until
+the copy is applied or discarded, no transform or bin ever sees a mix of two
 configurations.
 
 While a commit is pending, or while the core is not up (CORE_UP = 0), a write
@@ -453,15 +464,16 @@ Each reset is asserted asynchronously and released through its own two-stage
 synchronizer. In ``test_mode`` the synchronizers are bypassed.
 
 ``rst_n`` alone returns the core to its reset state: active configuration at
-the reset values of section 6, every valid mask clear, pointers at 0,
-overrun clear, queue empty and acknowledge low. CORE_UP falls with ``rst_n``,
-the APB side then ends a pending commit with no transfer, and commits and
-configuration writes are refused until CORE_UP is 1 again. CORE_UP falls
-at once, and COMMIT_PENDING by the third ``pclk`` edge after the assertion.
+the reset values of section 6, every valid mask clear, pointers at 0, overrun
+clear, queue empty and acknowledge low. CORE_UP falls with ``rst_n``, the APB
+side then ends a pending commit with no transfer, and commits and
+configuration writes are refused until CORE_UP is 1 again. CORE_UP falls at
+once, and COMMIT_PENDING by the third ``pclk`` edge after the assertion.
 CORE_UP rises by the third ``pclk`` edge after ``rst_n`` rises. A read shows a
 change made on a ``pclk`` edge when its setup phase ends on a later edge. The
-programmed registers keep their values, so software commits again after a
-core reset. While the core is in reset both chain outputs drive ``valid`` low
+programmed registers keep their values, so software commits again after a core
+reset. While the core is in reset both chain outputs drive ``valid`` low, from
+the assertion of ``rst_n`` and from power-up before the first ``clk`` edge,
 and the chain inputs are ignored. The first beat taken after ``rst_n`` rises
 is the one sampled on the third rising ``clk`` edge after the release, or on
 the fourth when the synchronizer's first stage takes the release one edge
@@ -469,10 +481,12 @@ late. A source starts sending on the fourth edge. Beats sampled before the
 first beat taken are dropped and not forwarded.
 
 ``presetn`` alone returns the programmed registers to their reset values and
-drops the request on the first ``pclk`` edge of the reset. A staged copy whose request is then seen low is discarded,
-so the core keeps its previous active configuration whole. The core keeps
-running. An APB transfer that starts before the APB side has left reset waits
-with ``apb_pready`` low.
+drops the request on the first ``pclk`` edge of the reset. A staged copy whose
+request is then seen low is discarded, so the core keeps its previous active
+configuration whole. The core keeps running. An APB transfer that starts
+before the APB side has left reset, or whose access phase the reset cuts,
+waits with ``apb_pready`` low and then completes as a transfer whose setup
+phase came at the release.
 
 The minimum lengths are given below. They cover the two synchronizer stages
 of each side and the handshakes that a reset must clear.
@@ -663,7 +677,7 @@ Scan port budget in ``func``, half a period    370.4 ps        333.3 ps
 Half-cycle hop to the SRAM inputs              370.4 ps        333.3 ps
 Four-user burst limit, 135,000 cycles          100 µs          90 µs
 User sounding at 10 lanes, 28,672 cycles       21.2 µs         19.1 µs
-Commit pending for four transforms             85 µs           76 µs
+Longest COMMIT_PENDING at 10 lanes             21.5 µs         19.3 µs
 Reset minimum lengths                          40 ns           40 ns
 =============================================  ==============  ==============
 
@@ -864,16 +878,16 @@ not clamped and does not set it. The flag stays set until one of the
 following clears it, exactly as OVERRUN[e] is cleared:
 
 * a commit with CLEAR_OVERRUN, which clears all four flags;
-* a commit that changes the enable or the user of entry e;
+* a commit that changes entry e (section 7);
 * a core reset (``rst_n``).
 
-A commit clears the flag one ``clk`` edge after the edge that loads the
-active copy, on the same edge as OVERRUN[e]. A clamp cannot meet that clear
-in one cycle, because the copy is staged only while the core is idle and no
-transform starts before it is applied (section 7). The RTL gives the clear
-precedence all the same, which only a forced signal could show at the
-ports. A clamp under the new configuration sets the flag again. A testbench
-that follows the flag ahead of the handshake may watch
+A commit clears the flag one ``clk`` edge after the edge that loads the active
+copy, on the same edge as OVERRUN[e]. A clamp cannot meet that clear in one
+cycle, because the copy is staged only while no transform is running and no
+bin is in flight, and no transform starts before it is applied (section 7).
+The RTL gives the clear precedence all the same, which only a forced signal
+could show at the ports. A clamp under the new configuration sets the flag
+again. A testbench that follows the flag ahead of the handshake may watch
 ``u_apb.saturated_reg``.
 
 15.3 Latency
@@ -918,12 +932,14 @@ COMMIT_PENDING reads 0. OVERRUN behaves the same way.
 15.4 Resets
 -----------
 
-``rst_n`` alone clears every flag. While CORE_UP is 0 the APB side holds its
-copy at 0, so bits 11:8 read 0 in core reset and stay 0 after it until a
-new clamp. ``presetn`` alone does not clear the flags. The handshake goes
-on through the APB reset, so the first read after it shows the latest
-sample, which can be newer than the last read before it. The
-minimum reset lengths of section 8.2 are unchanged.
+``rst_n`` alone clears every flag. Bits 11:8 are gated with CORE_UP in the
+read data, and the APB side holds its copy at 0 while CORE_UP is 0, so they
+read 0 in any read that shows CORE_UP 0 and stay 0 after the reset until a new
+clamp. ``presetn`` alone does not clear the flags. The handshake goes on
+through the APB reset, so the first read after it shows the latest sample,
+which can be newer than the last read before it. A flag is in STATUS from the
+third to the twelfth ``pclk`` edge after it is set (section 15.3), with or
+without the reset. The minimum reset lengths of section 8.2 are unchanged.
 
 15.5 Registers and clocks
 -------------------------

@@ -334,6 +334,17 @@ class DcpError(Exception):
     pass
 
 
+def owners(user_map):
+    """Entries that take their user's beats: enabled and not shadowed by a lower entry."""
+    taken = set()
+    result = []
+    for enable, user in user_map:
+        result.append(enable and user not in taken)
+        if enable:
+            taken.add(user)
+    return result
+
+
 class _Entry:
     def __init__(self):
         self.clear()
@@ -362,25 +373,48 @@ class DcpCore:
         self.config = Config.reset()
         self.entries = [_Entry() for _ in range(ENTRIES)]
         self.last_started = ENTRIES - 1
+        self.request = None
 
     # --------------------------------------------------------------------------
     # Configuration
     # --------------------------------------------------------------------------
 
-    def commit(self, cfg, clear_overrun=False):
+    def request_commit(self, cfg, clear_overrun=False):
         if not isinstance(cfg, Config):
             raise DcpError("commit needs a Config")
-        running = [e for e, entry in enumerate(self.entries) if entry.running is not None]
+        if self.request is not None:
+            raise DcpError("a commit is already requested")
+        self.request = (cfg.copy(), clear_overrun)
+
+    def _check_no_transform_runs(self):
+        running = self.running()
         if running:
             raise DcpError(f"commit while entries {running} run a transform")
 
+    def apply_commit(self):
+        if self.request is None:
+            raise DcpError("no commit requested")
+        self._check_no_transform_runs()
+
+        # Pending transforms stay and run under the new copy, unless their
+        # entry changes. An entry also changes when a lower entry starts or
+        # stops shadowing it.
+        cfg, clear_overrun = self.request
+        old_owners = owners(self.config.user_map)
+        new_owners = owners(cfg.user_map)
         for e, entry in enumerate(self.entries):
-            if cfg.user_map[e] != self.config.user_map[e]:
+            if cfg.user_map[e] != self.config.user_map[e] or new_owners[e] != old_owners[e]:
                 entry.clear()
             if clear_overrun:
                 entry.overrun = False
                 entry.saturated = False
-        self.config = cfg.copy()
+        self.config = cfg
+        self.request = None
+
+    def commit(self, cfg, clear_overrun=False):
+        self._check_no_transform_runs()
+        self.request_commit(cfg, clear_overrun)
+        self.apply_commit()
 
     # --------------------------------------------------------------------------
     # Ingest
@@ -462,8 +496,9 @@ class DcpCore:
         return [e for e, entry in enumerate(self.entries) if entry.running is not None]
 
     def start_transform(self):
+        """No transform starts while a commit request waits to be applied."""
         candidates = self.pending()
-        if not candidates:
+        if not candidates or self.request is not None:
             return None
         e = candidates[0]
         entry = self.entries[e]

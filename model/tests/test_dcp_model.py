@@ -1047,3 +1047,132 @@ def test_core_reset():
     feed(core, sounding(1, 3))
     assert core.pending() == [0, 1]
     assert core.valid_mask(0) == 0x0001 and core.slot_pointer(0) == 1
+
+
+# ------------------------------------------------------------------------------
+# Commit under load
+# ------------------------------------------------------------------------------
+
+def test_requested_commit_starts_no_transform():
+    core = mapped_core((True, 0), (True, 1), (True, 2), (True, 3))
+    for user in range(4):
+        feed(core, sounding(user, 0))
+    assert core.start_transform() == 0
+
+    # the request is seen while entry 0 runs and the others are pending
+    cfg = Config(user_map=[(True, 0), (True, 1), (True, 9), (True, 3)],
+                 gain=0x0080, window=HANN)
+    core.request_commit(cfg)
+    with pytest.raises(DcpError):
+        core.apply_commit()
+    for user in range(4):
+        feed(core, sounding(user, 1)[:1])
+    core.finish_transform(0)
+    assert core.start_transform() is None
+
+    # soundings go on and keep every entry pending
+    feed(core, sounding(0, 2))
+    for user in range(1, 4):
+        feed(core, sounding(user, 2)[:1])
+    assert core.pending() == [1, 2, 3, 0]
+    assert core.start_transform() is None
+
+    # the apply clears only the changed entry, and the others run under the new copy
+    core.apply_commit()
+    assert core.config == cfg
+    assert core.pending() == [1, 3, 0]
+    assert core.overrun == [True, True, False, True]
+    assert core.start_transform() == 1
+    history = {0: functools.partial(rotating_sample, 0)}
+    assert core.transform_bin(1, 30) == expected_bin(history, 0, 0x0001, 30, cfg)
+    core.finish_transform(1)
+
+
+def test_one_commit_request_at_a_time():
+    core = mapped_core((True, 0))
+    core.request_commit(core.config.copy())
+    with pytest.raises(DcpError):
+        core.request_commit(core.config.copy())
+    with pytest.raises(DcpError):
+        core.commit(core.config.copy())
+    core.apply_commit()
+    with pytest.raises(DcpError):
+        core.apply_commit()
+
+
+def test_core_reset_drops_a_commit_request():
+    core = mapped_core((True, 0))
+    core.request_commit(Config(user_map=[(True, 5), (False, 0), (False, 0), (False, 0)]))
+    core.reset()
+    core.commit(Config(user_map=[(True, 0), (False, 0), (False, 0), (False, 0)]))
+    feed(core, sounding(0, 0))
+    assert core.start_transform() == 0
+
+
+# ------------------------------------------------------------------------------
+# Shadowed entries
+# ------------------------------------------------------------------------------
+
+def test_shadowed_and_uncovered_entry_loses_its_history():
+    a = 13
+    core = mapped_core((True, 1), (False, 0), (True, a))
+    for s in range(4):
+        feed(core, sounding(a, s))
+        assert run_transform(core) == 2
+    assert core.valid_mask(2) == 0x000F and core.slot_pointer(2) == 4
+
+    # entry 0 takes user a over, and entry 2 is cleared
+    core.commit(Config(user_map=[(True, a), (False, 0), (True, a), (False, 0)]))
+    assert core.valid_mask(2) == 0 and core.slot_pointer(2) == 0
+    for s in range(4, 8):
+        feed(core, sounding(a, s))
+        assert run_transform(core) == 0
+    assert core.valid_mask(0) == 0x000F and core.valid_mask(2) == 0
+
+    # entry 0 leaves user a, and entry 2 starts again with an empty history
+    core.commit(Config(user_map=[(True, 1), (False, 0), (True, a), (False, 0)]))
+    assert core.valid_mask(2) == 0 and core.slot_pointer(2) == 0
+    feed(core, sounding(a, 8))
+    assert core.valid_mask(2) == 0x0001 and core.slot_pointer(2) == 1
+    assert core.start_transform() == 2
+    history = {0: functools.partial(rotating_sample, 8)}
+    for b in (0, 201):
+        assert core.transform_bin(2, b) == expected_bin(history, 0, 0x0001, b, core.config)
+    core.finish_transform(2)
+
+
+def test_shadowing_clears_pending_transform_and_overrun():
+    core = mapped_core((True, 1), (True, 2), (True, 3))
+    for user in (1, 2, 3):
+        feed(core, sounding(user, 0))
+        feed(core, sounding(user, 1)[:1])
+    feed(core, sounding(2, 1)[1:])
+    assert core.pending() == [0, 1, 2]
+    assert core.overrun == [True, True, True, False]
+    opened = core.entries[2].pending
+
+    # entry 1 is shadowed by entry 0 and entry 3 is enabled on user 2 as well
+    core.commit(Config(user_map=[(True, 2), (True, 2), (True, 3), (True, 2)]))
+    assert core.pending() == [2]
+    assert core.entries[2].pending == opened
+    assert core.overrun == [False, False, True, False]
+    assert [core.valid_mask(e) for e in range(4)] == [0, 0, 0x0001, 0]
+    assert [core.slot_pointer(e) for e in range(4)] == [0, 0, 2, 0]
+
+
+def test_entries_that_keep_their_beats_are_unchanged():
+    a = 21
+    core = mapped_core((True, 5), (False, 0), (True, a), (True, 4))
+    for user in (a, 4):
+        feed(core, sounding(user, 0))
+        run_transform(core)
+
+    # disabled lower entries with the same user shadow nothing
+    core.commit(Config(user_map=[(False, a), (False, a), (True, a), (True, 4)]))
+    assert [core.valid_mask(e) for e in range(4)] == [0, 0, 0x0001, 0x0001]
+
+    # a higher entry with the same user changes only itself
+    core.commit(Config(user_map=[(False, a), (False, a), (True, a), (True, a)]))
+    assert [core.valid_mask(e) for e in range(4)] == [0, 0, 0x0001, 0]
+    feed(core, sounding(a, 1))
+    assert core.valid_mask(2) == 0x0003 and core.slot_pointer(2) == 2

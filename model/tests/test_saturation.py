@@ -116,3 +116,9 @@ def test_core_reset_clears_every_flag():
     core = loud_core()
     core.reset()
     assert core.saturated == [False] * 4
+
+
+def test_shadowing_clears_only_that_entry():
+    core = loud_core()
+    core.commit(config([(True, 12), (True, 11), (True, 12)], QUIET))
+    assert core.saturated == [False, True, False, False]
