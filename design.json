@@ -59,7 +59,10 @@
       "+test=remap",
       "+test=commit_reset",
       "+test=resets",
-      "+test=resets_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=resets_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=port_resets +verilator+rand+reset+1",
+      "+test=commit_load",
+      "+test=shadow"
     ]
   },
   "spec": "doc/specification.rst",

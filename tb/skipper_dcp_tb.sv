@@ -34,10 +34,17 @@ module skipper_dcp_tb;
   localparam logic [7:0] OP_NOTE        = 8'h17;
   localparam logic [7:0] OP_WAIT_BEAT   = 8'h18;
   localparam logic [7:0] OP_COMMIT_END  = 8'h19;
+  localparam logic [7:0] OP_CHAIN_CUT   = 8'h1A;
+  localparam logic [7:0] OP_APB_CUT     = 8'h1B;
+  localparam logic [7:0] OP_STATUS_CUT  = 8'h1C;
+  localparam logic [7:0] OP_OVERRUN_CUT = 8'h1D;
+  localparam logic [7:0] OP_COMMIT_WATCH = 8'h1E;
+  localparam logic [7:0] OP_COMMIT_JOIN = 8'h1F;
 
   localparam int SCRIPT_DEPTH = 131072;
   localparam int RING         = 256;
   localparam int COMMIT_WAIT  = 4 * 256 * 128 + 4096;
+  localparam logic [31:0] STATUS_CORE_FLAGS = 32'h0000_0FF4;
 
   localparam logic [11:0] ADDR_ID      = 12'h000;
   localparam logic [11:0] ADDR_CONTROL = 12'h004;
@@ -49,6 +56,7 @@ module skipper_dcp_tb;
 
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE  = 3.142;
+  localparam real RESET_LENGTH_NS = 40.0;
 
   // ---------------------------------------------------------------------------
   // Clocks and pins
@@ -59,8 +67,8 @@ module skipper_dcp_tb;
 
   logic clk     = 1'b0;
   logic pclk    = 1'b0;
-  logic rst_n   = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n;
+  logic presetn;
 
   logic        apb_psel    = 1'b0;
   logic        apb_penable = 1'b0;
@@ -88,6 +96,14 @@ module skipper_dcp_tb;
   logic       scan_en   = 1'b0;
   logic [7:0] scan_in   = '0;
   logic [7:0] scan_out;
+
+  // Both resets are low from power-up. They are set at time 0 rather than
+  // declared low, so that from a random start they fall as a four-state pin
+  // would, and a register cleared on that edge is cleared before any clock.
+  initial begin
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+  end
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
@@ -215,6 +231,13 @@ module skipper_dcp_tb;
   int   presetn_high_edges = 0;
   int   presetn_low_edges = 0;
   bit   apb_checks = 1'b0;
+
+  // rising clk edges, for reset edges placed against them
+  real clk_rise_ns = 0.0;
+  real clk_rise_period_ns = 0.7407;
+
+  // COMMIT_PENDING watch beside the script
+  bit commit_watching = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -421,6 +444,13 @@ module skipper_dcp_tb;
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    if (clk_rise_ns > 0.0) begin
+      clk_rise_period_ns = $realtime - clk_rise_ns;
+    end
+    clk_rise_ns = $realtime;
+  end
+
+  always @(posedge clk) begin
     reset_ring[(cycle + 1) % RING] = rst_n;
     if (!rst_n) begin
       reset_edges++;
@@ -456,6 +486,15 @@ module skipper_dcp_tb;
       if (prediction_out_valid !== 1'b0 || prediction_out_tag !== 16'd0 || prediction_out_data !== 64'd0) begin
         fail($sformatf("prediction_out not cleared while the core is in reset: valid %b tag %h data %h",
                        prediction_out_valid, prediction_out_tag, prediction_out_data));
+      end
+      return;
+    end
+
+    // rst_n asserted since the last rising edge
+    if (rst_n !== 1'b1) begin
+      if (sounding_out_valid !== 1'b0 || prediction_out_valid !== 1'b0) begin
+        fail($sformatf("chain outputs valid after rst_n fell: sounding %b prediction %b", sounding_out_valid,
+                       prediction_out_valid));
       end
       return;
     end
@@ -778,6 +817,7 @@ module skipper_dcp_tb;
     bit  write_in_reset;
     bit  probes;
     bit  read_in_reset;
+    bit  power_check;
     real length_ns;
     real release_ns;
     logic [31:0] rdata;
@@ -792,10 +832,18 @@ module skipper_dcp_tb;
     write_in_reset = line[68];
     probes         = line[69];
     read_in_reset  = line[70];
+    power_check    = line[71];
     length_ns      = real'(line[119:96]);
 
     if (power_on) begin
       release_ns = length_ns;
+      if (power_check) begin
+        #(half_ns / 2.0);
+        if (sounding_out_valid !== 1'b0 || prediction_out_valid !== 1'b0) begin
+          fail($sformatf("chain outputs valid before the first clk edge with rst_n low from power-up: sounding %b prediction %b",
+                         sounding_out_valid, prediction_out_valid));
+        end
+      end
     end else begin
       @(posedge clk);
       #(assertion_offset(length_ns, randomize));
@@ -993,6 +1041,356 @@ module skipper_dcp_tb;
     note($sformatf("commit step %0d: bin period %0d, last beat at edge %0d (%0d predicted), request cleared before edge %0d: %s",
                    commit_steps, period, last_edge, predicted, cleared_edge,
                    commit_outcome(last_edge, cleared_edge)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset assertion against traffic, transfers and status
+  // ---------------------------------------------------------------------------
+
+  // Moves a reset edge at least 30 ps away from every rising clk edge, earlier
+  // or later, so that the edge sees one reset level.
+  function automatic real off_clk_edge(real at_ns, bit later);
+    real phase;
+    phase = at_ns - clk_rise_ns;
+    while (phase >= clk_rise_period_ns) begin
+      phase = phase - clk_rise_period_ns;
+    end
+    if (phase < 0.03 || phase > clk_rise_period_ns - 0.03) begin
+      return later ? at_ns + 0.06 : at_ns - 0.06;
+    end
+    return at_ns;
+  endfunction
+
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime) begin
+      #(at_ns - $realtime);
+    end
+  endtask
+
+  // rst_n falls a set delay after a rising clk edge while both chains carry a
+  // valid beat in every cycle, and the outputs are checked before the next
+  // rising edge.
+  task automatic do_chain_cut(logic [127:0] line);
+    real delay_ns;
+    real length_ns;
+    real fall_ns;
+    real next_rise_ns;
+    int  density;
+    int  beat;
+    delay_ns  = real'(line[119:96]) / 1000.0;
+    length_ns = real'(line[95:80]);
+    density   = upstream_density;
+    upstream_density = 256;
+    for (beat = 0; beat < 12; beat++) begin
+      @(posedge clk);
+      sound_request_tag  = PROBE_USER_TAG | 16'(beat & 3);
+      sound_request_data = random64();
+      sound_request = 1'b1;
+    end
+    #(delay_ns);
+    rst_n = 1'b0;
+    fall_ns = $realtime;
+    next_rise_ns = clk_rise_ns + clk_rise_period_ns;
+
+    #(0.01);
+    if (sounding_out_valid !== 1'b0 || prediction_out_valid !== 1'b0) begin
+      fail($sformatf("chain outputs valid %0.0f ps after rst_n fell: sounding %b prediction %b",
+                     1000.0 * ($realtime - fall_ns), sounding_out_valid, prediction_out_valid));
+    end
+    wait_until(next_rise_ns - 0.02);
+    if (sounding_out_valid !== 1'b0 || prediction_out_valid !== 1'b0) begin
+      fail($sformatf("chain outputs valid %0.0f ps after rst_n fell, before the next clk edge: sounding %b prediction %b",
+                     1000.0 * ($realtime - fall_ns), sounding_out_valid, prediction_out_valid));
+    end
+
+    wait_until(off_clk_edge(fall_ns + length_ns, 1'b1));
+    rst_n = 1'b1;
+    upstream_density = density;
+  endtask
+
+  // presetn falls in the access phase of a write, after the pclk edge that
+  // sampled its setup phase. The transfer is held until the APB side has left
+  // reset, and the register is then read back.
+  task automatic do_apb_cut(logic [127:0] line);
+    real delay_ns;
+    real length_ns;
+    real release_ns;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit  ready;
+    bit  error_;
+    bit  done;
+    bit  reported;
+    int  waits;
+    delay_ns  = real'(line[119:96]) / 1000.0;
+    length_ns = real'(line[79:64]);
+    address   = line[91:80];
+    wdata     = line[31:0];
+
+    @(posedge pclk);
+    #(1.0);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(posedge pclk);
+    -> apb_setup_event;
+    #(1.0);
+    apb_penable = 1'b1;
+    #(delay_ns - 1.0);
+    presetn = 1'b0;
+    release_ns = $realtime + length_ns;
+
+    #(0.05);
+    reported = 1'b0;
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b 50 ps after presetn fell in the access phase of a write to %03h", apb_pready,
+                     address));
+      reported = 1'b1;
+    end
+
+    done = 1'b0;
+    error_ = 1'b0;
+    waits = 0;
+    fork
+      begin
+        wait_until(release_ns);
+        presetn = 1'b1;
+      end
+      begin
+        forever begin
+          @(negedge pclk);
+          ready = apb_pready === 1'b1;
+          if (ready && !presetn && !reported) begin
+            fail($sformatf("apb_pready 1 with presetn low, in the access phase of a write to %03h", address));
+            reported = 1'b1;
+          end
+          if (ready) begin
+            error_ = apb_pslverr;
+            @(posedge pclk);
+            done = 1'b1;
+            break;
+          end
+          waits++;
+          if (waits > 40) begin
+            fail($sformatf("write to %03h held through presetn never completed", address));
+            break;
+          end
+        end
+      end
+    join
+    #(1.0);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+
+    if (done && error_) begin
+      fail($sformatf("write to %03h held through presetn completed with pslverr", address));
+    end
+    apb_read(address, rdata);
+    if (rdata !== wdata) begin
+      fail($sformatf("register %03h reads %08h after a write held through presetn, %08h expected", address, rdata,
+                     wdata));
+    end
+  endtask
+
+  // STATUS read back to back, each setup phase ending two pclk edges after
+  // the last. Before one read rst_n falls the given offset ahead of the edge
+  // that ends its setup phase.
+  task automatic do_status_cut(logic [127:0] line);
+    real offset_ns;
+    real fall_ns;
+    int  reads_before;
+    int  reads_after;
+    int  read;
+    int  waits;
+    int  down_reads;
+    bit  busy_seen;
+    logic [31:0] rdata;
+    offset_ns = real'(line[119:96]) / 1000.0;
+    reads_before = int'(line[95:80]);
+    reads_after  = int'(line[79:64]);
+    down_reads = 0;
+    busy_seen  = 1'b0;
+
+    @(posedge pclk);
+    for (read = 0; read < reads_before + reads_after; read++) begin
+      if (read == reads_before) begin
+        fall_ns = off_clk_edge($realtime + PCLK_PERIOD - offset_ns, 1'b0);
+        fork
+          begin
+            wait_until(fall_ns);
+            rst_n = 1'b0;
+            wait_until(off_clk_edge(fall_ns + RESET_LENGTH_NS, 1'b1));
+            rst_n = 1'b1;
+          end
+        join_none
+      end
+      #(1.0);
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = ADDR_STATUS;
+      @(posedge pclk);
+      #(1.0);
+      apb_penable = 1'b1;
+      waits = 0;
+      @(negedge pclk);
+      while (apb_pready !== 1'b1 && waits < 40) begin
+        @(negedge pclk);
+        waits++;
+      end
+      rdata = apb_prdata;
+      @(posedge pclk);
+      if (waits >= 40) begin
+        fail("STATUS read never completed");
+      end
+
+      if (read < reads_before && rdata[2] === 1'b1) begin
+        busy_seen = 1'b1;
+      end
+      if (rdata[1] === 1'b0) begin
+        down_reads++;
+        if ((rdata & STATUS_CORE_FLAGS) !== 32'h0) begin
+          fail($sformatf("STATUS %08h reads CORE_UP 0 with BUSY, OVERRUN or SATURATED set (rst_n fell %0.0f ps ahead of the setup edge)",
+                         rdata, 1000.0 * offset_ns));
+        end
+      end
+    end
+    #(1.0);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+
+    if (!busy_seen) begin
+      fail("STATUS showed no BUSY ahead of the core reset");
+    end
+    if (down_reads == 0) begin
+      fail($sformatf("no STATUS read showed CORE_UP 0 after rst_n fell %0.0f ps ahead of a setup edge",
+                     1000.0 * offset_ns));
+    end
+    wait (rst_n === 1'b1);
+  endtask
+
+  // Pair 0 of a sounding for a busy entry sets the entry's OVERRUN flag three
+  // clk edges after the edge that samples the beat, and presetn falls 2.5 ns
+  // after the flag. STATUS is read either as soon as the APB side takes a
+  // transfer, or in a read whose setup phase ends on the thirteenth pclk edge
+  // after the flag.
+  task automatic do_overrun_cut(logic [127:0] line);
+    real length_ns;
+    int  entry;
+    bit  late_read;
+    logic [31:0] rdata;
+    bit error_;
+    bit done;
+    int waits;
+    length_ns = real'(line[119:96]);
+    entry     = int'(line[65:64]);
+    late_read = line[72];
+
+    @(posedge clk);
+    sound_request_tag  = line[95:80];
+    sound_request_data = line[63:0];
+    sound_request = 1'b1;
+    @(posedge clk);
+    repeat (3) @(posedge clk);
+
+    fork
+      begin
+        #(2.5);
+        presetn = 1'b0;
+        #(length_ns);
+        presetn = 1'b1;
+      end
+    join_none
+
+    if (late_read) begin
+      repeat (12) @(posedge pclk);
+      #(1.0);
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b1, rdata, error_, done, waits);
+      if (!done || waits != 0) begin
+        fail($sformatf("STATUS read at pclk edge 13 after the flag: done %0d after %0d wait states", done, waits));
+      end
+      note($sformatf("STATUS %08h at pclk edge 13 after OVERRUN[%0d] was set", rdata, entry));
+      if (rdata[4 + entry] !== 1'b1) begin
+        fail($sformatf("STATUS %08h read at pclk edge 13 after the flag: OVERRUN[%0d] not in STATUS by the twelfth edge (presetn %0.0f ns)",
+                       rdata, entry, length_ns));
+      end
+    end else begin
+      wait (presetn === 1'b0);
+      wait (presetn === 1'b1);
+      apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b1, rdata, error_, done, waits);
+      if (!done) begin
+        fail("first STATUS read after presetn did not complete");
+      end
+      note($sformatf("STATUS %08h in the first read after a %0.0f ns presetn", rdata, length_ns));
+      if (rdata[4 + entry] !== 1'b1) begin
+        fail($sformatf("first STATUS read after a %0.0f ns presetn: %08h, OVERRUN[%0d] set before presetn fell not shown",
+                       length_ns, rdata, entry));
+      end
+    end
+    wait (presetn === 1'b1);
+  endtask
+
+  // COMMIT write, then a watch that reads STATUS beside the script until
+  // COMMIT_PENDING falls. The script makes no other transfer meanwhile.
+  task automatic commit_watch(int start, int bound);
+    logic [31:0] rdata;
+    int elapsed;
+    bit reported;
+    reported = 1'b0;
+    forever begin
+      apb_read(ADDR_STATUS, rdata);
+      elapsed = cycle - start;
+      if (rdata[0] === 1'b0) begin
+        break;
+      end
+      if (elapsed > bound && !reported) begin
+        fail($sformatf("COMMIT_PENDING still 1 %0d cycles after the COMMIT write, bound %0d", elapsed, bound));
+        reported = 1'b1;
+      end
+      if (elapsed > 4 * bound) begin
+        break;
+      end
+    end
+    if (rdata[0] === 1'b0 && elapsed > bound && !reported) begin
+      fail($sformatf("COMMIT_PENDING fell %0d cycles after the COMMIT write, bound %0d", elapsed, bound));
+    end
+    note($sformatf("COMMIT_PENDING %s %0d cycles after the COMMIT write (bound %0d)",
+                   rdata[0] === 1'b0 ? string'("fell") : string'("still 1"), elapsed, bound));
+    commit_watching = 1'b0;
+  endtask
+
+  task automatic do_commit_watch(logic [127:0] line);
+    logic [31:0] rdata;
+    bit error_;
+    bit done;
+    int waits;
+    int start;
+    apb_transfer(1'b1, ADDR_CONTROL, line[31:0], 1'b0, rdata, error_, done, waits);
+    if (!done || error_) begin
+      fail("COMMIT write refused");
+      return;
+    end
+    start = cycle;
+    commit_watching = 1'b1;
+    fork
+      commit_watch(start, int'(line[119:96]));
+    join_none
+  endtask
+
+  task automatic do_commit_join(int timeout);
+    int waited;
+    waited = 0;
+    while (commit_watching) begin
+      @(negedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("timeout: COMMIT_PENDING watch still running after %0d cycles", timeout));
+        finish_run();
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1281,6 +1679,12 @@ module skipper_dcp_tb;
         OP_NOTE:         note(note_text(line[63:0]));
         OP_WAIT_BEAT:    do_wait_beat(line[95:80], int'(line[31:0]), int'(line[119:96]));
         OP_COMMIT_END:   do_commit_end(line);
+        OP_CHAIN_CUT:    do_chain_cut(line);
+        OP_APB_CUT:      do_apb_cut(line);
+        OP_STATUS_CUT:   do_status_cut(line);
+        OP_OVERRUN_CUT:  do_overrun_cut(line);
+        OP_COMMIT_WATCH: do_commit_watch(line);
+        OP_COMMIT_JOIN:  do_commit_join(int'(line[119:96]));
         default: begin
           fail($sformatf("script line %0d: unknown operation %02h", pc, line[127:120]));
           break;

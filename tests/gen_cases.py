@@ -48,6 +48,12 @@ OP_WATCHDOG     = 0x16
 OP_NOTE         = 0x17
 OP_WAIT_BEAT    = 0x18
 OP_COMMIT_END   = 0x19
+OP_CHAIN_CUT    = 0x1A
+OP_APB_CUT      = 0x1B
+OP_STATUS_CUT   = 0x1C
+OP_OVERRUN_CUT  = 0x1D
+OP_COMMIT_WATCH = 0x1E
+OP_COMMIT_JOIN  = 0x1F
 
 RESET_CORE      = 0x01
 RESET_APB       = 0x02
@@ -56,6 +62,9 @@ RESET_RANDOM    = 0x08
 RESET_WRITE     = 0x10
 RESET_PROBES    = 0x20
 RESET_READ      = 0x40
+RESET_POWER_CHECK = 0x80
+
+OVERRUN_LATE_READ = 0x100
 
 ADDR_ID       = 0x000
 ADDR_CONTROL  = 0x004
@@ -81,6 +90,11 @@ PROBE_TAG   = PROBE_USER << 11
 TRANSFORM_MIN  = 256 * 112
 TRANSFORM_MAX  = 256 * 128
 LATENCY_SLACK  = 2000
+
+# COMMIT_PENDING stays high for at most 28,867 cycles and 80 ns at 10 lanes
+# (interface document, section 3.2). The watch reads STATUS back to back and
+# sees the fall up to 45 ns late, so its bound adds 125 ns in cycles.
+COMMIT_BOUND   = 28867 + 169
 APB_MIN        = 27
 APB_MAX        = 60
 GUARD          = 500
@@ -91,6 +105,11 @@ GUARD          = 500
 DISCARD_OFFSET = -10
 DISCARD_LAGS   = 16
 NEIGHBOR_USERS = (12, 13)
+
+# Flags set against the status handshake at steps of 11 clk cycles, so that
+# the trials cover more than one round of it (about 81 cycles)
+OVERRUN_TRIALS = 8
+OVERRUN_STEP   = 11
 
 # Doppler paths of the steady run's users, in bins of the 64-point transform
 STEADY_DOPPLER = [(3.25,), (-5.5, 11.0), (17.625,), (-2.0, -23.375)]
@@ -364,12 +383,13 @@ class Script:
                 self.tag_emitted[key] = self.tag_emitted.get(key, 0) + 1
 
     def finish_running(self):
+        """A waiting commit is applied once the running transform has drained,
+        ahead of any pending transform, which then runs under the new copy."""
         done = self.running
         self.core.finish_transform(done.entry)
         self.running = None
+        self.apply_deferred(start=False)
         self.start_pending(done.finish_low, done.finish_high + self.stall)
-        if self.running is None and not self.core.pending():
-            self.apply_deferred()
         return done
 
     def synchronize(self, last):
@@ -500,7 +520,7 @@ class Script:
         if word == ADDR_CONTROL and value & 1:
             self.apb_pending = True
             self.deferred = (self.programmed.copy(), bool(value & 2))
-            if self.running is None and not self.core.pending():
+            if self.running is None:
                 self.apply_deferred()
 
     def read(self, address, value, mask=0xFFFFFFFF):
@@ -547,24 +567,22 @@ class Script:
         self.poll(ADDR_STATUS, CORE_UP, CORE_UP, 400)
         self.core_up = True
 
-    def apply_deferred(self):
+    def apply_deferred(self, start=True):
         if self.deferred is None:
             return
         cfg, clear = self.deferred
         self.deferred = None
         self.core.commit(cfg, clear)
-        self.start_pending(self.low, self.high)
+        if start:
+            self.start_pending(self.low, self.high)
 
     def finish_commit(self):
-        """The core applies a waiting commit once idle; wait until COMMIT_PENDING falls."""
-        transforms = (1 if self.running is not None else 0) + len(self.core.pending())
-        if self.deferred is not None and transforms:
-            last = None
-            while self.running is not None:
-                last = self.finish_running()
-            if last is not None:
-                self.synchronize(last)
-            self.apply_deferred()
+        """The core applies a waiting commit after the running transform; wait
+        until COMMIT_PENDING falls."""
+        transforms = 1 if self.running is not None else 0
+        if self.deferred is not None and self.running is not None:
+            self.synchronize(self.finish_running())
+        self.apply_deferred()
         self.poll(ADDR_STATUS, 0, COMMIT_PENDING, transforms * (TRANSFORM_MAX + LATENCY_SLACK) + 400)
         self.apb_pending = False
 
@@ -581,8 +599,9 @@ class Script:
     # --------------------------------------------------------------------------
 
     def reset(self, core=True, apb=True, power_on=False, randomize=False, write=None, probes=True,
-              length=RESET_NS, read_status=False):
+              length=RESET_NS, read_status=False, power_check=False):
         flags = (RESET_CORE if core else 0) | (RESET_APB if apb else 0) | (RESET_POWER_ON if power_on else 0)
+        flags |= RESET_POWER_CHECK if power_check else 0
         flags |= (RESET_RANDOM if randomize else 0) | (RESET_PROBES if probes else 0)
         address, data = (0, 0) if write is None else write
         if write is not None:
@@ -651,13 +670,11 @@ class Script:
 
     def commit_end(self, offset):
         """COMMIT write with an APB reset at an offset of clk cycles from the end
-        of the last running or pending transform, which the bench predicts from
-        its last bins; the caller sorts out the outcome."""
-        last = None
-        while self.running is not None:
-            last = self.finish_running()
-        if last is None:
+        of the running transform, which the bench predicts from its last bins;
+        the caller sorts out the outcome."""
+        if self.running is None:
             raise ValueError(f"{self.name}: no transform to time the reset from")
+        last = self.finish_running()
         tag = (last.user << 11) | ((BINS - 2) << 3) | (1 << 2)
         count = self.tag_emitted[(self.segment, tag)]
         self.emit(OP_COMMIT_END, a=offset & 0xFFFFFF, b=tag, c=RESET_APB, d=(count << 32) | 0x1)
@@ -667,6 +684,87 @@ class Script:
     def commit_beat(self, offset, tag, data):
         self.emit(OP_COMMIT_BEAT, a=offset, b=tag, c=0x1, d=data)
         self.advance(offset + 2, offset + 60)
+
+    # --------------------------------------------------------------------------
+    # Reset edges against traffic, transfers and status
+    # --------------------------------------------------------------------------
+
+    def core_reset_done(self):
+        """The core state after a core reset that an operation placed itself."""
+        self.apb_pending = False
+        self.core.reset()
+        self.running = None
+        self.deferred = None
+        self.emit(OP_FLUSH)
+        self.segment += 1
+        self.emitted_user = {}
+        self.emitted_segment = 0
+        self.core_up = False
+        self.wait_core_up()
+
+    def apb_reset_done(self):
+        self.apb_pending = False
+        self.programmed = Config.reset()
+        self.deferred = None
+
+    def chain_cut(self, delay_ps, length=RESET_NS):
+        """rst_n falls delay_ps after a clk edge, with both chains full."""
+        assert self.core.match(PROBE_USER) is None
+        self.emit(OP_CHAIN_CUT, a=delay_ps, b=length)
+        self.advance(14 + length * 1000 // 740 + 2)
+        self.core_reset_done()
+
+    def apb_cut(self, address, value, delay_ps=2000, length=RESET_NS):
+        """presetn falls in the access phase of a configuration write, which
+        completes after the release."""
+        assert self.core_up and not self.apb_pending and (address & 0xFFC) in CONFIG_ADDRESSES
+        self.emit(OP_APB_CUT, a=delay_ps, b=address, c=length, d=value)
+        self.advance(10 * APB_MIN, 10 * APB_MAX)
+        self.apb_reset_done()
+        words = self.programmed.registers()
+        words[address & 0xFFC] = value
+        self.programmed = config_from(words)
+
+    def status_cut(self, offset_ps, before=3, after=3):
+        """STATUS read back to back while a transform runs; rst_n falls
+        offset_ps ahead of the edge that ends the setup phase of a read."""
+        assert self.running is not None
+        self.emit(OP_STATUS_CUT, a=offset_ps, b=before, c=after)
+        self.advance((before + after) * APB_MIN, (before + after + 1) * APB_MAX + 100)
+        self.core_reset_done()
+
+    def overrun_cut(self, user, samples, length, late_read):
+        """Pair 0 of a sounding for a busy entry, then presetn right after its
+        OVERRUN flag is set."""
+        entry = self.core.match(user)
+        assert entry is not None and self.core.busy(entry) and not self.core.overrun[entry]
+        tag, data = sounding_beats(user, samples)[0]
+        self.settle(f"pair 0 of user {user}")
+        self.core.beat(tag, data)
+        assert self.core.overrun[entry]
+        flags = entry | (OVERRUN_LATE_READ if late_read else 0)
+        self.emit(OP_OVERRUN_CUT, a=length, b=tag, c=flags, d=data)
+        self.advance(length * 1000 // 740 + 15 * APB_MIN, length * 1000 // 740 + 20 * APB_MAX)
+        self.apb_reset_done()
+
+    def commit_watch(self, clear=False):
+        """COMMIT write, with STATUS read beside the script until COMMIT_PENDING
+        falls; no other transfer until commit_join."""
+        value = 0x3 if clear else 0x1
+        assert not self.refused(ADDR_CONTROL, value)
+        self.emit(OP_COMMIT_WATCH, a=COMMIT_BOUND, d=value)
+        self.advance(APB_MIN, APB_MAX)
+        self.apb_pending = True
+        self.deferred = (self.programmed.copy(), clear)
+        if self.running is None:
+            self.apply_deferred()
+
+    def commit_join(self):
+        if self.deferred is not None:
+            raise ValueError(f"{self.name}: the commit still waits at the join")
+        self.emit(OP_COMMIT_JOIN, a=5 * COMMIT_BOUND)
+        self.advance(0, 200)
+        self.apb_pending = False
 
     # --------------------------------------------------------------------------
     # Output
@@ -1229,7 +1327,7 @@ def run_remap(offsets):
     first = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((0, 1), (1, 2)))
     second = Config(other_window, 0x0090, [9, 3, 0, 12], user_map((0, 1), (1, 3)))
 
-    # commit in mid-burst waits for every transform; writes refused meanwhile
+    # commit in mid-burst waits for the running transform; writes refused meanwhile
     script.configure(first)
     script.sound(1, signals[1].sounding(0))
     script.sound(2, signals[2].sounding(0))
@@ -1386,6 +1484,120 @@ def run_saturation():
     script.write_file()
 
 
+def run_port_resets():
+    script = Script("port_resets", 121)
+    script.reset(power_on=True, probes=False, power_check=True)
+    hann = hann_window()
+    first, second = 7, 22
+    signals = {user: realistic_signal(600 + user) for user in (first, second)}
+    cfg = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((1, first), (2, second)))
+    script.configure(cfg)
+
+    # presetn in the access phase of a GAIN write
+    script.note("pready")
+    script.apb_cut(ADDR_GAIN, 0x1234)
+    script.check_programmed()
+
+    # rst_n with both chains full
+    script.note("chains")
+    script.chain_cut(delay_ps=300)
+
+    # OVERRUN through presetn: entry 1 runs and entry 2 is pending. The flags
+    # move against the status handshake from trial to trial, and a core reset
+    # clears them for the next.
+    script.note("overrun")
+    for trial in range(OVERRUN_TRIALS):
+        script.configure(cfg)
+        script.sound(first, signals[first].sounding(2 * trial))
+        script.sound(second, signals[second].sounding(2 * trial))
+        script.idle(200 + trial * OVERRUN_STEP)
+        script.overrun_cut(first, signals[first].sounding(2 * trial + 1), length=500, late_read=False)
+        script.idle(trial * OVERRUN_STEP // 2)
+        script.overrun_cut(second, signals[second].sounding(2 * trial + 1), length=RESET_NS, late_read=True)
+        script.read_status(busy=True)
+        script.reset(core=True, apb=False, probes=False)
+
+    # STATUS around rst_n in mid-transform, with SATURATED[0] set where it exists
+    script.note("status")
+    clamping = Config(WINDOW_RESET, SATURATION_GAIN, SATURATION_HORIZONS, user_map((0, 4)))
+    strong = clamp_signal(4, STRONG_STATICS, 300)
+    offsets = [150 + round(step * 9700 / 7) for step in range(8)]
+    offsets += [script.rng.randrange(150, 10000) for _ in range(2)]
+    for time, offset in enumerate(offsets):
+        script.configure(clamping)
+        script.sound(4, strong.sounding(time))
+        script.idle(2500)
+        script.status_cut(offset)
+    script.write_file()
+
+
+def run_commit_load():
+    script = Script("commit_load", 131)
+    script.reset(power_on=True, probes=False)
+    users = [6, 11, 19, 28]
+    signals = {user: realistic_signal(700 + user) for user in users}
+    hann = hann_window()
+    loaded = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map(*enumerate(users)))
+    relieved = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map(*enumerate(users[:3])))
+    script.configure(loaded)
+
+    def sounding_round(time):
+        script.interleave([(user, signals[user].sounding(time), time % 16) for user in users])
+
+    # entry 0 runs, the others are pending, and the next round is dropped whole
+    sounding_round(0)
+    sounding_round(1)
+    assert script.core.overrun == [True] * 4
+
+    # COMMIT while the rounds go on, unmapping entry 3 and clearing OVERRUN.
+    # It lands after the running transform, and the pending ones run under
+    # the new copy, all but entry 3's, which the commit clears.
+    script.program(relieved)
+    script.commit_watch(clear=True)
+    script.wait_beat(users[0], BINS // 2, 0)
+    sounding_round(2)
+    script.wait_user(users[0])
+    assert script.deferred is None and script.core.entries[3].pending is None
+    script.wait_beat(users[1], BINS // 2, 0)
+    sounding_round(3)
+    script.commit_join()
+    assert script.core.overrun == [False, True, True, False], script.core.overrun
+    script.read_status()
+    script.wait_drain()
+    script.poll_status(busy=False)
+    script.write_file()
+
+
+def run_shadow():
+    script = Script("shadow", 141)
+    script.reset(power_on=True, probes=False)
+    user, other = 21, 9
+    signal = doppler_signal(800, (4.75, -9.5))
+    hann = hann_window()
+    apart = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((0, other), (2, user)))
+    shadowed = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map((0, user), (2, user)))
+
+    # S0 to S3 in entry 2, S4 to S7 in entry 0 while it shadows entry 2
+    script.configure(apart)
+    for time in range(4):
+        script.sound(user, signal.sounding(time))
+        script.wait_user(user)
+    script.configure(shadowed)
+    assert script.core.valid_mask(2) == 0
+    for time in range(4, 8):
+        script.sound(user, signal.sounding(time))
+        script.wait_user(user)
+
+    # uncovered again, entry 2 starts from S8 alone
+    script.configure(apart)
+    assert script.core.valid_mask(2) == 0
+    script.note("S8")
+    script.sound(user, signal.sounding(8))
+    script.wait_user(user)
+    assert script.core.valid_mask(2) == 1 << (script.core.slot_pointer(2) - 1)
+    script.write_file()
+
+
 RUNS = {
     "workload":      lambda: run_workload(bursts=1),
     "steady":        run_steady,
@@ -1397,6 +1609,9 @@ RUNS = {
     "commit_reset":  lambda: run_commit_reset(offsets=range(0, 140)),
     "remap":         lambda: run_remap(offsets=range(0, 41)),
     "saturation":    run_saturation,
+    "port_resets":   run_port_resets,
+    "commit_load":   run_commit_load,
+    "shadow":        run_shadow,
 }
 
 
