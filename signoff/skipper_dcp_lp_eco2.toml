@@ -29,6 +29,17 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # =============================================================================
+# Outline and pins of release 1.1
+# =============================================================================
+
+# The level takes the place of release 2.1 in the row, so the die, the
+# signal pins and their order are those of ECO 1.
+[frozen]
+start  = "build/skipper_dcp-lanes10-eco1/final.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the saturation status level keeps the outline and pins of release 1.1"
+
+# =============================================================================
 # Faults
 # =============================================================================
 
