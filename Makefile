@@ -29,8 +29,11 @@ GRADE_1500_SETTINGS := LANE_FENCE=1 CLOCK_TRUNK_RANGE=1 PDN_CENTER_STRAPS=1
 # before the tree, and the trunk keeps its layer range. The routed repair
 # reads the routed wires before the constraints and keeps 5 ps of setup and
 # 8 ps of hold, since its extraction reads hold up to 3 ps better than
-# sign-off's (runs/bank_gate_closure.rst).
-GRADE_LP_SETTINGS := CLOCK_TRUNK_RANGE=1 BANK_GATE_CELL=ICGx4_ASAP7_75t_L ECO_EXTRACT_FIRST=1
+# sign-off's (runs/bank_gate_closure.rst). The west and east scan_en regions
+# take roots of their own, since the single trunk left their inputs 331 ps
+# slew at SS against 320 (runs/port_faults.rst).
+GRADE_LP_SETTINGS := CLOCK_TRUNK_RANGE=1 BANK_GATE_CELL=ICGx4_ASAP7_75t_L ECO_EXTRACT_FIRST=1 \
+                     SCAN_ENABLE_REGION_ROOTS=1
 
 # GRADE=1500lp is release 2.0 with the bank gates of release 2.1: release
 # 2.0's period, outline, pins, grid and flow settings, release 2.1's bank-gate
@@ -254,7 +257,8 @@ PLACE_DEF     := $(BUILD)/placed.def
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
                     flow/scan_swap.tcl $(FLOW_SDC) tools/tools.mk
-PLACE_INPUTS     := flow/config.mk flow/place.tcl flow/lift_lane_fence.tcl flow/bank_gates.tcl
+PLACE_INPUTS     := flow/config.mk flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+                    flow/lift_lane_fence.tcl flow/bank_gates.tcl
 
 floorplan: $(FLOORPLAN_DEF)
 place: $(PLACE_DEF)
@@ -472,37 +476,37 @@ rtl:
 
 # Each release is rebuilt from this checkout by its grade's goal, and its
 # final netlists and DEFs must equal the released files, whatever later grades
-# have added behind their settings.
-RELEASES := 1.1 2.0 2.1 2.2
+# have added behind their settings. Releases 1.1.1 to 2.3.1 are releases 1.1
+# to 2.3 on the RTL of commit a448a9a. The hash files of releases 1.1 to 2.2
+# stay in runs/ for their release commits, whose RTL this checkout no longer
+# builds.
+RELEASES := 1.1.1 2.0.1 2.1.1 2.2.1 2.3.1
 
-RELEASE_1.1_GRADE := 1350
-RELEASE_1.1_GOAL  := eco1
-RELEASE_1.1_DIRS  := build/$(DESIGN)-lanes10 build/$(DESIGN)-lanes10-eco1
+RELEASE_1.1.1_GRADE := 1350
+RELEASE_1.1.1_GOAL  := eco1
+RELEASE_1.1.1_DIRS  := build/$(DESIGN)-lanes10 build/$(DESIGN)-lanes10-eco1
 
-RELEASE_2.0_GRADE := 1500
-RELEASE_2.0_GOAL  := final
-RELEASE_2.0_DIRS  := build/$(DESIGN)_1500-lanes10
+RELEASE_2.0.1_GRADE := 1500
+RELEASE_2.0.1_GOAL  := final
+RELEASE_2.0.1_DIRS  := build/$(DESIGN)_1500-lanes10
 
-RELEASE_2.1_GRADE := lp
-RELEASE_2.1_GOAL  := final
-RELEASE_2.1_DIRS  := build/$(DESIGN)_lp-lanes10
+RELEASE_2.1.1_GRADE := lp
+RELEASE_2.1.1_GOAL  := final
+RELEASE_2.1.1_DIRS  := build/$(DESIGN)_lp-lanes10
 
-RELEASE_2.2_GRADE := 1500lp
-RELEASE_2.2_GOAL  := final
-RELEASE_2.2_DIRS  := build/$(DESIGN)_1500_lp-lanes10
+RELEASE_2.2.1_GRADE := 1500lp
+RELEASE_2.2.1_GOAL  := final
+RELEASE_2.2.1_DIRS  := build/$(DESIGN)_1500_lp-lanes10
+
+RELEASE_2.3.1_GRADE := lpeco2
+RELEASE_2.3.1_GOAL  := final
+RELEASE_2.3.1_DIRS  := build/$(DESIGN)_lp_eco2-lanes10
 
 release_views = $(foreach dir,$(RELEASE_$(1)_DIRS),$(dir)/final.v $(dir)/final.def)
 release_file  = runs/release_$(1).sha256
 
-# Release 1.1's hashes were taken from the build of its release commit.
-# Release 2.0's were written by make release_hashes_write RELEASE=2.0
-# GRADE=1500 (scripts/release_hashes.sh), and equal the final netlist and DEF
-# of a clean clone of its release commit 52f5c9b. Release 2.1's were written
-# by make release_hashes_write RELEASE=2.1 GRADE=lp, and equal the netlist of
-# its hand-off package and the DEF of its sign-off record (release commit
-# 780e013). Release 2.2's were written by make release_hashes_write
-# RELEASE=2.2 GRADE=1500lp, and equal the final netlist and DEF of its
-# release run (release commit cab701b).
+# Every hash file was written by make release_hashes_write RELEASE=N GRADE=G
+# (scripts/release_hashes.sh) from the build of the release run's clean clone.
 RELEASE_HASHES := $(foreach release,$(RELEASES),$(call release_file,$(release)))
 RELEASE_CHECKS := $(addprefix release_hashes_,$(RELEASES))
 

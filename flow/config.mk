@@ -72,6 +72,10 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_ENABLE_TCL        = $(FLOW_DIR)/scan_enable.tcl
+
+# 1 gives the west and east scan_en regions roots of their own at the pin
+export SCAN_ENABLE_REGION_ROOTS ?= 0
+
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

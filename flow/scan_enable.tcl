@@ -108,17 +108,17 @@ while {[llength $frontier] > 0} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} {
         lappend old_cells $inst
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend old_nets $output
-          lappend following [list $output [expr {($parity + [string match INV* $master]) % 2}]]
+          lappend following [list $output [expr {($parity + [regexp {^(CK)?INV} $master]) % 2}]]
         }
         continue
       }
       if {$parity} {
-        error "scan_enable: [$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+        error "scan_enable: [$inst getName]/[[$iterm getMTerm] getName] ($master) takes scan_en inverted"
       }
       if {![regexp {^(SDF[HL]|ICG)} $master] || [[$iterm getMTerm] getName] ne "SE"} {
         error "scan_enable: scan_en drives [$inst getName]/[[$iterm getMTerm] getName] ($master)"
@@ -197,6 +197,22 @@ set root   [enable_inst $root_master scan_enable_root $root_x $root_y]
 set trunk [enable_net scan_enable_trunk]
 [$root findITerm Y] connect $trunk
 
+# With SCAN_ENABLE_REGION_ROOTS the west and east regions get roots of their
+# own beside it. One trunk to all three regions can leave the far region
+# buffers and latches an input slew above the limit at SS, and a second
+# buffer stage on the way would cost the enable its delay budget.
+set trunks [dict create west $trunk center $trunk east $trunk]
+if {$::env(SCAN_ENABLE_REGION_ROOTS)} {
+  set root_width [[[ord::get_db] findMaster $root_master] getWidth]
+  foreach {region offset} [list west [expr {-$root_width}] east $root_width] {
+    set side_root [enable_inst $root_master scan_enable_root_$region [expr {$root_x + $offset}] $root_y]
+    [$side_root findITerm A] connect $port_net
+    set side_trunk [enable_net scan_enable_trunk_$region]
+    [$side_root findITerm Y] connect $side_trunk
+    dict set trunks $region $side_trunk
+  }
+}
+
 set summary {}
 foreach group [lsort [dict keys $groups]] {
   lassign $group edge region
@@ -211,11 +227,11 @@ foreach group [lsort [dict keys $groups]] {
   }
   if {$edge eq "rise"} {
     lassign [enable_stage $region_master $name $branches] - - input
-    $input connect $trunk
+    $input connect [dict get $trunks $region]
   } else {
     lassign [centroid $branches] x y
     set latch [enable_inst $latch_master ${name}_latch $x $y]
-    [$latch findITerm D] connect $trunk
+    [$latch findITerm D] connect [dict get $trunks $region]
     [$latch findITerm CLK] connect $clock_net
     set net [enable_net ${name}_latch_out]
     [$latch findITerm Q] connect $net
