@@ -480,18 +480,17 @@ the low-power revision of release 2.1 with a sticky SATURATED flag per map
 entry in STATUS bits 11:8. It is delivered as a package of its own, with the
 same file names and the cell name ``skipper_dcp``, written by ``make
 GRADE=lpeco2 signoff`` in ``build/skipper_dcp_lp_eco2-lanes10/handoff``. It
-was made as an ECO on release 2.1's routed database, so its outline, signal
-pins, pin order, M9 supply straps, feed points, placement and clock tree are
-release 2.1's, and it takes release 2.1's place in the row. Section 10 holds
-for it but for the points below.
+is laid out by a full run with release 2.1's settings, so its outline,
+signal pins, pin order, M9 supply straps and feed points are release 1.1's,
+and it takes release 2.1's place in the row. Section 10 holds for it but for
+the points below.
 
 * Software reads STATUS bits 11:8 as described in the interface document,
   section 3.3. A clear reaches STATUS up to eight ``pclk`` cycles after
   COMMIT_PENDING reads 0.
-* The scan chains differ from release 2.1's: 18,473 scan flops, 2,310 on
-  chain 2 and 2,309 on the others, with 25 flops on other chains than
-  before and 13 new ones. Test patterns must be generated again from the
-  level's netlist. The chain ports and the shift mode are unchanged.
+* The scan chains hold 18,470 scan flops, 2,308 or 2,309 a chain. Test
+  patterns must be generated from the level's own netlist. The chain ports
+  and the shift mode are unchanged.
 * The views, the timing figures and the power below are this level's own.
 
 The figures that a top level reads from release 2.3 are listed below, from
@@ -515,69 +514,3 @@ Idle power at TT, whole copy                  6.68 mW (standard cells 4.62,
                                               SRAM leakage 2.06, estimate)
 Static drop, VDD and VSS                      1.99%
 ============================================  ==============================
-
-12.1 Spare cells
-----------------
-
-The ECO placed 40 groups of spare cells for a later fix in metal only. Each
-group has two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AO22x1, an SDFHx1
-scan flop and a TIELOx1, all RVT, named ``spare_gNN_nand2_0`` and so on.
-ASAP7 has no 2:1 multiplexer, so the AO22 with one of the group's inverters
-serves as one. Every input of a group, the flop's clock, scan input and
-scan enable included, is tied to the group's TIELO (net ``spare_gNN_low``),
-and every output is open. The flops are on no chain and no clock tree, and
-the cells are kept from repair. The centres of the groups are listed below;
-each cell stands on the nearest free sites, within a few µm.
-
-=========  ===========  ========  ========
-Group      Region       x (µm)    y (µm)
-=========  ===========  ========  ========
-spare_g00  center band     123.2      26.0
-spare_g01  center band     145.2      26.0
-spare_g02  center band     167.2      26.0
-spare_g03  center band     189.1      26.0
-spare_g04  center band     123.2      73.7
-spare_g05  center band     145.2      73.7
-spare_g06  center band     167.2      73.7
-spare_g07  center band     189.1      73.7
-spare_g08  center band     123.2     121.5
-spare_g09  center band     145.2     121.5
-spare_g10  center band     167.2     121.5
-spare_g11  center band     189.1     121.5
-spare_g12  center band     123.2     169.2
-spare_g13  center band     145.2     169.2
-spare_g14  center band     167.2     169.2
-spare_g15  center band     189.1     169.2
-spare_g16  strip             9.7      26.0
-spare_g17  strip             9.7      73.7
-spare_g18  strip             9.7     121.5
-spare_g19  strip             9.7     169.2
-spare_g20  strip           302.6      26.0
-spare_g21  strip           302.6      73.7
-spare_g22  strip           302.6     121.5
-spare_g23  strip           302.6     169.2
-spare_g24  channel          29.1      97.6
-spare_g25  channel          52.9      97.6
-spare_g26  channel          76.6      97.6
-spare_g27  channel         100.4      97.6
-spare_g28  channel         212.0      97.6
-spare_g29  channel         235.7      97.6
-spare_g30  channel         259.4      97.6
-spare_g31  channel         283.2      97.6
-spare_g32  channel          41.0      44.2
-spare_g33  channel          88.5      44.2
-spare_g34  channel          41.0     151.0
-spare_g35  channel          88.5     151.0
-spare_g36  channel         223.8      44.2
-spare_g37  channel         271.3      44.2
-spare_g38  channel         223.8     151.0
-spare_g39  channel         271.3     151.0
-=========  ===========  ========  ========
-
-A fix in metal only takes the nearest group: it cuts the spare's input pins
-from the tie net, wires them and the output to the nets of the fix on the
-signal layers, and leaves the base layers as they are. A spare flop used as
-a register also needs a clock pin on the nearest leaf of its branch and a
-``scan_en`` pin on a leaf with room, and it stays off the chains unless the
-fix restitches them. Sign-off's [frozen] check with ``keep =
-["base_layers"]`` then holds such a fix to metal and vias.

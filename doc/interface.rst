@@ -74,13 +74,14 @@ two enabled map entries with one user       the lower entry takes the beats; a c
 Each user's predictions leave in bin order, beat 0 then beat 1 of each bin.
 Transforms run one at a time. Between users the order is round robin over the
 map entries with pending transforms, starting after the entry that started
-last (entry 0 first after reset). A transform starts as soon as the core is
-idle and a sounding is complete, unless the core has seen a commit request
-(section 3.2). With the core idle and the prediction chain free, the next copy
-samples the first prediction beat of a transform 215 edges (8 lanes) or 195
-edges (10 lanes) after this copy sampled the last beat of its sounding. Users
-whose soundings complete while another transform runs follow in round-robin
-order, not in arrival order.
+last (entry 0 first after reset). A transform starts as soon as the previous
+transform has handed its last bin to the tap loader and a sounding is
+complete, unless the core has seen a commit request (section 3.2). With the
+core idle and the prediction chain free, the next copy samples the first
+prediction beat of a transform 215 edges (8 lanes) or 195 edges (10 lanes)
+after this copy sampled the last beat of its sounding. Users whose soundings
+complete while another transform runs follow in round-robin order, not in
+arrival order.
 
 3 APB
 =====
@@ -119,18 +120,19 @@ transform is running, no bin is in flight and the output queue is empty.
 With the core idle, COMMIT_PENDING falls on the fifth ``pclk`` edge after
 the edge that completes the COMMIT write.
 
-Once the core has seen the request it starts no transform, and it applies the
-copy when the bins of the running transform have left the queue. A transform
-that is pending then runs under the new copy, or is cleared if the commit
-changes its entry. An entry changes when its enable or user changes, or when a
-lower enabled entry with the same user starts or stops shadowing it, and it
-then starts again with an empty history (specification, section 7).
-COMMIT_PENDING therefore stays high for at most one transform, the pipeline
-latency of section 2.3 and eight ``pclk`` periods, whatever soundings arrive.
-That is 28,867 cycles and 80 ns at 10 lanes (21.5 µs at 1.35 GHz, 19.3 µs at
-1.5 GHz) and 32,983 cycles and 80 ns at 8 lanes (24.5 µs and 22.1 µs). The
-bound holds with the prediction chain free, and each upstream prediction beat
-can lengthen it by one cycle.
+From the cycle after the core has seen the request it starts no transform,
+and it applies the copy when the bins of the running transform have left the
+queue. A transform that is pending then runs under the new copy, or is
+cleared if the commit changes its entry. An entry changes when its enable or
+user changes, or when a lower enabled entry with the same user starts or
+stops shadowing it, and it then starts again with an empty history
+(specification, section 7). COMMIT_PENDING therefore stays high for at most
+one transform, two bins more when that transform started right behind
+another, the pipeline latency of section 2.3 and eight ``pclk`` periods,
+whatever soundings arrive. That is 29,091 cycles and 80 ns at 10 lanes
+(21.6 µs at 1.35 GHz, 19.5 µs at 1.5 GHz) and 33,239 cycles and 80 ns at 8
+lanes (24.7 µs and 22.2 µs). The bound holds with the prediction chain free,
+and each upstream prediction beat can lengthen it by one cycle.
 
 The outcome of each reset against a commit transfer is given below.
 
@@ -194,6 +196,9 @@ again at least eight ``pclk`` cycles after it has seen COMMIT_PENDING at 0.
 ========
 
 The figures that a testbench checks around each reset are listed below.
+They hold for an assertion outside the setup and hold window of the edge
+that samples the output. As for any asynchronous event, an assertion inside
+that window can be taken on that edge or on the next.
 
 ==========================================  =============================================
 Check                                       Value

@@ -404,8 +404,8 @@ programmed registers are copied into the active copy as a whole, through a
 four-phase request and acknowledge handshake with two-stage synchronizers.
 
 1. Writing COMMIT raises the request. COMMIT_PENDING is then 1.
-2. The core sees the request. From then on no transform starts. The core
-   takes the copy into a staging register when no transform is running, no
+2. The core sees the request. From the next cycle on no transform starts.
+   The core takes the copy into a staging register when no transform is running, no
    bin is in flight and the output queue is empty. It does not wait for a
    pending transform or an open sounding. If the request falls before the
    copy is staged (section 8.2), transforms start again.
@@ -428,8 +428,8 @@ sounding completes while the request waits or the copy is staged, runs after
 the apply under the new copy, or is cleared if its entry changes.
 
 Because the copy is taken only when no transform is running and no bin is in
-flight, and no transform starts from the time the core sees the request until
-the copy is applied or discarded, no transform or bin ever sees a mix of two
+flight, and no transform starts from the cycle after the core sees the
+request until the copy is applied or discarded, no transform or bin ever sees a mix of two
 configurations.
 
 While a commit is pending, or while the core is not up (CORE_UP = 0), a write
@@ -507,7 +507,7 @@ from the tester, in phase, with ``scan_en`` and ``test_mode`` high.
 
 Scan uses eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``,
 stitched by location after placement, each of 2,307 or 2,308 scan flops
-(2,309 or 2,310 in release 2.3, section 15.6). Negative-edge
+(2,308 or 2,309 in release 2.3, section 15.6). Negative-edge
 registers go at the head of a chain. A chain that starts on a negative-edge
 register takes ``scan_in`` through a latch that is open while ``clk`` is low,
 so the port is captured at the rising edge, as on the other chains. The ``pclk`` registers close
@@ -677,7 +677,7 @@ Scan port budget in ``func``, half a period    370.4 ps        333.3 ps
 Half-cycle hop to the SRAM inputs              370.4 ps        333.3 ps
 Four-user burst limit, 135,000 cycles          100 µs          90 µs
 User sounding at 10 lanes, 28,672 cycles       21.2 µs         19.1 µs
-Longest COMMIT_PENDING at 10 lanes             21.5 µs         19.3 µs
+Longest COMMIT_PENDING at 10 lanes             21.6 µs         19.5 µs
 Reset minimum lengths                          40 ns           40 ns
 =============================================  ==============  ==============
 
@@ -972,43 +972,12 @@ the released gate enable. The predictor's gate cannot stop while
 predictor's clock request. Each clamped prediction therefore sets the flag
 in exactly one ``clk`` cycle and cannot set it again after a clear.
 
-15.6 ECO
---------
+15.6 Layout
+-----------
 
-Release 2.3 is built as an ECO on release 2.1's final routed database, so
-that its placement, clock tree, power grid and pins are kept. A script adds
-the change in place (``eco/eco2.tcl``, run by ``make GRADE=lpeco2``). Each
-of its 62 cells is wired to nets of release 2.1's final netlist, and the
-script checks each such net's driver before it edits anything. Every added
-cell is placed on fill near its drivers and loads, and only the fill under
-it is removed. No start cell moves or changes its size. The new flops hang
-on the nearest leaf of the branch that the RTL gives them: the predictor's
-gated branch for ``out_saturated``, a free ``clk`` leaf for the sticky
-flags and hold bits, and a ``pclk`` leaf for the STATUS copy. Each takes
-``scan_en`` from the nearest leaf that has fewer than 32 pins.
-
-The new flops are scan flops. The chains are stitched over strips of the
-core from west to east. A new ``clk`` flop joins the chain where it adds
-the least wire, and the four ``pclk`` flops join chain 7's ``pclk`` flops
-behind its lockup latch. Chains that are then too long give flops at their
-border to the neighbouring chain, one rising-edge ``clk`` flop at a time,
-with the hold buffers of each moved link kept in the path. The chains of
-release 2.3 hold 18,473 scan flops, chain 2 has 2,310 and the others 2,309.
-The ECO writes the order of every chain to a record that the shift check
-compares with the netlist.
-
-The changed nets are routed again incrementally, and hold is repaired on
-the routed result with release 2.1's margins (5 ps setup, 8 ps hold) and
-order. Every cell is kept from that repair, so it can only add buffers,
-which are placed on fill in the same way.
-
-The ECO also places 40 groups of spare cells for a later fix in metal
-only, over the center band, the channels and the strips. Each group has two
-NAND2, two NOR2, two inverters, a buffer, an AO22 (ASAP7 has no 2:1
-multiplexer, so an AO22 with one of the inverters serves as one), a scan
-flop and a tie-low cell. Every input of the group, the flop's clock, scan
-input and scan enable included, is tied to the group's tie cell, and every
-output is open. The spare names start with ``spare_``. A spare flop is on
-no chain and no clock tree, so the shift and scan-enable checks skip that
-prefix. The integration notes list the groups.
-
+The level is laid out by a full run of the flow in a build folder of its
+own (``make GRADE=lpeco2``), with the settings and repair margins of release
+2.1 (5 ps setup, 8 ps hold), on the outline, pins, pin order and M9 supply
+straps of release 1.1. The new flops are scan flops and are stitched with
+the others by location, so the chains hold 18,470 scan flops, 2,308 or 2,309
+a chain.
