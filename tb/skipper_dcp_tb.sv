@@ -40,6 +40,8 @@ module skipper_dcp_tb;
   localparam logic [7:0] OP_OVERRUN_CUT = 8'h1D;
   localparam logic [7:0] OP_COMMIT_WATCH = 8'h1E;
   localparam logic [7:0] OP_COMMIT_JOIN = 8'h1F;
+  localparam logic [7:0] OP_STATUS_RISE = 8'h20;
+  localparam logic [7:0] OP_COMMIT_LONGEST = 8'h21;
 
   localparam int SCRIPT_DEPTH = 131072;
   localparam int RING         = 256;
@@ -238,6 +240,7 @@ module skipper_dcp_tb;
 
   // COMMIT_PENDING watch beside the script
   bit commit_watching = 1'b0;
+  int commit_longest  = 0;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -1272,6 +1275,75 @@ module skipper_dcp_tb;
     wait (rst_n === 1'b1);
   endtask
 
+  // rst_n is released 2 ns after a pclk edge, and STATUS is read back to back
+  // from there, each setup phase ending two pclk edges after the last and the
+  // first ending on the first or, with the shift, the second edge after the
+  // release. One of the two shifts samples the first edge with CORE_UP high,
+  // ahead of the first status capture after the reset, where a SATURATED copy
+  // that the reset left standing would still show.
+  task automatic do_status_rise(logic [127:0] line);
+    real length_ns;
+    int  shift;
+    int  reads;
+    int  read;
+    int  waits;
+    int  first_up;
+    int  setup_edge;
+    logic [31:0] rdata;
+    length_ns = real'(line[119:96]);
+    shift     = int'(line[95:80]);
+    reads     = int'(line[79:64]);
+    first_up  = -1;
+
+    @(posedge pclk);
+    wait_until(off_clk_edge($realtime + 2.0, 1'b1));
+    rst_n = 1'b0;
+    wait_until(off_clk_edge($realtime + length_ns, 1'b1));
+    rst_n = 1'b1;
+    repeat (shift) @(posedge pclk);
+
+    for (read = 0; read < reads; read++) begin
+      #(1.0);
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = ADDR_STATUS;
+      @(posedge pclk);
+      setup_edge = 1 + shift + 2 * read;
+      #(1.0);
+      apb_penable = 1'b1;
+      waits = 0;
+      @(negedge pclk);
+      while (apb_pready !== 1'b1 && waits < 40) begin
+        @(negedge pclk);
+        waits++;
+      end
+      rdata = apb_prdata;
+      @(posedge pclk);
+      if (waits != 0) begin
+        fail($sformatf("STATUS read after the rst_n release took %0d wait states with only the core in reset", waits));
+      end
+
+      if (rdata[1] === 1'b1 && first_up < 0) begin
+        first_up = setup_edge;
+      end
+      if (rdata[11:8] !== 4'h0) begin
+        fail($sformatf("STATUS %08h in the read set up for pclk edge %0d after the rst_n release: SATURATED from before the core reset",
+                       rdata, setup_edge));
+      end
+    end
+    #(1.0);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+
+    if (first_up < 0) begin
+      fail($sformatf("no STATUS read showed CORE_UP 1 in %0d reads after the rst_n release", reads));
+    end else if (first_up <= 1 + shift) begin
+      fail($sformatf("first STATUS read after the rst_n release already showed CORE_UP 1 (pclk edge %0d)", first_up));
+    end
+    note($sformatf("CORE_UP first read 1 in the read set up for pclk edge %0d after the rst_n release", first_up));
+  endtask
+
   // Pair 0 of a sounding for a busy entry sets the entry's OVERRUN flag three
   // clk edges after the edge that samples the beat, and presetn falls 2.5 ns
   // after the flag. STATUS is read either as soon as the APB side takes a
@@ -1333,8 +1405,9 @@ module skipper_dcp_tb;
     wait (presetn === 1'b1);
   endtask
 
-  // COMMIT write, then a watch that reads STATUS beside the script until
-  // COMMIT_PENDING falls. The script makes no other transfer meanwhile.
+  // COMMIT write after a given number of pclk edges, then a watch that reads
+  // STATUS beside the script until COMMIT_PENDING falls. The script makes no
+  // other transfer meanwhile.
   task automatic commit_watch(int start, int bound);
     logic [31:0] rdata;
     int elapsed;
@@ -1354,6 +1427,9 @@ module skipper_dcp_tb;
         break;
       end
     end
+    if (rdata[0] === 1'b0 && elapsed > commit_longest) begin
+      commit_longest = elapsed;
+    end
     if (rdata[0] === 1'b0 && elapsed > bound && !reported) begin
       fail($sformatf("COMMIT_PENDING fell %0d cycles after the COMMIT write, bound %0d", elapsed, bound));
     end
@@ -1368,6 +1444,7 @@ module skipper_dcp_tb;
     bit done;
     int waits;
     int start;
+    repeat (int'(line[95:80])) @(posedge pclk);
     apb_transfer(1'b1, ADDR_CONTROL, line[31:0], 1'b0, rdata, error_, done, waits);
     if (!done || error_) begin
       fail("COMMIT write refused");
@@ -1391,6 +1468,17 @@ module skipper_dcp_tb;
         finish_run();
       end
     end
+  endtask
+
+  // The longest watch since the last such check must reach the given figure,
+  // or the stimulus missed the case that it aims at.
+  task automatic do_commit_longest(int minimum);
+    if (commit_longest < minimum) begin
+      fail($sformatf("longest COMMIT_PENDING watch %0d cycles, %0d expected at least", commit_longest, minimum));
+    end else begin
+      note($sformatf("longest COMMIT_PENDING watch %0d cycles", commit_longest));
+    end
+    commit_longest = 0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1685,6 +1773,8 @@ module skipper_dcp_tb;
         OP_OVERRUN_CUT:  do_overrun_cut(line);
         OP_COMMIT_WATCH: do_commit_watch(line);
         OP_COMMIT_JOIN:  do_commit_join(int'(line[119:96]));
+        OP_STATUS_RISE:  do_status_rise(line);
+        OP_COMMIT_LONGEST: do_commit_longest(int'(line[119:96]));
         default: begin
           fail($sformatf("script line %0d: unknown operation %02h", pc, line[127:120]));
           break;

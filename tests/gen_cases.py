@@ -54,6 +54,8 @@ OP_STATUS_CUT   = 0x1C
 OP_OVERRUN_CUT  = 0x1D
 OP_COMMIT_WATCH = 0x1E
 OP_COMMIT_JOIN  = 0x1F
+OP_STATUS_RISE  = 0x20
+OP_COMMIT_LONGEST = 0x21
 
 RESET_CORE      = 0x01
 RESET_APB       = 0x02
@@ -91,13 +93,21 @@ TRANSFORM_MIN  = 256 * 112
 TRANSFORM_MAX  = 256 * 128
 LATENCY_SLACK  = 2000
 
-# COMMIT_PENDING stays high for at most 28,867 cycles and 80 ns at 10 lanes
+# COMMIT_PENDING stays high for at most 29,091 cycles and 80 ns at 10 lanes
 # (interface document, section 3.2). The watch reads STATUS back to back and
 # sees the fall up to 45 ns late, so its bound adds 125 ns in cycles.
-COMMIT_BOUND   = 28867 + 169
+COMMIT_BOUND   = 29091 + 169
 APB_MIN        = 27
 APB_MAX        = 60
 GUARD          = 500
+
+# Commit against a transform that starts right behind another: the trigger
+# beat of entry 0's bin and the pclk edges from it to the COMMIT write. The
+# longest watch of the sweep must exceed the bound without the two bins
+# (28,867 cycles and 80 ns), or the sweep missed the case.
+BEHIND_BIN        = 251
+BEHIND_PCLK_EDGES = list(range(8, 15))
+BEHIND_LONGEST    = 28867 + 108 + 1
 
 # APB reset in clk cycles from the predicted edge of the last own beat of a
 # busy stretch, so that the next pclk edge falls before, inside or after the
@@ -733,6 +743,14 @@ class Script:
         self.advance((before + after) * APB_MIN, (before + after + 1) * APB_MAX + 100)
         self.core_reset_done()
 
+    def status_rise(self, shift, reads=10, length=80):
+        """rst_n with the core idle, then STATUS read back to back from the
+        release, the first read set up for pclk edge 1 + shift."""
+        assert self.running is None and length % 10 == 0
+        self.emit(OP_STATUS_RISE, a=length, b=shift, c=reads)
+        self.advance(length * 1000 // 740 + (reads + shift + 2) * 14, length * 1000 // 740 + (reads + shift + 2) * 14 + 40)
+        self.core_reset_done()
+
     def overrun_cut(self, user, samples, length, late_read):
         """Pair 0 of a sounding for a busy entry, then presetn right after its
         OVERRUN flag is set."""
@@ -747,17 +765,21 @@ class Script:
         self.advance(length * 1000 // 740 + 15 * APB_MIN, length * 1000 // 740 + 20 * APB_MAX)
         self.apb_reset_done()
 
-    def commit_watch(self, clear=False):
-        """COMMIT write, with STATUS read beside the script until COMMIT_PENDING
-        falls; no other transfer until commit_join."""
+    def commit_watch(self, clear=False, pclk_edges=0):
+        """COMMIT write after the given number of pclk edges, with STATUS read
+        beside the script until COMMIT_PENDING falls; no other transfer until
+        commit_join."""
         value = 0x3 if clear else 0x1
         assert not self.refused(ADDR_CONTROL, value)
-        self.emit(OP_COMMIT_WATCH, a=COMMIT_BOUND, d=value)
-        self.advance(APB_MIN, APB_MAX)
+        self.emit(OP_COMMIT_WATCH, a=COMMIT_BOUND, b=pclk_edges, d=value)
+        self.advance(APB_MIN + pclk_edges * 13, APB_MAX + pclk_edges * 14)
         self.apb_pending = True
         self.deferred = (self.programmed.copy(), clear)
         if self.running is None:
             self.apply_deferred()
+
+    def commit_longest(self, minimum):
+        self.emit(OP_COMMIT_LONGEST, a=minimum)
 
     def commit_join(self):
         if self.deferred is not None:
@@ -1481,6 +1503,18 @@ def run_saturation():
     script.wait_drain()
     assert script.core.saturated == [False, False, True, False], script.core.saturated
     script.poll_status(busy=False, saturation=True)
+
+    # SATURATED reads 0 from the first read with CORE_UP high after a core
+    # reset, in two trials one pclk period apart
+    script.note("rise")
+    for shift, time in ((0, 4), (1, 5)):
+        script.status_rise(shift)
+        script.read_status(saturation=True)
+        script.commit()
+        script.sound(17, signals[17].sounding(time))
+        script.wait_drain()
+        assert script.core.saturated == [False, False, True, False], script.core.saturated
+        script.poll_status(busy=False, saturation=True)
     script.write_file()
 
 
@@ -1565,6 +1599,25 @@ def run_commit_load():
     script.read_status()
     script.wait_drain()
     script.poll_status(busy=False)
+
+    # The longest wait: entry 1 is picked while the last bins of entry 0 are
+    # still in flight, and the request arrives as it starts. The commit
+    # changes no entry, so either order of transform and apply gives the
+    # same predictions.
+    script.note("behind")
+    behind_users = [1, 2, 3, 4]
+    behind_signals = {user: realistic_signal(710 + user) for user in behind_users[:2]}
+    behind = Config(hann, unity_gain(hann), [1, 2, 3, 4], user_map(*enumerate(behind_users)))
+    script.configure(behind, clear=True)
+    for time, edges in enumerate(BEHIND_PCLK_EDGES):
+        for user in behind_users[:2]:
+            script.sound(user, behind_signals[user].sounding(time))
+        script.wait_beat(behind_users[0], BEHIND_BIN, 0)
+        script.commit_watch(pclk_edges=edges)
+        script.wait_user(behind_users[1])
+        script.commit_join()
+        script.poll_status(busy=False)
+    script.commit_longest(BEHIND_LONGEST)
     script.write_file()
 
 
