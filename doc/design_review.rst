@@ -39,6 +39,14 @@ start netlist's cells, proved with a SAT solver that the two start nets that
 the clamp select reads are the over-range and not-under-range selects for
 every value of the scaling registers, and compared each new flop's next
 state with the patched RTL exhaustively over its inputs, with no mismatch.
+Rows K1 to K5 come from a review of the RTL change that clears the chain
+valids and ``apb_pready`` as their resets assert, gates the STATUS flags with
+CORE_UP, runs the status handshake through ``presetn``, stages a commit
+without waiting for pending transforms and treats a shadowed or uncovered
+map entry as changed, given only the specification, the interface document
+and the changed RTL. That review ran the RTL at 8 and 10 lanes with commits
+timed against transform starts, resets near clock edges and shadowing with
+three and four entries on one user.
 
 .. list-table::
    :header-rows: 1
@@ -601,4 +609,52 @@ state with the patched RTL exhaustively over its inputs, with no mismatch.
        flag ahead of the handshake.
      - Document review. The review checked the precedence in the RTL and in
        the ECO's gates.
-
+   * - K1
+     - A transform picked while the previous one's last bins are still in
+       the pipeline waits behind them, so with the commit request seen in
+       the cycle of that pick COMMIT_PENDING stayed high for 29,027 cycles
+       at 10 lanes (33,162 at 8), above the interface document's bound of
+       one transform, the pipeline latency and eight ``pclk`` periods.
+     - medium
+     - The bound counts two bins more for a transform that starts right
+       behind another: 29,091 cycles and 80 ns at 10 lanes, 33,239 cycles
+       and 80 ns at 8 (interface document, section 3.2; specification,
+       section 12.2).
+     - The commit_load run checks the bound, with a trial of a request
+       seen as the second of two back-to-back transforms starts.
+   * - K2
+     - The interface document said that a transform starts as soon as the
+       core is idle, while a transform may start once the previous one has
+       handed its last bin to the tap loader.
+     - low
+     - Section 2.3 says so.
+     - Document review.
+   * - K3
+     - A transform can start in the cycle in which the core first sees the
+       commit request, since the block on starts is a register.
+     - low
+     - Both documents say that no transform starts from the next cycle
+       on. The copy is still staged only once that transform has finished,
+       so no transform sees two configurations.
+     - Document review; the review's runs staged the copy after the
+       transform that started in that cycle.
+   * - K4
+     - The specification described the saturation level as an ECO on
+       release 2.1's database with spare cells, which the changed RTL no
+       longer matches.
+     - medium
+     - The level is laid out by a full run with release 2.1's settings
+       (specification, section 15.6). It has no spare cells.
+     - The level's own sign-off and project checks.
+   * - K5
+     - The chain valids, CORE_UP and ``apb_pready`` now change as a reset
+       asserts, asynchronously to the edge that samples them, so an
+       assertion inside that edge's setup and hold window can be taken at
+       that edge or the next, and a STATUS read at that edge can mix CORE_UP
+       0 with a flag of 1.
+     - low
+     - The interface document (section 4) states that the reset figures
+       hold for an assertion outside that window. No fix, since any
+       asynchronous assertion has the window.
+     - Document review. The port_resets run keeps its assertions at least
+       60 ps from the sampling edges.
