@@ -505,8 +505,9 @@ RELEASE_2.3.1_DIRS  := build/$(DESIGN)_lp_eco2-lanes10
 release_views = $(foreach dir,$(RELEASE_$(1)_DIRS),$(dir)/final.v $(dir)/final.def)
 release_file  = runs/release_$(1).sha256
 
-# Every hash file was written by make release_hashes_write RELEASE=N GRADE=G
-# (scripts/release_hashes.sh) from the build of the release run's clean clone.
+# The hash files of releases 1.1.1 to 2.3.1 were written by
+# scripts/release_hashes.sh, which make release_hashes_write RELEASE=N
+# GRADE=G runs, from the build of a clean clone of commit 2f8a544.
 RELEASE_HASHES := $(foreach release,$(RELEASES),$(call release_file,$(release)))
 RELEASE_CHECKS := $(addprefix release_hashes_,$(RELEASES))
 
