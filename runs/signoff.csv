@@ -26,19 +26,19 @@ skipper_dcp-eco1,bench_chain_latency_cycles,3
 skipper_dcp-eco1,bench_cycles,119027
 skipper_dcp-eco1,bench_idle_end_ns,3010
 skipper_dcp-eco1,bench_idle_start_ns,1012
-skipper_dcp-eco1,cell_area_um2,14629
+skipper_dcp-eco1,cell_area_um2,14823.9
 skipper_dcp-eco1,core_area_um2,58797.2
 skipper_dcp-eco1,die_area_um2,60971.1
 skipper_dcp-eco1,excepted_endpoints,668
 skipper_dcp-eco1,exceptions,9
-skipper_dcp-eco1,hold_slack_ns,0.008956
+skipper_dcp-eco1,hold_slack_ns,0.007332
 skipper_dcp-eco1,max_delays_ns,0.7407
 skipper_dcp-eco1,period_ns,0.7407
-skipper_dcp-eco1,power_mw,181.127
+skipper_dcp-eco1,power_mw,180.631
 skipper_dcp-eco1,setup_slack_ns,0
-skipper_dcp-eco1,synth_cells,85995
-skipper_dcp-eco1,timed_endpoints,99411
-skipper_dcp-eco1,wire_length_um,662263
+skipper_dcp-eco1,synth_cells,86829
+skipper_dcp-eco1,timed_endpoints,99406
+skipper_dcp-eco1,wire_length_um,699882
 skipper_dcp_1500,bench_burst_cycles,114916
 skipper_dcp_1500,bench_burst_end_ns,79318
 skipper_dcp_1500,bench_burst_start_ns,2785
@@ -46,19 +46,19 @@ skipper_dcp_1500,bench_chain_latency_cycles,3
 skipper_dcp_1500,bench_cycles,119138
 skipper_dcp_1500,bench_idle_end_ns,2783
 skipper_dcp_1500,bench_idle_start_ns,985
-skipper_dcp_1500,cell_area_um2,15027.2
+skipper_dcp_1500,cell_area_um2,14955.5
 skipper_dcp_1500,core_area_um2,58797.2
 skipper_dcp_1500,die_area_um2,60971.1
 skipper_dcp_1500,excepted_endpoints,670
 skipper_dcp_1500,exceptions,9
-skipper_dcp_1500,hold_slack_ns,0.002059
+skipper_dcp_1500,hold_slack_ns,0.006082
 skipper_dcp_1500,max_delays_ns,0.6666
 skipper_dcp_1500,period_ns,0.6666
-skipper_dcp_1500,power_mw,195.365
+skipper_dcp_1500,power_mw,195.641
 skipper_dcp_1500,setup_slack_ns,0
-skipper_dcp_1500,synth_cells,89971
-skipper_dcp_1500,timed_endpoints,99415
-skipper_dcp_1500,wire_length_um,693832
+skipper_dcp_1500,synth_cells,89546
+skipper_dcp_1500,timed_endpoints,99407
+skipper_dcp_1500,wire_length_um,701857
 skipper_dcp_1500_lp,bench_burst_cycles,114916
 skipper_dcp_1500_lp,bench_burst_end_ns,79318
 skipper_dcp_1500_lp,bench_burst_start_ns,2785
@@ -86,19 +86,19 @@ skipper_dcp_lp,bench_chain_latency_cycles,3
 skipper_dcp_lp,bench_cycles,119027
 skipper_dcp_lp,bench_idle_end_ns,3010
 skipper_dcp_lp,bench_idle_start_ns,1012
-skipper_dcp_lp,cell_area_um2,14714.7
+skipper_dcp_lp,cell_area_um2,14739
 skipper_dcp_lp,core_area_um2,58797.2
 skipper_dcp_lp,die_area_um2,60971.1
 skipper_dcp_lp,excepted_endpoints,668
 skipper_dcp_lp,exceptions,9
-skipper_dcp_lp,hold_slack_ns,0.007477
+skipper_dcp_lp,hold_slack_ns,0.010054
 skipper_dcp_lp,max_delays_ns,0.7407
 skipper_dcp_lp,period_ns,0.7407
-skipper_dcp_lp,power_mw,122.883
+skipper_dcp_lp,power_mw,122.767
 skipper_dcp_lp,setup_slack_ns,0
-skipper_dcp_lp,synth_cells,85661
-skipper_dcp_lp,timed_endpoints,99459
-skipper_dcp_lp,wire_length_um,680042
+skipper_dcp_lp,synth_cells,86654
+skipper_dcp_lp,timed_endpoints,99457
+skipper_dcp_lp,wire_length_um,665781
 skipper_dcp_lp_eco2,bench_burst_cycles,114916
 skipper_dcp_lp_eco2,bench_burst_end_ns,88049
 skipper_dcp_lp_eco2,bench_burst_start_ns,3012
@@ -106,16 +106,16 @@ skipper_dcp_lp_eco2,bench_chain_latency_cycles,3
 skipper_dcp_lp_eco2,bench_cycles,119027
 skipper_dcp_lp_eco2,bench_idle_end_ns,3010
 skipper_dcp_lp_eco2,bench_idle_start_ns,1012
-skipper_dcp_lp_eco2,cell_area_um2,14765.7
+skipper_dcp_lp_eco2,cell_area_um2,14825.8
 skipper_dcp_lp_eco2,core_area_um2,58797.2
 skipper_dcp_lp_eco2,die_area_um2,60971.1
 skipper_dcp_lp_eco2,excepted_endpoints,676
 skipper_dcp_lp_eco2,exceptions,9
-skipper_dcp_lp_eco2,hold_slack_ns,0.007369
+skipper_dcp_lp_eco2,hold_slack_ns,0.0089
 skipper_dcp_lp_eco2,max_delays_ns,0.7407
 skipper_dcp_lp_eco2,period_ns,0.7407
-skipper_dcp_lp_eco2,power_mw,122.902
+skipper_dcp_lp_eco2,power_mw,122.905
 skipper_dcp_lp_eco2,setup_slack_ns,0
-skipper_dcp_lp_eco2,synth_cells,86800
-skipper_dcp_lp_eco2,timed_endpoints,99524
-skipper_dcp_lp_eco2,wire_length_um,681097
+skipper_dcp_lp_eco2,synth_cells,87616
+skipper_dcp_lp_eco2,timed_endpoints,99522
+skipper_dcp_lp_eco2,wire_length_um,679750
