@@ -179,8 +179,9 @@ foreach {name level} $level_of {
       incr low $length
     }
   }
+  # A port needs its access stub too, so it counts as a pin.
   if {$level eq "non_leaf" && $low > 0} {
-    set pins [llength [$net getITerms]]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     set low_um [expr {$low / double($dbu)}]
     set low_total [expr {$low_total + $low_um}]
     lappend low_nets [list $name $pins $low_um]
