@@ -66,19 +66,19 @@ skipper_dcp_1500_lp,bench_chain_latency_cycles,3
 skipper_dcp_1500_lp,bench_cycles,119138
 skipper_dcp_1500_lp,bench_idle_end_ns,2783
 skipper_dcp_1500_lp,bench_idle_start_ns,985
-skipper_dcp_1500_lp,cell_area_um2,15001.6
+skipper_dcp_1500_lp,cell_area_um2,14966
 skipper_dcp_1500_lp,core_area_um2,58797.2
 skipper_dcp_1500_lp,die_area_um2,60971.1
 skipper_dcp_1500_lp,excepted_endpoints,670
 skipper_dcp_1500_lp,exceptions,9
-skipper_dcp_1500_lp,hold_slack_ns,0.007456
+skipper_dcp_1500_lp,hold_slack_ns,0.009045
 skipper_dcp_1500_lp,max_delays_ns,0.6666
 skipper_dcp_1500_lp,period_ns,0.6666
-skipper_dcp_1500_lp,power_mw,131.351
+skipper_dcp_1500_lp,power_mw,130.519
 skipper_dcp_1500_lp,setup_slack_ns,0
-skipper_dcp_1500_lp,synth_cells,89555
-skipper_dcp_1500_lp,timed_endpoints,99463
-skipper_dcp_1500_lp,wire_length_um,695071
+skipper_dcp_1500_lp,synth_cells,89718
+skipper_dcp_1500_lp,timed_endpoints,99458
+skipper_dcp_1500_lp,wire_length_um,707447
 skipper_dcp_lp,bench_burst_cycles,114916
 skipper_dcp_lp,bench_burst_end_ns,88049
 skipper_dcp_lp,bench_burst_start_ns,3012
