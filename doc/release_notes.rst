@@ -2,10 +2,91 @@
 Skipper-DCP release notes
 =========================
 
-1 Release 2.3
-=============
+1 Releases 1.1.1 to 2.3.1
+=========================
 
 1.1 Contents
+------------
+
+Releases 1.1.1, 2.0.1, 2.1.1, 2.2.1 and 2.3.1 are releases 1.1, 2.0, 2.1,
+2.2 and 2.3 built again on the RTL of commit a448a9a, which mends six
+rules at the ports. Each grade keeps its period, outline, pins, pin order,
+M9 straps, feed points, limits and package, and is laid out by a full run of
+the flow: release 1.1.1 with ECO 1's reroute on top, as release 1.1, and
+release 2.3.1 with release 2.1's settings instead of ECO 2 on release 2.1's
+database. The changes seen at the ports are listed below.
+
+* ``sounding_out_valid`` and ``prediction_out_valid`` fall as ``rst_n``
+  asserts, and are 0 from power-up with ``rst_n`` low, instead of at the
+  next ``clk`` edge.
+* ``apb_pready`` falls as ``presetn`` asserts. A transfer whose access phase
+  the reset cuts waits and completes after the release.
+* A STATUS read that shows CORE_UP 0 shows BUSY, OVERRUN and SATURATED 0.
+* The status handshake goes on through ``presetn``, so the first read after
+  it shows the latest sample.
+* From the cycle after the core sees a commit request it starts no
+  transform, and it stages the copy when nothing is running, in flight or
+  queued. A pending transform runs after the apply under the new copy, or is
+  cleared with its changed entry, and COMMIT_PENDING falls within one
+  transform (interface document, section 3.2) whatever soundings arrive.
+  A commit in mid-burst can therefore clear a pending transform that the
+  previous releases ran under the old copy.
+* A map entry that a commit shadows or uncovers by a lower enabled entry
+  with the same user counts as changed and loses its history.
+
+The three registers that now clear asynchronously are set-reset flops off
+the scan chains, so every grade has 18,457 scan flops (18,470 in release
+2.3.1) and test patterns must be generated again from each release's
+netlist. The low-power revision and release 2.3.1 give the west and east
+``scan_en`` regions roots of their own at the pin. Release 2.3.1 has no
+spare cells. The specification, interface document, integration notes,
+reference model, vector generator and testbench follow the changed RTL
+(three new runs, two cases regenerated).
+
+1.2 What was run
+----------------
+
+Every layout was built by ``make`` at 8 threads in a clean clone of commit
+6683f51, and its final netlist and DEF equal the release hashes
+(``runs/release_*.sha256``, checked in CI by ``make release_hashes``). The
+sign-off record of each level was written by ``make GRADE=... signoff_record``
+in a clean clone of 2f8a544 with the same layouts and committed before the
+release runs. The release runs (``make GRADE=... signoff_run``) and the
+project checks (``make GRADE=... signoff_checks``) then ran in the clone of
+6683f51, fast-forwarded to cac99dd, whose only changes are the records and
+the clock wire check's pin count, and ``make GRADE=... handoff`` wrote each
+package from them. The results are listed below.
+
+The release runs and project checks gave the following.
+
+=======  ======================================  ==============================
+Release  Sign-off (release bars)                 Project checks and package
+=======  ======================================  ==============================
+1.1.1    SIGNOFF PASS, 30 checks                 15 of 15, signed off
+2.0.1    SIGNOFF PASS, 30 checks                 16 of 16, signed off
+2.1.1    run not finished at this commit         14 of 17 passed, rest running
+2.2.1    run not finished at this commit         13 of 18 passed, rest running
+2.3.1    every check passed but faults and       18 of 18
+         record, which were still running
+=======  ======================================  ==============================
+
+The summaries are runs/reports/signoff_summary_eco1.txt and
+signoff_summary_1500.txt, with the packages' manifests beside them.
+
+1.3 What was not checked
+------------------------
+
+The items of releases 1.1 to 2.3 (sections 2.3 to 7.3) stand, but for the
+spare cells of release 2.3, which release 2.3.1 does not have. The reset
+checks sample the outputs at a few instants and keep their assertions away
+from the sampling edges, the commit bound is tested at 10 lanes without
+upstream traffic, and the pending transform that runs under a new copy is
+tested with a changed map only (README, known weaknesses).
+
+2 Release 2.3
+=============
+
+2.1 Contents
 ------------
 
 Release 2.3 is functional ECO 2 (level ``skipper_dcp_lp_eco2``,
@@ -17,7 +98,7 @@ points, placement and clock tree are release 2.1's, and a copy takes the
 same place in the row. It is built with ``make GRADE=lpeco2`` in a build
 folder of its own and signed off by ``signoff/skipper_dcp_lp_eco2.toml`` on
 release 2.1's limits. Releases 1.1 to 2.2 are unchanged and rebuild byte for
-byte. The package holds the items of release 1.1 (section 5.1), from the
+byte. The package holds the items of release 1.1 (section 6.1), from the
 ECO's layout. The changes are listed below.
 
 * The RTL is release 2.1's with one more patch (``eco/saturation.patch``),
@@ -39,7 +120,7 @@ ECO's layout. The changes are listed below.
   synthesized netlist, and the
   spare-cell rules of the scan and routed-layout checks are new.
 
-1.2 What was run
+2.2 What was run
 ----------------
 
 The release rests on ``make GRADE=lpeco2 signoff`` in a clean clone of
@@ -75,20 +156,20 @@ rebuild byte for byte (``make release_hashes``, which now checks release
 2.2 too; its comparison failed on both files with ``ECO_HOLD_MARGIN=7`` and
 passed again).
 
-1.3 What was not checked
+2.3 What was not checked
 ------------------------
 
-The items of release 2.1 (section 3.3) stand. The equivalence checks hold
+The items of release 2.1 (section 4.3) stand. The equivalence checks hold
 ``scan_en`` at 0, so the restitched chains rest on the shift simulation
 alone. The final netlist's equivalence with the RTL rests on two proofs
 joined by transitivity, not on one job. No metal-only fix was tried on the spare cells. The SRAM figures are
 typical-only estimates, as before.
 
 
-2 Release 2.2
+3 Release 2.2
 =============
 
-2.1 Contents
+3.1 Contents
 ------------
 
 Release 2.2 is the low-power 1.5 GHz grade (level ``skipper_dcp_1500_lp``,
@@ -102,7 +183,7 @@ build folder of its own and signed off by
 ``signoff/skipper_dcp_1500_lp.toml`` on its locked limits, which add a goal
 of at most 140 mW on sign-off's power. Releases 1.1, 2.0 and 2.1 are
 unchanged and rebuild byte for byte from the same commit. The package holds
-the items of release 1.1 (section 5.1), from the grade's layout. The changes
+the items of release 1.1 (section 6.1), from the grade's layout. The changes
 are listed below.
 
 * The RTL is release 1.1's with release 2.1's patch and one more
@@ -125,7 +206,7 @@ are listed below.
   equal the enabled edges.
 * Release 2.1's final netlist and DEF hashes join the release check in CI.
 
-2.2 What was run
+3.2 What was run
 ----------------
 
 The release rests on ``make GRADE=1500lp signoff`` in a clean clone of
@@ -148,11 +229,11 @@ passed in 67 minutes 32 seconds in a clean clone of 770fc87, with this
 release's sign-off sharing the machine, and ``make release_hashes`` found
 every release's netlist and DEF unchanged.
 
-2.3 What was not checked
+3.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 5.3) and those of releases 2.0 and 2.1
-(sections 3.3 and 2.3) stand. Releases 1.1 and 2.0 were not signed off
+The items of release 1.1 (section 6.3) and those of releases 2.0 and 2.1
+(sections 5.3 and 4.3) stand. Releases 1.1 and 2.0 were not signed off
 again, although the simulation command of their idle-power check now builds
 on one thread and the flow's settings file and routed repair script gained
 settings of this grade that are off by default; their final netlists and
@@ -165,10 +246,10 @@ two latches ahead of the gate's clock and not on a buffered one. The
 testbench passed on that copy, although 1,024 accesses of bank 3 were
 lost, so a lost SRAM access is not seen by the bench.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
-3.1 Contents
+4.1 Contents
 ------------
 
 Release 2.1 is the low-power revision of the 1.35 GHz macro (level
@@ -181,7 +262,7 @@ supply straps, macro placement, grid and feed points are those of release
 commit 780e013 with ``make GRADE=lp`` in a build folder of its own and signed
 off by ``signoff/skipper_dcp_lp.toml`` on its locked limits. Releases 1.1 and
 2.0 are unchanged and rebuild byte for byte from the same commit. The package
-holds the items of release 1.1 (section 5.1), from the revision's layout. The
+holds the items of release 1.1 (section 6.1), from the revision's layout. The
 changes are listed below.
 
 * The RTL is release 1.1's with one patch (``revision/bank_gates.patch``),
@@ -199,7 +280,7 @@ changes are listed below.
   window and burst, and the idle check also judges the whole macro's idle
   power, SRAMs included.
 
-3.2 What was run
+4.2 What was run
 ----------------
 
 The release rests on ``make GRADE=lp signoff`` in a clean clone of commit
@@ -221,10 +302,10 @@ compares their final netlists and DEFs with the released hashes, and
 ``make test``, which now builds all three, passed in 33 minutes 35 seconds
 in a clean clone of e42d177.
 
-3.3 What was not checked
+4.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 5.3) stand. The SRAMs' clock pin power
+The items of release 1.1 (section 6.3) stand. The SRAMs' clock pin power
 rests on their typical-only Liberty view, and the 4 mW a macro that sign-off
 adds is the specification's figure, so the power and the drop are
 estimates. A bank gate that stayed open would change only power, so the
@@ -232,10 +313,10 @@ bench and the mutants cannot see it; the bank clock activity check covers
 the steady run alone. The flat pair check's figures inside a copy carry the
 router's joint-switching adder (runs/views.rst, section 6).
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Contents
+5.1 Contents
 ------------
 
 Release 2.0 is the 1.5 GHz grade: ``clk`` at 666.6 ps, on the RTL, outline,
@@ -244,7 +325,7 @@ grade takes the same place in the row. It is built from commit 52f5c9b
 with ``make GRADE=1500`` in a build folder of its own, and signed off by
 ``signoff/skipper_dcp_1500.toml`` on the grade's locked limits. Release 1.1
 is unchanged and still rebuilds byte for byte from the same commit. The
-package holds the items of release 1.1 (section 5.1), from the grade's
+package holds the items of release 1.1 (section 6.1), from the grade's
 layout. The changes are listed below.
 
 * The constraints take the core period from one setting and derive the
@@ -263,7 +344,7 @@ layout. The changes are listed below.
 * The grade's ``scan_en`` tree has a third enable latch, and its ``scan_en``
   hold requirement at the pin is longer (integration notes, section 9).
 
-4.2 What was run
+5.2 What was run
 ----------------
 
 The release rests on ``make GRADE=1500 signoff`` in a clean clone of commit
@@ -281,19 +362,19 @@ record check, because the record was committed while it was going
 clone of a6cf9e1, and ``make test``, which now builds both grades, passed in
 23 minutes 44 seconds at f258473.
 
-4.3 What was not checked
+5.3 What was not checked
 ------------------------
 
-The items of release 1.1 (section 5.3) stand. In addition, a row that mixes
+The items of release 1.1 (section 6.3) stand. In addition, a row that mixes
 the grades was not timed, the whole-core straps that gave 0.5 points more
 margin on the drop were not signed off, and the SRAM's derate is not applied
 to its setup and hold checks. The SRAM figures, power and drop are estimates
 on the typical-only SRAM view.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Contents
+6.1 Contents
 ------------
 
 Release 1.1 is ECO 1 on the release 1.0 database: the clock nets that feed
@@ -302,7 +383,7 @@ removed, resized or moved. It is built from commit 2b3e933. The RTL,
 constraints and flow scripts of release 1.0 are unchanged, so ``make``
 rebuilds that database byte for byte, and ``make eco1`` applies the ECO to
 it in a build folder of its own. The package holds the items of release 1.0
-(section 6.1), from the ECO layout, with the changes below.
+(section 7.1), from the ECO layout, with the changes below.
 
 * Every clock net above the leaves lies on M5 to M7 but for pin access.
   ``make clock_wire`` passes with nothing listed (97.4 um of 9,605.7 um of
@@ -320,7 +401,7 @@ it in a build folder of its own. The package holds the items of release 1.0
 * The interface document gives the rules for ``test_mode``, capture cycles
   and the tester's clock alignment, from a review of the ``scan_en`` tree.
 
-5.2 What was run
+6.2 What was run
 ----------------
 
 The release rests on ``make signoff`` in a clean clone of commit 664a70e
@@ -339,18 +420,18 @@ fast-forwards while the run was going; neither changed an input of the run.
 The figures are in the README and in runs/signoff.rst, the ECO's own in
 runs/clock_trunk_eco.rst.
 
-5.3 What was not checked
+6.3 What was not checked
 ------------------------
 
-The items of release 1.0 (section 6.3) stand, except the clock net below M5.
+The items of release 1.0 (section 7.3) stand, except the clock net below M5.
 In addition, the tree step of the release flow still gives the gate-feeding
 nets no layer range, so a new layout would repeat the miss until that step
 sets it, and no bench run moves ``test_mode``.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Contents
+7.1 Contents
 ------------
 
 Release 1.0 is the hard macro of the Doppler channel predictor at 10 lanes,
@@ -387,7 +468,7 @@ Changes against the layout of commit 04ec047 are listed below.
   63 of every bank from the other entries, and the history unit asserts that
   its gate closes only with no access in flight.
 
-6.2 What was run
+7.2 What was run
 ----------------
 
 The release rests on ``make signoff`` in a clean clone of commit
@@ -402,7 +483,7 @@ record check. Every project check passed but ``make clock_wire``, whose miss
 is listed.
 The figures of that run are in the README and in runs/signoff.rst.
 
-6.3 What was not checked
+7.3 What was not checked
 ------------------------
 
 The items below were not checked, or rest on estimates.

@@ -68,3 +68,46 @@ Router violations                     0                    0
 Global routing left a few horizontal overflow gcells in the center band on
 the low-power grades and the 1.5 GHz grade (3 to 14), as before the change,
 and the detailed router cleared them in every run.
+
+3 Release runs
+==============
+
+The layouts of all five levels were built in a clean clone of commit
+6683f51 and equal the release hashes. Each level's sign-off record was
+written by ``make GRADE=... signoff_record`` in a clean clone of 2f8a544 on
+the same layouts (``runs/signoff.csv``, committed at 3e13031 and cac99dd).
+The low-power revision's record run lost its routing check's detailed-route
+tile to the machine's memory limit (``openroad exited with -9``); its
+routing check alone, run again with ``--record``, passed and wrote the same
+figures. The release runs and the project checks then ran in the clone of
+6683f51, fast-forwarded to cac99dd (records and the clock wire check's pin
+count, neither an input of a layout).
+
+The project checks first failed on release 1.1.1's layout in the clock wire
+check: the ``clk`` port net, 2.6 µm from the M5 pin at the die edge to the
+root buffer's pin, was given the allowance of one pin. The port now counts
+as a pin (commit e4abb39), and the checks of every level were run again.
+
+Four and five release runs side by side took more memory than the machine
+has (each sign-off process holds 8 to 12 GB): the kernel stopped the first
+release run of release 1.1.1 and the second of release 2.1.1, and a restart
+of the shell that had started them stopped every run once. The runs were
+started again at most three at a time, with swap added, and those of
+releases 2.1.1 and 2.2.1 only after the others. Their results are listed
+below.
+
+The release runs and project checks gave the following.
+
+=======  ======================================  ==============================
+Release  Sign-off (release bars)                 Project checks and package
+=======  ======================================  ==============================
+1.1.1    SIGNOFF PASS, 30 checks                 15 of 15, signed off
+2.0.1    SIGNOFF PASS, 30 checks                 16 of 16, signed off
+2.1.1    run not finished at this commit         14 of 17 passed, rest running
+2.2.1    run not finished at this commit         13 of 18 passed, rest running
+2.3.1    every check passed but faults and       18 of 18
+         record, which were still running
+=======  ======================================  ==============================
+
+The summaries are runs/reports/signoff_summary_eco1.txt and
+signoff_summary_1500.txt, with the packages' manifests beside them.

@@ -137,3 +137,13 @@ release_2.0_again_eco2b,2026-12-25,4672127,make GRADE=1500 signoff in a clean cl
 eco2_release_2.3_b,2026-12-25,1d2f856,make GRADE=lpeco2 signoff in a clean clone: SIGNOFF PASS 31 checks (frozen and 16 faults among them); 18 of 18 project checks (equiv_final in two steps); package signed off; 122.9 mW; drop 1.99%; 85 min,0.0,0,7.4,,,,
 release_2.2_again_eco2,2026-12-25,1d2f856,make GRADE=1500lp signoff in a clean clone: SIGNOFF PASS 30 checks (record unchanged); 18 of 18 project checks; package signed off; hashes equal; 83 min,,,,,,,
 ci_clean_clone_eco2,2026-12-25,da83332,.ci/run in a clean clone with an empty HOME: passed in 3108 s (about 11 min a build; ECO 2 line about 7.5 min); all 10 release hashes OK,,,,,,,
+port_faults_lp_one_trunk,2026-12-25,8288a5e,final (clean clone); sign-off electrical failed: scan_en slew 331.1 ps at the west region buffer (limit 320),0.0,0,8.0,14,0,,
+port_faults_lpeco2_ckinv,2026-12-25,8288a5e,placement stopped: scan_en tree builder refused a CKINV pair as an inverted enable,,,,,,,
+port_faults_1350,2026-12-25,2f8a544,ECO 1 (clean clone; equals runs/release_1.1.1.sha256),0.0,0,1.5,0,0,14823.9,97286
+port_faults_1500,2026-12-25,2f8a544,final (clean clone; equals runs/release_2.0.1.sha256),0.0,0,5.1,14,0,14955.5,100113
+port_faults_lp,2026-12-25,2f8a544,final with scan_en region roots (clean clone; equals runs/release_2.1.1.sha256); electrical 19 of 19,0.0,0,9.9,13,0,14739.0,97920
+port_faults_1500lp,2026-12-25,2f8a544,final (clean clone; equals runs/release_2.2.1.sha256),0.0,0,9.4,9,0,14966.0,100326
+port_faults_lpeco2,2026-12-25,2f8a544,final by a full run with region roots (clean clone; equals runs/release_2.3.1.sha256); electrical 19 of 19,0.0,0,10.0,24,0,14825.8,98349
+release_1.1.1,2026-12-25,cac99dd,make GRADE=1350 signoff_run and signoff_checks in a clean clone of 6683f51 fast-forwarded to cac99dd: SIGNOFF PASS 30 checks; 15 of 15 project checks; package signed off; 180.6 mW,0.0,0,7.3,0,0,14823.9,97286
+release_2.0.1,2026-12-25,cac99dd,make GRADE=1500 signoff_run and signoff_checks in the same clone: SIGNOFF PASS 30 checks; 16 of 16 project checks; package signed off; 195.6 mW,0.0,0,6.1,14,0,14955.5,100113
+release_2.3.1_partial,2026-12-25,cac99dd,make GRADE=lpeco2 signoff_run in the same clone: every check passed but faults and record still running at the landing; 18 of 18 project checks,0.0,0,8.9,24,0,14825.8,98349
