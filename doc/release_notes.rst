@@ -66,12 +66,12 @@ Release  Sign-off (release bars)                 Project checks and package
 2.0.1    SIGNOFF PASS, 30 checks                 16 of 16, signed off
 2.1.1    run not finished at this commit         14 of 17 passed, rest running
 2.2.1    run not finished at this commit         13 of 18 passed, rest running
-2.3.1    every check passed but faults and       18 of 18
-         record, which were still running
+2.3.1    SIGNOFF PASS, 31 checks (16 faults)     18 of 18, signed off
 =======  ======================================  ==============================
 
-The summaries are runs/reports/signoff_summary_eco1.txt and
-signoff_summary_1500.txt, with the packages' manifests beside them.
+The summaries are runs/reports/signoff_summary_eco1.txt,
+signoff_summary_1500.txt and signoff_summary_lp_eco2.txt, with the
+packages' manifests beside them.
 
 1.3 What was not checked
 ------------------------

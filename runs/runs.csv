@@ -146,4 +146,4 @@ port_faults_1500lp,2026-12-25,2f8a544,final (clean clone; equals runs/release_2.
 port_faults_lpeco2,2026-12-25,2f8a544,final by a full run with region roots (clean clone; equals runs/release_2.3.1.sha256); electrical 19 of 19,0.0,0,10.0,24,0,14825.8,98349
 release_1.1.1,2026-12-25,cac99dd,make GRADE=1350 signoff_run and signoff_checks in a clean clone of 6683f51 fast-forwarded to cac99dd: SIGNOFF PASS 30 checks; 15 of 15 project checks; package signed off; 180.6 mW,0.0,0,7.3,0,0,14823.9,97286
 release_2.0.1,2026-12-25,cac99dd,make GRADE=1500 signoff_run and signoff_checks in the same clone: SIGNOFF PASS 30 checks; 16 of 16 project checks; package signed off; 195.6 mW,0.0,0,6.1,14,0,14955.5,100113
-release_2.3.1_partial,2026-12-25,cac99dd,make GRADE=lpeco2 signoff_run in the same clone: every check passed but faults and record still running at the landing; 18 of 18 project checks,0.0,0,8.9,24,0,14825.8,98349
+release_2.3.1,2026-12-25,cac99dd,make GRADE=lpeco2 signoff_run and signoff_checks in the same clone: SIGNOFF PASS 31 checks (16 faults); 18 of 18 project checks; package signed off; 122.9 mW,0.0,0,8.9,24,0,14825.8,98349
