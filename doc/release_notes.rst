@@ -55,7 +55,10 @@ release runs. The release runs (``make GRADE=... signoff_run``) and the
 project checks (``make GRADE=... signoff_checks``) then ran in the clone of
 6683f51, fast-forwarded to cac99dd, whose only changes are the records and
 the clock wire check's pin count, and ``make GRADE=... handoff`` wrote each
-package from them. The results are listed below.
+package from them. Releases 2.1.1 and 2.2.1 were signed off by ``make
+GRADE=lp signoff`` and ``make GRADE=1500lp signoff`` in the same clone,
+fast-forwarded to 7f352cf, whose further changes are documents and reports
+only. The results are listed below.
 
 The release runs and project checks gave the following.
 
@@ -64,14 +67,14 @@ Release  Sign-off (release bars)                 Project checks and package
 =======  ======================================  ==============================
 1.1.1    SIGNOFF PASS, 30 checks                 15 of 15, signed off
 2.0.1    SIGNOFF PASS, 30 checks                 16 of 16, signed off
-2.1.1    run not finished at this commit         14 of 17 passed, rest running
-2.2.1    run not finished at this commit         13 of 18 passed, rest running
+2.1.1    SIGNOFF PASS, 30 checks                 17 of 17, signed off
+2.2.1    SIGNOFF PASS, 30 checks                 18 of 18, signed off
 2.3.1    SIGNOFF PASS, 31 checks (16 faults)     18 of 18, signed off
 =======  ======================================  ==============================
 
 The summaries are runs/reports/signoff_summary_eco1.txt,
-signoff_summary_1500.txt and signoff_summary_lp_eco2.txt, with the
-packages' manifests beside them.
+signoff_summary_1500.txt, signoff_summary_lp.txt, signoff_summary_1500_lp.txt
+and signoff_summary_lp_eco2.txt, with the packages' manifests beside them.
 
 1.3 What was not checked
 ------------------------

@@ -93,8 +93,12 @@ has (each sign-off process holds 8 to 12 GB): the kernel stopped the first
 release run of release 1.1.1 and the second of release 2.1.1, and a restart
 of the shell that had started them stopped every run once. The runs were
 started again at most three at a time, with swap added, and those of
-releases 2.1.1 and 2.2.1 only after the others. Their results are listed
-below.
+releases 2.1.1 and 2.2.1 only after the others. Those two were still
+running when every run on the machine was ended, so they were run once
+more, two side by side (``make GRADE=lp signoff`` and ``make GRADE=1500lp
+signoff``, 4 jobs each, 83 and 84 minutes), in the same clone
+fast-forwarded to 7f352cf, whose further changes are documents and reports
+only. Every result is listed below.
 
 The release runs and project checks gave the following.
 
@@ -103,11 +107,17 @@ Release  Sign-off (release bars)                 Project checks and package
 =======  ======================================  ==============================
 1.1.1    SIGNOFF PASS, 30 checks                 15 of 15, signed off
 2.0.1    SIGNOFF PASS, 30 checks                 16 of 16, signed off
-2.1.1    run not finished at this commit         14 of 17 passed, rest running
-2.2.1    run not finished at this commit         13 of 18 passed, rest running
+2.1.1    SIGNOFF PASS, 30 checks                 17 of 17, signed off
+2.2.1    SIGNOFF PASS, 30 checks                 18 of 18, signed off
 2.3.1    SIGNOFF PASS, 31 checks (16 faults)     18 of 18, signed off
 =======  ======================================  ==============================
 
 The summaries are runs/reports/signoff_summary_eco1.txt,
-signoff_summary_1500.txt and signoff_summary_lp_eco2.txt, with the
-packages' manifests beside them.
+signoff_summary_1500.txt, signoff_summary_lp.txt, signoff_summary_1500_lp.txt
+and signoff_summary_lp_eco2.txt, with the packages' manifests beside them.
+
+Release 2.2.1's mutant check caught 17 of the 20 control mutants, against 18
+at the other levels. Lane 4's ``twid_valid`` stuck at 1, which release
+2.1.1's run of the same draw proved equivalent, was left unproved there and
+survived. It keeps the lane's valid chain and clock gate on between rounds,
+and the first tap reloads the sum, so only power changes.

@@ -147,3 +147,6 @@ port_faults_lpeco2,2026-12-25,2f8a544,final by a full run with region roots (cle
 release_1.1.1,2026-12-25,cac99dd,make GRADE=1350 signoff_run and signoff_checks in a clean clone of 6683f51 fast-forwarded to cac99dd: SIGNOFF PASS 30 checks; 15 of 15 project checks; package signed off; 180.6 mW,0.0,0,7.3,0,0,14823.9,97286
 release_2.0.1,2026-12-25,cac99dd,make GRADE=1500 signoff_run and signoff_checks in the same clone: SIGNOFF PASS 30 checks; 16 of 16 project checks; package signed off; 195.6 mW,0.0,0,6.1,14,0,14955.5,100113
 release_2.3.1,2026-12-25,cac99dd,make GRADE=lpeco2 signoff_run and signoff_checks in the same clone: SIGNOFF PASS 31 checks (16 faults); 18 of 18 project checks; package signed off; 122.9 mW,0.0,0,8.9,24,0,14825.8,98349
+ci_7f352cf,2026-12-26,7f352cf,CI on landing (five grade lines and five release hashes): passed in 3863 s,,,,,,,
+release_2.1.1,2026-12-26,7f352cf,make GRADE=lp signoff in the clean clone of 6683f51 fast-forwarded to 7f352cf: SIGNOFF PASS 30 checks; 17 of 17 project checks; package signed off; 122.8 mW,0.0,0,10.1,13,0,14739.0,97920
+release_2.2.1,2026-12-26,7f352cf,make GRADE=1500lp signoff in the same clone: SIGNOFF PASS 30 checks; 18 of 18 project checks; package signed off; 130.5 mW,0.0,0,9.0,9,0,14966.0,100326

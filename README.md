@@ -33,8 +33,8 @@ release 2.1's settings instead of ECO 2 on release 2.1's database.
 
 * Release 1.1.1, the 1.35 GHz grade: the steps of `make signoff` (`GRADE=1350`, ECO 1 layout, `signoff/skipper_dcp_eco1.toml`), run one by one (sign-off, project checks, hand-off) in a clean clone of `6683f51`, fast-forwarded to `cac99dd` before the release run, gave SIGNOFF PASS at the release bars (30 checks; runs/reports/signoff_summary_eco1.txt), all 15 project checks passed on the same layout, and the package of 28 files in `build/skipper_dcp-lanes10-eco1/handoff` was marked signed off (runs/reports/handoff_manifest_eco1.txt).
 * Release 2.0.1, the 1.5 GHz grade: the steps of `make GRADE=1500 signoff` (`signoff/skipper_dcp_1500.toml`), run one by one (sign-off, project checks, hand-off) in a clean clone of `6683f51`, fast-forwarded to `cac99dd` before the release run, gave SIGNOFF PASS at the release bars (30 checks; runs/reports/signoff_summary_1500.txt), all 16 project checks passed on the same layout, and the package of 28 files in `build/skipper_dcp_1500-lanes10/handoff` was marked signed off (runs/reports/handoff_manifest_1500.txt).
-* Release 2.1.1, the low-power revision: laid out, with its sign-off record and 14 of its 17 project checks passed in the same clone; its release run, `make GRADE=lp signoff` (`signoff/skipper_dcp_lp.toml`), was still running when this commit landed; its idle-power and bank checks too. Release 2.1.1 is not signed off.
-* Release 2.2.1, the low-power 1.5 GHz grade: laid out, with its sign-off record and 13 of its 18 project checks passed in the same clone; its release run, `make GRADE=1500lp signoff` (`signoff/skipper_dcp_1500_lp.toml`), was still running when this commit landed; its idle-power and bank checks too. Release 2.2.1 is not signed off.
+* Release 2.1.1, the low-power revision: `make GRADE=lp signoff` (`signoff/skipper_dcp_lp.toml`) in the same clone, fast-forwarded to `7f352cf` before the run, gave SIGNOFF PASS at the release bars (30 checks; runs/reports/signoff_summary_lp.txt), all 17 project checks passed on the same layout, and the package of 28 files in `build/skipper_dcp_lp-lanes10/handoff` was marked signed off (runs/reports/handoff_manifest_lp.txt).
+* Release 2.2.1, the low-power 1.5 GHz grade: `make GRADE=1500lp signoff` (`signoff/skipper_dcp_1500_lp.toml`) in the same clone, fast-forwarded to `7f352cf` before the run, gave SIGNOFF PASS at the release bars (30 checks; runs/reports/signoff_summary_1500_lp.txt), all 18 project checks passed on the same layout, and the package of 28 files in `build/skipper_dcp_1500_lp-lanes10/handoff` was marked signed off (runs/reports/handoff_manifest_1500_lp.txt).
 * Release 2.3.1, the saturation status level: the steps of `make GRADE=lpeco2 signoff` (`signoff/skipper_dcp_lp_eco2.toml`), run one by one (sign-off, project checks, hand-off) in a clean clone of `6683f51`, fast-forwarded to `cac99dd` before the release run, gave SIGNOFF PASS at the release bars (31 checks; runs/reports/signoff_summary_lp_eco2.txt), all 18 project checks passed on the same layout, and the package of 28 files in `build/skipper_dcp_lp_eco2-lanes10/handoff` was marked signed off (runs/reports/handoff_manifest_lp_eco2.txt).
 
 Releases 1.1 (`2b3e933`), 2.0 (`52f5c9b`), 2.1 (`780e013`), 2.2 (`cab701b`)
@@ -66,15 +66,15 @@ release is `rtl/` at commit `a448a9a`, with the patches of `revision/` and
 | Insertion delay and skew at SS | 380 ps, 60 ps, SRAM pins included | 292.7 ps, 32.4 ps routed (338.7 and 35.5 ps as built) | 289.8 ps, 33.2 ps routed (333.6 and 36.0 ps as built) | 291.0 ps, 31.1 ps routed (332.1 and 34.5 ps as built) | 286.3 ps, 29.6 ps routed (330.9 and 31.3 ps as built) | 301.3 ps, 38.5 ps routed (341.7 and 39.9 ps as built) | `clock_tree_routed`, `clock_tree` |
 | Clock trunk on M5 to M7 | but for pin access, 1.5 um a pin | 82.6 um below M5 on 144 nets | 43.2 um below M5 on 158 nets | 35.6 um below M5 on 171 nets | 42.3 um below M5 on 148 nets | 37.4 um below M5 on 184 nets | `clock_wire` |
 | Steady-burst power at TT | 135 mW (2.1.1, 2.3.1), 140 mW (2.2.1) | 180.6 mW | 195.6 mW | 122.8 mW | 130.5 mW | 122.9 mW | sign-off power (SRAMs 4 mW each, estimate) |
-| Static IR drop | 3% per rail | 2.70% on VDD, 2.56% on VSS | 2.64% on VDD, 2.45% on VSS | release run not complete | release run not complete | 1.92% on VDD, 1.95% on VSS | sign-off ir |
-| Idle power at TT | standard cells at most 15% of the burst; whole macro at most 10 mW (low power) | 8.71% | 9.10% | release run not complete | release run not complete | 8.28%, whole macro 6.820 mW | `idle_power` |
+| Static IR drop | 3% per rail | 2.70% on VDD, 2.56% on VSS | 2.64% on VDD, 2.45% on VSS | 1.95% on VDD, 1.96% on VSS | 1.77% on VDD, 1.69% on VSS | 1.92% on VDD, 1.95% on VSS | sign-off ir |
+| Idle power at TT | standard cells at most 15% of the burst; whole macro at most 10 mW (low power) | 8.71% | 9.10% | 8.07%, whole macro 6.694 mW | 8.33%, whole macro 7.494 mW | 8.28%, whole macro 6.820 mW | `idle_power` |
 | SLVT share | at most 32% | 7.10% | 12.89% | 8.01% | 11.10% | 7.15% | `vt_share_final` |
 | Routing | signals on M2 to M7, clean | 0 router violations, 699,882 um, 944,824 vias | 0 router violations, 701,857 um, 962,654 vias | 0 router violations, 665,781 um, 944,368 vias | 0 router violations, 707,447 um, 973,123 vias | 0 router violations, 679,750 um, 947,842 vias | sign-off routing; `check_routed` |
-| DRC and LVS | no class beyond a stock block | DRC and LVS passed | DRC and LVS passed | release run not complete | release run not complete | DRC and LVS passed | sign-off drc, lvs |
+| DRC and LVS | no class beyond a stock block | DRC and LVS passed | DRC and LVS passed | DRC and LVS passed | DRC and LVS passed | DRC and LVS passed | sign-off drc, lvs |
 | Scan | eight chains | 18,457 flops, 2,307 or 2,308 a chain | 18,457 flops, 2,307 or 2,308 a chain | 18,457 flops, 2,307 or 2,308 a chain | 18,457 flops, 2,307 or 2,308 a chain | 18,470 flops, 2,308 or 2,309 a chain | `scan_shift`, `scan_enable` |
 | scan_en tree at SS | half a period to the falling-edge flops | 509.1 ps deep, 2 latches | 522.9 ps deep, 2 latches | 457.4 ps deep, 3 latches | 528.5 ps deep, 3 latches | 477.2 ps deep, 3 latches | `scan_enable` |
 | Final netlist against the RTL | equivalent | equivalent | equivalent | equivalent | equivalent | equivalent | `equiv_final`; sign-off equiv, rtl |
-| Gate-level bench, coverage, mutants | every run; 90%; 85% and 70% | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | release run not complete | release run not complete | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | sign-off gatesim, coverage, mutants |
+| Gate-level bench, coverage, mutants | every run; 90%; 85% and 70% | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 17 of 20 (control) mutants | every run on both netlists; 99.68% of lines, 99.50% of branches; 29 of 30 and 18 of 20 (control) mutants | sign-off gatesim, coverage, mutants |
 | Liberty port timing | within 5 ps of flat STA | 0.61 ps | 0.78 ps | 0.63 ps | 0.74 ps | 0.68 ps | `port_timing` |
 | Two abutted copies, across the abutment | setup at SS and hold at FF met | setup 255.8 / 258.8 ps, hold 86.8 / 85.4 ps (views / flat) | setup 251.6 / 256.5 ps, hold 67.0 / 67.1 ps (views / flat) | setup 250.0 / 251.9 ps, hold 89.0 / 87.3 ps (views / flat) | setup 235.0 / 244.0 ps, hold 74.9 / 73.9 ps (views / flat) | setup 233.0 / 235.2 ps, hold 92.7 / 91.2 ps (views / flat) | `pair_timing` |
 
@@ -93,9 +93,14 @@ the GDS merge and the final views of every grade; ECO 1's metal-only reroute
 of the clock nets that feed the gates on the 1.35 GHz grade; the project's
 checks; the hand-off views of both modes, the abstract check, plain SDC for
 each mode and the hand-off package; the release hashes of releases 1.1.1 to
-2.3.1 in CI. Releases 1.1.1, 2.0.1 and 2.3.1 are signed off: SIGNOFF PASS at the release bars on their layouts, every project check passed and their packages are marked signed off.
+2.3.1 in CI. Every release, 1.1.1 to 2.3.1, is signed off: SIGNOFF PASS at
+the release bars on its layout, every project check passed and its package
+is marked signed off.
 
-Open: the sign-off of releases 2.1.1 and 2.2.1, whose release runs did not finish before this commit (Status); they stand as laid out and recorded, not signed off. CI of this line-up (five grade lines and five release hashes) was not timed here; the previous line-up passed in 51.8 minutes at `da83332`. The weaknesses below are known and not worked off.
+Open: CI of this line-up (five grade lines and five release hashes) passed
+in 64.4 minutes at `7f352cf`, over the 30 minutes that it aims at, because
+each of the five levels is built at full size through detailed routing. The
+weaknesses below are known and not worked off.
 
 ## Known weaknesses
 
@@ -147,6 +152,10 @@ Open: the sign-off of releases 2.1.1 and 2.2.1, whose release runs did not finis
   history group's read-valid bit set instead of cleared in reset (the stale
   pulse reaches the tap loader only while its gate is closed), and bank 9's
   address register loading while the bank is idle.
+  In release 2.2.1's run a fourth control mutant survived, lane 4's
+  `twid_valid` stuck at 1, which the same draw in release 2.1.1's run
+  proved equivalent: it keeps the lane's valid chain and clock gate on, and
+  the first tap of each round reloads the sum, so only power changes.
 * The history gate's count of eight cycles rests on the bench and on
   assertions in the history unit that fail in every bench run of a copy with
   a count of six; no formal proof was run.
